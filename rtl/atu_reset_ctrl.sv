@@ -1,0 +1,59 @@
+// Core and AXI reset control
+
+module atu_reset_ctrl (
+  input  logic clk,
+  input  logic axi_clk,
+  input  logic rst_n,
+  input  logic axi_rst_n,
+  input  logic test_mode,
+  output logic core_rst,
+  output logic axi_rst
+);
+
+  logic core_request;
+  logic axi_request;
+  logic core_sync;
+  logic axi_sync;
+  logic core_hold;
+  logic axi_hold;
+
+  // Synchronize assertion and release in each clock
+  assign core_request = !rst_n;
+  assign axi_request = !axi_rst_n;
+
+  atu_sync u_core_sync (
+    .clk(clk),
+    .d(core_request),
+    .q(core_sync)
+  );
+
+  atu_sync u_axi_sync (
+    .clk(axi_clk),
+    .d(axi_request),
+    .q(axi_sync)
+  );
+
+  // Hold both domains in reset after test mode until their pin is pulsed.
+  // The clear also needs the pin itself low, because the synchronizer
+  // flops are in the scan chains and can leave shift mode holding a 1.
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      core_hold <= 1'b1;
+    end else if (core_sync && core_request) begin
+      core_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axi_clk or posedge test_mode) begin
+    if (test_mode) begin
+      axi_hold <= 1'b1;
+    end else if (axi_sync && axi_request) begin
+      axi_hold <= 1'b0;
+    end
+  end
+
+  // Bypass the synchronizers in test mode
+  assign core_rst = test_mode ? core_request : (core_sync || core_hold);
+  assign axi_rst = test_mode ? axi_request : (axi_sync || axi_hold);
+
+endmodule
