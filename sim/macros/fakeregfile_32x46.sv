@@ -20,11 +20,11 @@ module fakeregfile_32x46 (
   int               stuck_row;
   int               stuck_bit;
   int               stuck_value;
+  string            path;
+  string            pattern;
 
   // Power up with random contents and look for a stuck bit
   initial begin
-    string path;
-    string pattern;
     path = $sformatf("%m");
     for (int row = 0; row < DEPTH; row++) begin
       memory[row] = WIDTH'({$urandom, $urandom});
