@@ -13,8 +13,6 @@ module atu_fp_add #(
 
   localparam int WIDTH = EXPONENT_BITS + FRACTION_BITS + 1;
   localparam int SIGNIFICAND_BITS = FRACTION_BITS + 1;
-  localparam int ALIGN_BITS = 2 * SIGNIFICAND_BITS + 2;
-  localparam int ALIGN_LIMIT = SIGNIFICAND_BITS + 2;
   localparam int SUM_BITS = SIGNIFICAND_BITS + 4;
   localparam int COUNT_WIDTH = 2 ** SHIFT_BITS;
   localparam logic [EXPONENT_BITS-1:0] EXPONENT_MAX = '1;
@@ -50,73 +48,118 @@ module atu_fp_add #(
   assign a_normal = |a_exponent;
   assign b_normal = |b_exponent;
 
-  // order by magnitude
-  logic a_larger;
+  // detect exact cancellation
   logic magnitude_equal;
 
-  assign a_larger = a[WIDTH-2:0] > b[WIDTH-2:0];
   assign magnitude_equal = a[WIDTH-2:0] == b[WIDTH-2:0];
 
-  // subnormals take exponent 1 and no hidden bit
+  // give subnormals exponent 1 and no hidden bit
   logic [EXPONENT_BITS-1:0]    a_scale;
   logic [EXPONENT_BITS-1:0]    b_scale;
-  logic [EXPONENT_BITS-1:0]    a_minus_b;
-  logic [EXPONENT_BITS-1:0]    b_minus_a;
   logic [SIGNIFICAND_BITS-1:0] a_significand;
   logic [SIGNIFICAND_BITS-1:0] b_significand;
+  logic                        subtract;
 
   assign a_scale = a_normal ? a_exponent : EXPONENT_BITS'(1);
   assign b_scale = b_normal ? b_exponent : EXPONENT_BITS'(1);
-  assign a_minus_b = a_scale - b_scale;
-  assign b_minus_a = b_scale - a_scale;
   assign a_significand = {a_normal, a_fraction};
   assign b_significand = {b_normal, b_fraction};
-
-  // swap so the larger magnitude comes first
-  logic                        large_sign;
-  logic [EXPONENT_BITS-1:0]    large_scale;
-  logic [EXPONENT_BITS-1:0]    difference;
-  logic [SIGNIFICAND_BITS-1:0] large_significand;
-  logic [SIGNIFICAND_BITS-1:0] small_significand;
-  logic                        subtract;
-
-  assign large_sign = a_larger ? a_sign : b_sign;
-  assign large_scale = a_larger ? a_scale : b_scale;
-  assign difference = a_larger ? a_minus_b : b_minus_a;
-  assign large_significand = a_larger ? a_significand : b_significand;
-  assign small_significand = a_larger ? b_significand : a_significand;
   assign subtract = a_sign ^ b_sign;
 
-  // align the smaller significand, keeping guard, round and sticky
-  logic [SHIFT_BITS-1:0]       align_shift;
-  logic [ALIGN_BITS-1:0]       align_wide;
-  logic [SIGNIFICAND_BITS+2:0] aligned;
+  // compare exponents
+  logic                     a_borrow;
+  logic [EXPONENT_BITS-1:0] a_minus_b;
+  logic [EXPONENT_BITS-1:0] b_minus_a;
+  logic                     a_first;
+  logic [EXPONENT_BITS-1:0] difference;
+  logic [EXPONENT_BITS-1:0] large_scale;
+  logic                     near;
 
-  assign align_shift = (difference > EXPONENT_BITS'(ALIGN_LIMIT)) ? SHIFT_BITS'(ALIGN_LIMIT) : difference[SHIFT_BITS-1:0];
-  assign align_wide = {small_significand, {(SIGNIFICAND_BITS + 2){1'b0}}} >> align_shift;
-  assign aligned = {align_wide[ALIGN_BITS-1:SIGNIFICAND_BITS], |align_wide[SIGNIFICAND_BITS-1:0]};
+  assign {a_borrow, a_minus_b} = {1'b0, a_scale} - {1'b0, b_scale};
+  assign b_minus_a = b_scale - a_scale;
+  assign a_first = ~a_borrow;
+  assign difference = a_first ? a_minus_b : b_minus_a;
+  assign large_scale = a_first ? a_scale : b_scale;
+  assign near = subtract & (difference[EXPONENT_BITS-1:1] == '0);
 
-  // add or subtract significands
-  logic [SUM_BITS-1:0] large_extended;
-  logic [SUM_BITS-1:0] small_extended;
-  logic [SUM_BITS-1:0] raw_sum;
+  // align the smaller significand on the far path, keeping guard, round and sticky bits
+  logic                        far_sign;
+  logic [SIGNIFICAND_BITS-1:0] far_large;
+  logic [SIGNIFICAND_BITS-1:0] far_small;
+  logic                        far_beyond;
+  logic [SIGNIFICAND_BITS+1:0] far_shifted;
+  logic [SIGNIFICAND_BITS-1:0] sticky_mask;
+  logic                        far_sticky;
+  logic [SUM_BITS-1:0]         far_addend;
+  logic [SUM_BITS-1:0]         far_sum;
+  logic [SHIFT_BITS-1:0]       far_shift;
 
-  assign large_extended = {1'b0, large_significand, 3'b000};
-  assign small_extended = {1'b0, aligned} ^ {SUM_BITS{subtract}};
-  assign raw_sum = large_extended + small_extended + SUM_BITS'(subtract);
+  assign far_sign = a_first ? a_sign : b_sign;
+  assign far_large = a_first ? a_significand : b_significand;
+  assign far_small = a_first ? b_significand : a_significand;
+  assign far_beyond = |difference[EXPONENT_BITS-1:SHIFT_BITS];
+  assign far_shifted = far_beyond ? '0 : {far_small, 2'b00} >> difference[SHIFT_BITS-1:0];
 
-  // mark the position where normalisation reaches exponent 1
+  // collect the sticky bit beside the shifter
+  for (genvar i = 0; i < SIGNIFICAND_BITS; i++) begin : g_sticky
+    assign sticky_mask[i] = difference > EXPONENT_BITS'(i + 2);
+  end
+
+  assign far_sticky = |(far_small & sticky_mask);
+  assign far_addend = {1'b0, far_shifted, far_sticky} ^ {SUM_BITS{subtract}};
+  assign far_sum = {1'b0, far_large, 3'b000} + far_addend + SUM_BITS'(subtract);
+
+  // normalise far sums by at most one bit either way
+  always_comb begin
+    if (far_sum[SUM_BITS-1]) begin
+      far_shift = SHIFT_BITS'(0);
+    end else if (far_sum[SUM_BITS-2] | (large_scale == EXPONENT_BITS'(1))) begin
+      far_shift = SHIFT_BITS'(1);
+    end else begin
+      far_shift = SHIFT_BITS'(2);
+    end
+  end
+
+  // subtract both ways on the near path
+  // The near path takes subtraction with exponents at most one apart. Both differences are formed and the
+  // non-negative one is kept, so no magnitude compare precedes the subtractors.
+  logic                        near_odd;
+  logic [SIGNIFICAND_BITS:0]   a_minuend;
+  logic [SIGNIFICAND_BITS:0]   b_minuend;
+  logic [SIGNIFICAND_BITS:0]   a_subtrahend;
+  logic [SIGNIFICAND_BITS:0]   b_subtrahend;
+  logic                        a_negative;
+  logic [SIGNIFICAND_BITS:0]   a_difference;
+  logic [SIGNIFICAND_BITS:0]   b_difference;
+  logic                        a_kept;
+  logic                        near_sign;
+  logic [SUM_BITS-1:0]         near_sum;
+
+  assign near_odd = a_scale[0] ^ b_scale[0];
+  assign a_minuend = {a_significand, 1'b0};
+  assign b_minuend = {b_significand, 1'b0};
+  assign a_subtrahend = near_odd ? {1'b0, a_significand} : {a_significand, 1'b0};
+  assign b_subtrahend = near_odd ? {1'b0, b_significand} : {b_significand, 1'b0};
+  assign {a_negative, a_difference} = {1'b0, a_minuend} - {1'b0, b_subtrahend};
+  assign b_difference = b_minuend - a_subtrahend;
+  assign a_kept = a_first & ~a_negative;
+  assign near_sign = a_kept ? a_sign : b_sign;
+  assign near_sum = {1'b0, a_kept ? a_difference : b_difference, 2'b00};
+
+  // limit the shift at exponent 1
+  // A bit set where the shift would reach exponent 1 stops the count there, so small results come out
+  // subnormal.
   logic [SUM_BITS-1:0] limit_mask;
 
   for (genvar i = 0; i < SUM_BITS; i++) begin : g_limit
     assign limit_mask[i] = large_scale == EXPONENT_BITS'(SUM_BITS - 1 - i);
   end
 
-  // count the normalisation shift
+  // count the near normalisation shift
   logic [COUNT_WIDTH-1:0] count_input;
-  logic [SHIFT_BITS-1:0]  normal_shift;
+  logic [SHIFT_BITS-1:0]  near_shift;
 
-  assign count_input = {raw_sum | limit_mask, {(COUNT_WIDTH - SUM_BITS){1'b1}}};
+  assign count_input = {near_sum | limit_mask, {(COUNT_WIDTH - SUM_BITS){1'b1}}};
 
   atu_leading_zeros #(
     .WIDTH      (COUNT_WIDTH),
@@ -124,7 +167,7 @@ module atu_fp_add #(
   ) u_leading_zeros (
     .value    (count_input),
     .all_zero (),
-    .count    (normal_shift)
+    .count    (near_shift)
   );
 
   // select special results
@@ -133,24 +176,26 @@ module atu_fp_add #(
   logic result_infinity;
   logic result_sign;
 
-  assign overflow = raw_sum[SUM_BITS-1] & (large_scale == EXPONENT_MAX - EXPONENT_BITS'(1));
+  assign overflow = far_sum[SUM_BITS-1] & (large_scale == EXPONENT_MAX - EXPONENT_BITS'(1));
   assign result_nan = a_nan | b_nan | (a_infinity & b_infinity & subtract);
-  assign result_infinity = a_infinity | b_infinity | overflow;
+  assign result_infinity = a_infinity | b_infinity | (overflow & ~near);
 
-  // an exact cancellation gives +0
+  // choose the result sign
   always_comb begin
     if (a_infinity) begin
       result_sign = a_sign;
     end else if (b_infinity) begin
       result_sign = b_sign;
-    end else if (subtract & magnitude_equal) begin
+    end else if (near & magnitude_equal) begin
       result_sign = 1'b0;
+    end else if (near) begin
+      result_sign = near_sign;
     end else begin
-      result_sign = large_sign;
+      result_sign = far_sign;
     end
   end
 
-  // stage register
+  // register the sums at edge 4
   logic [SUM_BITS-1:0]      round_sum;
   logic [SHIFT_BITS-1:0]    round_shift;
   logic [EXPONENT_BITS-1:0] round_scale;
@@ -159,8 +204,8 @@ module atu_fp_add #(
   logic                     round_infinity;
 
   always_ff @(posedge clk) begin
-    round_sum <= raw_sum;
-    round_shift <= normal_shift;
+    round_sum <= near ? near_sum : far_sum;
+    round_shift <= near ? near_shift : far_shift;
     round_scale <= large_scale + EXPONENT_BITS'(1);
     round_sign <= result_sign;
     round_nan <= result_nan;

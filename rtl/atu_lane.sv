@@ -16,7 +16,7 @@ module atu_lane (
   output logic [63:0] out_data
 );
 
-  // stage valids and write enables
+  // track stage valids and write enables
   logic align_valid;
   logic align_write;
   logic round_write;
@@ -35,7 +35,7 @@ module atu_lane (
 
   assign out_write = round_write;
 
-  // input register, loaded at edge 3
+  // load the input register at edge 3
   logic        align_clk;
   logic [2:0]  align_op;
   logic [2:0]  align_format;
@@ -60,7 +60,7 @@ module atu_lane (
     align_compare <= in_compare;
   end
 
-  // integer, compare and select results
+  // compute integer, compare and select results
   logic [63:0] alu_result;
   logic [1:0]  alu_fp32_select;
   logic [1:0]  alu_fp16_select;
@@ -77,7 +77,7 @@ module atu_lane (
     .fp16_select (alu_fp16_select)
   );
 
-  // round register, loaded at edge 4
+  // load the round register at edge 4
   logic        round_clk;
   logic [63:0] round_result;
   logic [1:0]  round_fp32_select;
@@ -96,7 +96,7 @@ module atu_lane (
     round_fp16_select <= alu_fp16_select;
   end
 
-  // float adders, split across both stages
+  // add floats across both stages
   logic [1:0][31:0] fp32_sum;
   logic [3:0][15:0] fp16_sum;
 

@@ -29,13 +29,13 @@ module atu_lane_alu
   assign format_8 = (format == FMT_UNORM8) || (format == FMT_SNORM8);
   assign format_float = format_fp32 | format_fp16;
 
-  // texels whose half mask is clear keep the old value
+  // keep old texels where the half mask is clear
   logic [1:0] keep;
 
   assign keep[0] = texel_is_32(format) & ~half[0];
   assign keep[1] = texel_is_32(format) & ~half[1];
 
-  // compare-exchange equality per byte, then per channel
+  // match the compare value per byte, then per channel
   logic [7:0] match_8;
   logic [3:0] match_16;
   logic [1:0] match_32;
@@ -60,7 +60,9 @@ module atu_lane_alu
     assign match[i] = (format_64 & match_64) | ((format_32 | format_fp32) & match_32[i/4]) | (format_fp16 & match_16[i/2]) | (format_8 & match_8[i]);
   end
 
-  // integer add, carries cut at channel boundaries
+  // add integers, cutting carries at channel boundaries
+  // A gap bit between bytes passes the carry when set in one addend and blocks it when clear in both. A
+  // blocked gap bit holds the carry out of the byte below.
   logic [70:0] add_old;
   logic [70:0] add_operand;
   logic [71:0] add_wide;
@@ -108,7 +110,7 @@ module atu_lane_alu
     end
   end
 
-  // order old against operand per byte, signed formats with inverted sign bits
+  // compare old with operand per byte, inverting the sign bits of signed channels
   logic [63:0] sign_flip;
   logic [63:0] order_old;
   logic [63:0] order_operand;
@@ -145,7 +147,7 @@ module atu_lane_alu
 
   assign less_64 = less_32[1] | (equal_32[1] & less_32[0]);
 
-  // order floats as sign and magnitude
+  // order floats by sign and magnitude
   logic [1:0] float_less_32;
   logic [1:0] nan_old_32;
   logic [1:0] nan_operand_32;
@@ -220,7 +222,7 @@ module atu_lane_alu
     end
   end
 
-  // canonical quiet NaN bytes for two NaN operands
+  // return the canonical quiet NaN for two NaN operands
   logic [63:0] quiet_nan;
 
   assign quiet_nan = format_fp32 ? 64'h7FC00000_7FC00000 : 64'h7E00_7E00_7E00_7E00;
