@@ -107,7 +107,7 @@ module atu_axi_slave (
   assign bvalid_next = write_now || (bvalid_q && !b_done);
   assign rvalid_next = ar_take || (rvalid_q && !r_done);
 
-  // Write address and data holding registers
+  // Hold the write address and data
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       aw_held <= 1'b0;
@@ -162,7 +162,7 @@ module atu_axi_slave (
     end
   end
 
-  // Write response
+  // Register the write response
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       bvalid_q <= 1'b0;
@@ -177,7 +177,7 @@ module atu_axi_slave (
     end
   end
 
-  // Format enables with byte strobes
+  // Write the format enables under byte strobe 0
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       format_enable <= 8'hFF;
@@ -186,7 +186,7 @@ module atu_axi_slave (
     end
   end
 
-  // Core command pulses, one axi_clk cycle each
+  // Pulse the core commands for one axi_clk cycle
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       flush_start <= 1'b0;
@@ -199,7 +199,7 @@ module atu_axi_slave (
     end
   end
 
-  // Read multiplexer
+  // Select the read data
   always_comb begin
     read_data = '0;
     read_error = 1'b0;
@@ -213,7 +213,7 @@ module atu_axi_slave (
     endcase
   end
 
-  // Read response
+  // Register the read response
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       rvalid_q <= 1'b0;

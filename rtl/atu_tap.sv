@@ -34,15 +34,17 @@ module atu_tap (
     UPDATE_IR        = 4'hF
   } tap_state_t;
 
-  // Instruction codes
+  // Instruction codes, with the 3-bit length, the 001 capture and BYPASS at
+  // 111 as in section "TAP Description" of the BSDL model "MT93L00AV"
+  // (BSDL Files Library for JTAG)
   localparam logic [2:0] IR_IDCODE = 3'b001;
   localparam logic [2:0] IR_MBIST_START = 3'b010;
   localparam logic [2:0] IR_MBIST_STATUS = 3'b011;
   localparam logic [2:0] IR_SCAN_MODE = 3'b100;
   localparam logic [2:0] IR_CAPTURE = 3'b001;
 
-  // Version, part number, manufacturer and the mandatory 1, in the field
-  // layout of the IDCODE_REGISTER attribute in the reference BSDL model
+  // Version, part number, manufacturer and the mandatory 1, laid out as in
+  // section "ID code" of the same BSDL model
   localparam logic [31:0] IDCODE = {4'h1, 16'hA7B0, 11'h2A5, 1'b1};
 
   localparam int STATUS_BITS = 119;
