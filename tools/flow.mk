@@ -1,0 +1,106 @@
+# Tool calls of the ATU flow: gatesyn, laypnr and eqcheck
+
+SYNTH_CMD := gatesyn
+PNR_CMD := laypnr -exit
+EQUIV_CMD := eqcheck
+
+SS_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Synthesis, with the stages that guide the equivalence check
+$(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	@$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS))
+
+$(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/stages
+	$(SYNTH_CMD) tools/synth.tcl $(RESULTS_DIR) $(FUNC_SDC) $(SYNTH_THREADS) $(RTL_FILES) \
+	  > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(LOG_DIR)/1_synth.log
+	cp $(FUNC_SDC) $(RESULTS_DIR)/1_synth.sdc
+
+# Reference for the equivalence check, without the scan outputs
+$(EQUIV_DIR)/ref/ref.v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(SYNTH_CMD) ref --top atu $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --threads $(SYNTH_THREADS) --findings $(EQUIV_DIR)/ref/ref.findings -o $@ $(RTL_FILES) \
+	  > $(LOG_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1; }
+
+# Layout stages
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(PNR_CMD) flow/floorplan.tcl > $(LOG_DIR)/2_1_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/2_1_floorplan.log; exit 1; }
+	grep '^floorplan:' $(LOG_DIR)/2_1_floorplan.log
+	$(PNR_CMD) flow/pdn.tcl > $(LOG_DIR)/2_2_pdn.log 2>&1 || { tail -20 $(LOG_DIR)/2_2_pdn.log; exit 1; }
+	grep -E '^pdn:|Percentage drop' $(LOG_DIR)/2_2_pdn.log
+
+$(RESULTS_DIR)/3_scan.odb: $(STAMPS)/scan.sha
+	$(PNR_CMD) flow/scan_swap.tcl > $(LOG_DIR)/3_1_scan.log 2>&1 || { tail -20 $(LOG_DIR)/3_1_scan.log; exit 1; }
+	grep '^scan swap:' $(LOG_DIR)/3_1_scan.log
+
+$(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
+	$(PNR_CMD) flow/place.tcl > $(LOG_DIR)/3_2_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_2_place.log; exit 1; }
+	grep -E '^scan stitch:|^place:|utilization' $(LOG_DIR)/3_2_place.log
+	for mode in $(TIMING_MODES); do \
+	  TIMING_STAGE=3_place TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
+	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/3_3_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/3_3_timing_$$mode.log; exit 1; }; \
+	  grep -A3 '^timing' $(LOG_DIR)/3_3_timing_$$mode.log; \
+	done
+
+$(RESULTS_DIR)/3_groute.odb: $(STAMPS)/groute.sha
+	$(PNR_CMD) flow/groute.tcl > $(LOG_DIR)/3_4_groute.log 2>&1 || { tail -20 $(LOG_DIR)/3_4_groute.log; exit 1; }
+	grep -E '^groute:|overflow' $(LOG_DIR)/3_4_groute.log
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(PNR_CMD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
+
+$(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha
+	$(PNR_CMD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
+
+$(RESULTS_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(PNR_CMD) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
+
+# Equivalence of a netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so each job
+# runs in the real build folder with its inputs one folder below. Scan is held off and
+# the scan outputs are taken off both sides.
+define equivalence_job
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	cp $(EQUIV_DIR)/ref/ref.v $(EQUIV_DIR)/ref/ref.v.boxes $(EQUIV_DIR)/$(1)/in/
+	cp -r $(RESULTS_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	tclsh tools/drop_port.tcl $(2) scan_out $(EQUIV_DIR)/$(1)/in/net.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'atu'"; \
+	  echo "verilog_design2_top: 'atu'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'axi_clk', 'tck']"; \
+	  echo "reset: {rst_n: 0, axi_rst_n: 0, trst_n: 0}"; \
+	  echo "reset_cycles: 6"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/$(1)/job.yaml
+	cd $(EQUIV_DIR)/$(1) && $(EQUIV_CMD) --config job.yaml > run.txt 2>&1; \
+	  status=$$?; grep 'Verdict' run.txt; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$status"; exit 1; fi
+endef
+
+eqcheck-synth: $(RESULTS_DIR)/1_synth.v $(EQUIV_DIR)/ref/ref.v
+	$(call equivalence_job,synth,$(RESULTS_DIR)/1_synth.v)
+
+eqcheck-place: $(RESULTS_DIR)/3_place.odb $(EQUIV_DIR)/ref/ref.v
+	$(call equivalence_job,place,$(RESULTS_DIR)/3_place.v)
