@@ -1,0 +1,117 @@
+# Topminnow-ATU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# Design and kit
+DESIGN := atu
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x64 fakeram7_64x28 fakeregfile_32x46
+RTL_FILES := rtl/atu_pkg.sv $(filter-out rtl/atu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/atu_func.sdc
+TIMING_MODES := func mbist
+
+# Build folders
+RESULTS_DIR := $(CURDIR)/build/$(DESIGN)
+REPORTS_DIR := $(RESULTS_DIR)/reports
+LOG_DIR := $(RESULTS_DIR)/logs
+STAMPS := $(RESULTS_DIR)/stamps
+EQUIV_DIR := $(realpath $(CURDIR)/build)/$(DESIGN)/eqcheck
+FLOW_DIR := $(CURDIR)/flow
+
+# Settings by stage
+SYNTH_THREADS ?= 6
+NUM_CORES ?= 6
+CORE_UTILIZATION ?= 53
+CORE_ASPECT_RATIO ?= 1.5
+PLACE_DENSITY ?= 0.62
+EQUIV_THREADS ?= 6
+EQUIV_WALL_S ?= 1800
+
+export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY
+export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
+
+comma := ,
+space := $(subst ,, )
+
+# Content stamps
+# A stage reruns when the contents of its inputs or its settings change, not their dates:
+# each stamp holds a hash of both and is rewritten only when that hash changes.
+define update_stamp
+mkdir -p $(STAMPS); \
+{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl
+SCAN_INPUTS := $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl \
+  flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
+GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl
+CTS_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl
+ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb flow/setup.tcl flow/route.tcl
+FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb flow/setup.tcl flow/final.tcl
+
+$(STAMPS)/floorplan.sha: $(FLOOR_INPUTS) FORCE
+	@$(call update_stamp,$(FLOOR_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(NUM_CORES))
+
+$(STAMPS)/scan.sha: $(SCAN_INPUTS) FORCE
+	@$(call update_stamp,$(SCAN_INPUTS),)
+
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	@$(call update_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(NUM_CORES))
+
+$(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
+	@$(call update_stamp,$(GROUTE_INPUTS),)
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	@$(call update_stamp,$(CTS_INPUTS),)
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	@$(call update_stamp,$(ROUTE_INPUTS),)
+
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	@$(call update_stamp,$(FINAL_INPUTS),)
+
+include tools/flow.mk
+-include scripts/checks.mk
+
+# Stages
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+scan: $(RESULTS_DIR)/3_scan.odb
+place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
+groute: $(RESULTS_DIR)/3_groute.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.odb
+
+# Equivalence of the placed, scan-stitched netlist; eqcheck-synth checks the synthesized one
+eqcheck: eqcheck-place
+
+# Layout picture of a stage's DEF
+$(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
+	IMAGE_DEF=$(RESULTS_DIR)/$*.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LAYERS="M4 M5 M6" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOG_DIR)/$*_image.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/$*_image.log; exit 1; }
+
+# Whole sign-off run on the final layout, outside CI
+signoff: final
+	signoff run signoff/atu.toml
+
+# Protocol models
+model:
+	$(MAKE) -C formal/murphi
+
+# CI sequence: the flow through global placement, the equivalence check and the project's checks
+CI_CHECKS ?= check-early check-floorplan
+ci: place eqcheck $(CI_CHECKS)
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+FORCE:
+
+.PHONY: synth floorplan scan place groute cts route final eqcheck eqcheck-synth eqcheck-place signoff model ci clean FORCE

@@ -1,0 +1,166 @@
+# ATU floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_physical
+read_timing_views
+read_verilog $results/1_synth.v
+link_design atu
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set row_height 0.27
+set site_width 0.054
+
+# Sum the cell area as it will stand after the scan swap
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> size flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core for the utilization, then add one tap per 25 um of row
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_area [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
+set height [expr {sqrt($core_area / $aspect)}]
+set width [expr {$aspect * $height}]
+set taps [expr {($height / $row_height) * ($width / 25.0 + 2)}]
+set core_area [expr {$core_area + $taps * $tap_area / $utilization}]
+set height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect) / (2 * $row_height))}]
+set width [expr {$site_width * ceil($aspect * $height / $site_width)}]
+puts [format "floorplan: %d flops, cells %.0f um2 after scan, macros %.0f um2" $flop_count $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um for %.0f%% utilization" $width $height [expr {100 * $utilization}]]
+
+# Leave a margin between core and die for the pins
+set margin 1.08
+initialize_floorplan \
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# Find the macros by master and number them by instance name
+set banks [find_macro_insts fakeram_256x64]
+set tags [find_macro_insts fakeram7_64x28]
+set queues [find_macro_insts fakeregfile_32x46]
+if {[llength $banks] != 8 || [llength $tags] != 2 || [llength $queues] != 3} {
+  error "expected 8 banks, 2 tag macros and 3 queue macros"
+}
+foreach inst $banks {
+  set bank_of([macro_index $inst bank]) $inst
+}
+foreach inst $tags {
+  set tag_of([macro_index $inst tag]) $inst
+}
+foreach inst $queues {
+  set queue_of([macro_index $inst queue]) $inst
+}
+if {[lsort -integer [array names bank_of]] ne {0 1 2 3 4 5 6 7}} {
+  error "bank numbers are not 0 to 7"
+}
+
+set bank_master [$bank_of(0) getMaster]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+# Divide the width into the west band, four columns with their lane strips and the east band
+set west_band 35.0
+set east_band 10.0
+set lane_strip [expr {($width - $west_band - $east_band - 4 * $bank_width) / 4.0}]
+if {$lane_strip < 16.0} {
+  error [format "lane strips of %.1f um are too narrow" $lane_strip]
+}
+puts [format "floorplan: west band %.1f, columns %.2f, lane strips %.2f, east band %.1f um" \
+  $west_band $bank_width $lane_strip $east_band]
+
+# Stack each column's banks between a south strip and a deeper north strip for the L2 side
+set bank_gap 2.16
+set stack [expr {2 * $bank_height + $bank_gap}]
+set south_strip [expr {0.4 * ($height - $stack)}]
+set stack_y0 [expr {$core_y0 + $south_strip}]
+
+# Place column j with bank 4+j below bank j, mirrored so that the pins face lane strip j
+for {set j 0} {$j < 4} {incr j} {
+  set x [expr {$core_x0 + $west_band + $j * ($bank_width + $lane_strip)}]
+  place_macro -macro_name [$bank_of([expr {4 + $j}]) getName] \
+    -location [list $x $stack_y0] -orientation MY
+  place_macro -macro_name [$bank_of($j) getName] \
+    -location [list $x [expr {$stack_y0 + $bank_height + $bank_gap}]] -orientation MY
+}
+
+# Stack the queue and tag macros against the west edge, tags in the middle, pins facing east
+set west_order [list $queue_of(0) $queue_of(1) $tag_of(0) $tag_of(1) $queue_of(2)]
+set west_gap 2.16
+set west_height [expr {-$west_gap}]
+foreach inst $west_order {
+  set west_height [expr {$west_height + [um [[$inst getMaster] getHeight]] + $west_gap}]
+}
+set y [expr {$stack_y0 + ($stack - $west_height) / 2.0}]
+foreach inst $west_order {
+  place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY
+  set y [expr {$y + [um [[$inst getMaster] getHeight]] + $west_gap}]
+}
+
+# Keep cells 1 um off every macro, cut the rows 2 um around them and drop pieces too short for a tap
+set halo 2.0
+foreach inst [concat $banks $tags $queues] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [dbu 1.0]}] [expr {[$box yMin] - [dbu 1.0]}] \
+    [expr {[$box xMax] + [dbu 1.0]}] [expr {[$box yMax] + [dbu 1.0]}]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Insert well taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Route signals on M2 to M7, leaving M8 and M9 to the power mesh
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Keep pins off the west edge where the macros stand flush with it
+set blocked {}
+foreach inst [concat $tags $queues] {
+  set box [$inst getBBox]
+  lappend blocked -exclude [format "left:%.3f-%.3f" [expr {[um [$box yMin]] - 1.0}] [expr {[um [$box yMax]] + 1.0}]]
+}
+
+# Put each interface on its edge
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend found [get_name $port]
+    }
+  }
+  return $found
+}
+set_io_pin_constraint -region left:* -pin_names [ports_matching {req_*}]
+set_io_pin_constraint -region right:* -pin_names [ports_matching {rsp_*}]
+set_io_pin_constraint -region top:* -pin_names [ports_matching {l2_*}]
+set_io_pin_constraint -region bottom:* -pin_names [ports_matching {s_axi_* tck trst_n tms tdi tdo scan_* clk axi_clk rst_n axi_rst_n}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$blocked
+
+write_db $results/2_1_floorplan.odb

@@ -1,0 +1,298 @@
+# Scan chain stitching by placement
+#
+# Sourced by place.tcl after the first global placement.
+
+set chain_count 16
+set band_height 5.4
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set enable_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set enable_tile 30.0
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Net that drives a pin, seen through buffers and inverters
+proc source_through_buffers {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list none ""]
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match BUF* $cell] || [string match INV* $cell]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list cell $inst]
+  }
+  return [list none ""]
+}
+
+# Collect the scan flops with their place and clock
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [inst_center $inst] x y
+  set clock_of($inst) [clock_root [[$inst findITerm CLK] getNet]]
+  lappend flops [list $inst $x $y]
+}
+set flop_total [llength $flops]
+if {$flop_total < $chain_count} {
+  error "only $flop_total scan flops"
+}
+
+# Mark synchronizer first stages, whose data come from a port or another clock
+foreach item $flops {
+  set inst [lindex $item 0]
+  set first_stage($inst) 0
+  if {![string match -nocase *sync* [$inst getName]]} {
+    continue
+  }
+  lassign [source_through_buffers [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} {
+    set first_stage($inst) 1
+  } elseif {$kind eq "cell" && [[$source findITerm CLK] ne "NULL"]} {
+    if {[clock_root [[$source findITerm CLK] getNet]] ne $clock_of($inst)} {
+      set first_stage($inst) 1
+    }
+  }
+}
+
+# Split the core into slabs at the centres of the bank columns
+set column_centers {}
+foreach inst [find_macro_insts fakeram_256x64] {
+  lappend column_centers [lindex [inst_center $inst] 0]
+}
+set column_centers [lsort -real -unique $column_centers]
+proc slab_of {x} {
+  global column_centers
+  set slab 0
+  foreach center $column_centers {
+    if {$x > $center} {
+      incr slab
+    }
+  }
+  return $slab
+}
+
+# Order the flops in one path: slab by slab from west to east, alternately up and down,
+# so that a path only passes between slabs in the north or south strip, never across a bank;
+# inside a slab, in bands of rows, alternately east and west.
+set keyed {}
+foreach item $flops {
+  lassign $item inst x y
+  set slab [slab_of $x]
+  set band [expr {int(floor($y / $band_height))}]
+  if {$slab % 2 == 1} {
+    set band [expr {-$band}]
+  }
+  set along [expr {($band % 2 == 0) ? $x : -$x}]
+  lappend keyed [list $slab $band $along $inst]
+}
+set keyed [lsort -real -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+
+# Cut the path into chains whose lengths differ by one flop at most
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $flop_total / $chain_count}]
+  set members {}
+  foreach item [lrange $keyed $start [expr {$end - 1}]] {
+    lappend members [lindex $item 3]
+  }
+  lappend chains $members
+  set start $end
+}
+
+# Keep each clock's flops together in a chain, and end no chain on a synchronizer's first stage
+set ordered {}
+foreach members $chains {
+  set core {}
+  set axi {}
+  foreach inst $members {
+    if {$clock_of($inst) eq "axi_clk"} {
+      lappend axi $inst
+    } else {
+      lappend core $inst
+    }
+  }
+  set members [concat $core $axi]
+  set last [expr {[llength $members] - 1}]
+  if {$first_stage([lindex $members $last])} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      set candidate [lindex $members $i]
+      if {!$first_stage($candidate) && $clock_of($candidate) eq $clock_of([lindex $members $last])} {
+        set members [lreplace $members $i $i]
+        lappend members $candidate
+        break
+      }
+    }
+  }
+  if {$first_stage([lindex $members end])} {
+    error "chain [llength $ordered] ends on a synchronizer's first stage"
+  }
+  lappend ordered $members
+}
+
+# Net on a port, made if the netlist left the port open
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Remove a net that nothing reads, with the buffers and tie cells that only drive it
+proc remove_dead_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_net $input
+  }
+}
+
+# Stitch each chain through SI and QN, with a lockup latch where the clock changes
+set chain_file [open $results/3_scan_chains.tsv w]
+puts $chain_file "# Generated by flow/scan_stitch.tcl (make place): scan chains in shift order; each scan flop shifts through QN, so a bit is inverted at every flop and passes a lockup latch unchanged"
+puts $chain_file "chain\tposition\tkind\tinstance\tclock\tscan_in\tscan_out"
+set lockup_total 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $ordered $chain]
+  set scan_in "scan_in\[$chain\]"
+  set scan_out "scan_out\[$chain\]"
+  set previous_net [port_net $scan_in]
+  set previous_inst ""
+  set position 0
+  foreach inst $members {
+    if {$previous_inst ne "" && $clock_of($previous_inst) ne $clock_of($inst)} {
+      set name "scan_lockup_${chain}_$position"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set latch_net [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $latch_net
+      lassign [inst_center $previous_inst] x0 y0
+      lassign [inst_center $inst] x1 y1
+      place_at $latch [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      puts $chain_file "$chain\t$position\tlockup\t$name\t$clock_of($previous_inst)\t$scan_in\t$scan_out"
+      set previous_net $latch_net
+      incr position
+      incr lockup_total
+    }
+    [$inst findITerm SI] connect $previous_net
+    puts $chain_file "$chain\t$position\tflop\t[$inst getName]\t$clock_of($inst)\t$scan_in\t$scan_out"
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_inst $inst
+    incr position
+  }
+  lappend lengths [llength $members]
+
+  # Drive the scan output from the last flop in place of the tie cell of the netlist
+  set bterm [$block findBTerm $scan_out]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    remove_dead_net $old_net
+  }
+  $bterm connect $previous_net
+}
+close $chain_file
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan stitch: $flop_total flops in $chain_count chains of $shortest to $longest, $lockup_total lockup latches"
+if {$longest > 1.02 * $shortest} {
+  error "chain lengths differ by more than 2%"
+}
+
+# Build the scan enable tree: one buffer for the flops of each tile, at their centre
+# Placement may have buffered scan_en already; those buffers go, and every scan flop
+# hangs on the new tree.
+set enable_root [$block findNet scan_en]
+array set tile_loads {}
+set old_nets {}
+foreach item $flops {
+  set inst [lindex $item 0]
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net ne $enable_root && [$net getName] ni $old_nets} {
+    lappend old_nets [$net getName]
+  }
+  $iterm disconnect
+  lassign [inst_center $inst] x y
+  lappend tile_loads([expr {int($x / $enable_tile)}],[expr {int($y / $enable_tile)}]) $iterm
+}
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_dead_net $net
+  }
+}
+set buffer_count 0
+foreach tile [lsort [array names tile_loads]] {
+  set name "scan_enable_buffer_$buffer_count"
+  set buffer [odb::dbInst_create $block $enable_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $enable_root
+  [$buffer findITerm Y] connect $net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $tile_loads($tile) {
+    lassign [inst_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm connect $net
+  }
+  set count [llength $tile_loads($tile)]
+  place_at $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr buffer_count
+}
+puts "scan stitch: scan enable tree of $buffer_count buffers, [llength $old_nets] nets of placement buffers removed"

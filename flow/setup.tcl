@@ -1,0 +1,110 @@
+# Libraries and design loading
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set macro_masters {fakeram_256x64 fakeram7_64x28 fakeregfile_32x46}
+
+set_thread_count $::env(NUM_CORES)
+suppress_message STA 1212
+
+# Read the technology, the three threshold flavours and the macros
+proc read_physical {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# Read the slow corner's timing views
+proc read_timing_views {} {
+  global lib_dir macro_masters
+  foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+}
+
+# Load a saved stage with its timing views, wire values and constraints
+proc load_stage {odb sdc} {
+  global platform
+  read_physical
+  read_timing_views
+  read_db $odb
+  read_sdc $sdc
+  source $platform/setRC.tcl
+}
+
+# Cells that repair and placement must not pick
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DHL* DLL*}
+}
+
+# Macros of the design, found by master name
+proc find_macro_insts {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Number that a macro's instance name gives after a key word
+proc macro_index {inst key} {
+  if {![regexp "${key}\[^0-9\]{0,3}(\[0-9\]+)" [$inst getName] -> index]} {
+    error "no $key number in macro instance [$inst getName]"
+  }
+  return $index
+}
+
+# Port that a clock pin's net comes from, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $cell] || [string match INV* $cell] || [string match HB* $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

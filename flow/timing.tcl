@@ -1,0 +1,31 @@
+# Timing report of a saved stage in one mode
+
+source $::env(FLOW_DIR)/setup.tcl
+
+set stage $::env(TIMING_STAGE)
+set mode $::env(TIMING_MODE)
+load_stage $results/$stage.odb $::env(TIMING_SDC)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Estimate wires from placement, or from global routes where the stage has them
+if {[string match *groute* $stage]} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+set prefix $reports/${stage}_$mode
+report_wns -digits 1 > $prefix.wns.txt
+report_tns -digits 1 > $prefix.tns.txt
+report_worst_slack -min -digits 1 > $prefix.hold.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pin} -digits 1 > $prefix.paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+check_setup -verbose > $prefix.check_setup.txt
+
+# Print the summary to the log
+puts "timing $stage $mode:"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
