@@ -43,6 +43,11 @@ set_keep_hierarchy -all -across
 read_rtl -top atu {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Hold test mode and MBIST off, as the mode constraints do on the mapped flops' QN pins
+# Before mapping a register has only Q, so those lines match nothing here.
+set_case_analysis 0 [get_pins -hierarchical {*test_mode$*/Q}]
+set_case_analysis 0 [get_pins -hierarchical {*mbist_active$*/Q}]
+
 # Keep the clock gates that the source places
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates] > 0} {
