@@ -40,12 +40,14 @@ fail() {
 }
 
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 
 # List the design sources
 cell_dir=$platform/verilog/stdcell
 design_list=$work/design.f
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || fail "netlist $netlist not found"
+  netlist=$(realpath "$netlist")
   [ -d "$cell_dir" ] || fail "cell models not found in $cell_dir"
 
   # Build cell models for every threshold voltage from the kit's RVT models,
@@ -90,19 +92,19 @@ if [ -n "$cases" ]; then
   cp "$cases" "$case_file"
 else
   cat > "$case_file" <<'CASES'
-0 u_bank_0 13 0 1
-1 u_bank_1 255 63 0
-2 u_bank_2 128 31 1
-3 u_bank_3 77 5 0
-4 u_bank_4 1 40 1
-5 u_bank_5 200 33 0
-6 u_bank_6 254 62 1
-7 u_bank_7 0 7 0
-8 u_tag_0 63 27 1
-9 u_tag_1 40 0 0
-10 u_queue_0 31 45 1
-11 u_queue_1 0 12 0
-12 u_queue_2 17 30 1
+0 g_bank[0] 13 0 1
+1 g_bank[1] 255 63 0
+2 g_bank[2] 128 31 1
+3 g_bank[3] 77 5 0
+4 g_bank[4] 1 40 1
+5 g_bank[5] 200 33 0
+6 g_bank[6] 254 62 1
+7 g_bank[7] 0 7 0
+8 g_tag[0] 63 27 1
+9 g_tag[1] 40 0 0
+10 g_queue[0] 31 45 1
+11 g_queue[1] 0 12 0
+12 g_queue[2] 17 30 1
 CASES
 fi
 
