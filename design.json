@@ -2,20 +2,32 @@
   "top": "atu",
   "files": [
     "rtl/atu_pkg.sv",
+    "rtl/atu.sv",
     "rtl/atu_axi_slave.sv",
+    "rtl/atu_bank_ctrl.sv",
     "rtl/atu_bank_ram.sv",
     "rtl/atu_clock_gate.sv",
     "rtl/atu_counters.sv",
+    "rtl/atu_fill.sv",
     "rtl/atu_fp_add.sv",
     "rtl/atu_lane.sv",
     "rtl/atu_lane_alu.sv",
     "rtl/atu_leading_zeros.sv",
+    "rtl/atu_line_engine.sv",
     "rtl/atu_mbist_ctrl.sv",
+    "rtl/atu_mode_ctrl.sv",
+    "rtl/atu_overlap.sv",
+    "rtl/atu_queue.sv",
     "rtl/atu_queue_ram.sv",
+    "rtl/atu_request_stage.sv",
     "rtl/atu_reset_ctrl.sv",
+    "rtl/atu_response.sv",
+    "rtl/atu_slot_ctrl.sv",
     "rtl/atu_sync.sv",
+    "rtl/atu_tag_ctrl.sv",
     "rtl/atu_tag_ram.sv",
-    "rtl/atu_tap.sv"
+    "rtl/atu_tap.sv",
+    "rtl/atu_writeback.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,7 +64,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "atu_tb",
+    "files": [
+      "tb/atu_tb_pkg.sv",
+      "tb/atu_tb_l2.sv",
+      "tb/atu_tb_axi.sv",
+      "tb/atu_tb_tap.sv",
+      "tb/atu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=misses",
+      "+test=conflicts",
+      "+test=core_reset",
+      "+test=axi",
+      "+test=min_resets",
+      "+test=tap",
+      "+test=mbist"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/",
   "macros": [
