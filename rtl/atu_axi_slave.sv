@@ -83,13 +83,14 @@ module atu_axi_slave (
   logic [31:0] read_data;
   logic        read_error;
 
-  // Hide every handshake while the domain is in reset
-  assign s_axi_awready = awready_q && !axi_rst;
-  assign s_axi_wready = wready_q && !axi_rst;
-  assign s_axi_bvalid = bvalid_q && !axi_rst;
+  // Drive every handshake output from a register, so that no reset pin
+  // reaches an output port through the test mode bypass
+  assign s_axi_awready = awready_q;
+  assign s_axi_wready = wready_q;
+  assign s_axi_bvalid = bvalid_q;
   assign s_axi_bresp = bresp_q;
-  assign s_axi_arready = arready_q && !axi_rst;
-  assign s_axi_rvalid = rvalid_q && !axi_rst;
+  assign s_axi_arready = arready_q;
+  assign s_axi_rvalid = rvalid_q;
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = rresp_q;
 
