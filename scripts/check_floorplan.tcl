@@ -468,10 +468,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   set domain_changes 0
   foreach inst $elements {
-    if {$previous ne "" && [info exists column]} {
+    if {$previous ne ""} {
+      lassign [center $previous] x0 y0
+      lassign [center $inst] x1 y1
       for {set j 0} {$j < 4} {incr j} {
-        if {[segment_crosses [center $previous] [center $inst] $column($j)]} {
-          lappend chain_misses "chain $chain: [$previous getName] to [$inst getName] crosses bank column $j"
+        lassign $column($j) left bottom right top
+        set opposite [expr {min($x0, $x1) < $left && max($x0, $x1) > $right}]
+        if {$opposite && [segment_crosses [list $x0 $y0] [list $x1 $y1] $column($j)]} {
+          lappend chain_misses [format "chain %d: %s (%.1f, %.1f) to %s (%.1f, %.1f) crosses bank column %d" \
+            $chain [$previous getName] $x0 $y0 [$inst getName] $x1 $y1 $j]
         }
       }
     }
