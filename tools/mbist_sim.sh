@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Simulator call for the MBIST proof
-#
-# tools/mbist_sim.sh FILE_LIST SEED LOG [+PLUSARG...]
-# Runs the proof testbench in Poppy from X, without timing checks, on one
-# thread. Poppy exits 1 on $error, which this script passes on.
 
 set -euo pipefail
 
@@ -12,4 +8,5 @@ seed=$2
 log=$3
 shift 3
 
+# Run from X without timing checks; Poppy exits 1 on $error
 poppy sim -f "$file_list" --top tb_mbist_proof --seed "$seed" --threads 1 --build-threads 2 -nospecify "$@" > "$log" 2>&1
