@@ -1,14 +1,5 @@
 #!/usr/bin/env bash
 # MBIST proof through the TAP
-#
-# scripts/mbist_proof.sh [--netlist FILE] [--sources FILE.f] [--cases FILE] [--work DIR]
-#
-# Runs MBIST on the RTL (default) or on a netlist, once with clean macros and
-# once for each macro with one stuck bit. Every run must pass its own checks:
-# the clean run passes all 13 macros, and a faulty run flags exactly its
-# macro at the row of the stuck bit. A case line reads
-# "MACRO PATTERN ROW BIT VALUE", where PATTERN is a substring of the macro
-# instance path.
 
 set -euo pipefail
 
@@ -26,7 +17,7 @@ while [ $# -gt 0 ]; do
     --sources) sources=$2; shift 2 ;;
     --cases) cases=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
-    *) echo "mbist_proof: unknown argument $1" >&2; exit 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--sources FILE.f] [--cases FILE] [--work DIR]" >&2; exit 2 ;;
   esac
 done
 
@@ -85,7 +76,9 @@ file_list=$work/files.f
   echo "$root/sim/mbist/tb_mbist_proof.sv"
 } > "$file_list"
 
-# Default cases: one stuck bit in each macro, rows spread over its depth
+# Place one stuck bit in each macro, rows spread over its depth. A case
+# reads MACRO PATTERN ROW BIT VALUE, and PATTERN is a substring of the
+# instance path of one macro model.
 case_file=$work/cases.txt
 if [ -n "$cases" ]; then
   [ -f "$cases" ] || fail "case file $cases not found"
