@@ -51,10 +51,19 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/3_3_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/3_3_timing_$$mode.log; exit 1; }; \
 	  grep -A3 '^timing' $(LOG_DIR)/3_3_timing_$$mode.log; \
 	done
+	{ grep -hE '^(floorplan|pdn|scan swap|scan stitch|place):|Percentage drop' \
+	    $(LOG_DIR)/2_1_floorplan.log $(LOG_DIR)/2_2_pdn.log $(LOG_DIR)/3_1_scan.log $(LOG_DIR)/3_2_place.log; \
+	  tail -4 $(REPORTS_DIR)/place_cells_by_unit.txt; \
+	  for mode in $(TIMING_MODES); do \
+	    echo "$$mode: $$(cat $(REPORTS_DIR)/3_place_$$mode.wns.txt) $$(cat $(REPORTS_DIR)/3_place_$$mode.tns.txt)"; \
+	    sed -n '1,16p' $(REPORTS_DIR)/3_place_$$mode.endpoints.txt; \
+	  done; } > $(REPORTS_DIR)/3_place_summary.txt
 
 $(RESULTS_DIR)/3_groute.odb: $(STAMPS)/groute.sha
 	$(PNR_CMD) flow/groute.tcl > $(LOG_DIR)/3_4_groute.log 2>&1 || { tail -20 $(LOG_DIR)/3_4_groute.log; exit 1; }
-	grep -E '^groute:|overflow' $(LOG_DIR)/3_4_groute.log
+	grep -iE 'GRT-9038|GRT-9011|^wns|^tns' $(LOG_DIR)/3_4_groute.log
+	python3 flow/congestion_map.py $(RESULTS_DIR)/3_groute.guide $(RESULTS_DIR)/3_place.def \
+	  $(REPORTS_DIR)/3_groute_congestion.png 1200
 
 $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	$(PNR_CMD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
