@@ -49,7 +49,7 @@ FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/floorpl
 SCAN_INPUTS := $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl \
   flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
-GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl
+GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl flow/congestion_map.py
 CTS_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl
 ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb flow/setup.tcl flow/route.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb flow/setup.tcl flow/final.tcl

@@ -9,6 +9,8 @@ link_design atu
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
+report_cells_by_unit $reports/synth_cells_by_unit.txt
+
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set row_height 0.27

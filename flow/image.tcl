@@ -10,8 +10,16 @@ foreach master {fakeram_256x64 fakeram7_64x28 fakeregfile_32x46} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and the chosen layers, without the dense lower wiring
+# Route globally for a congestion map, when one is asked for
 set options {}
+if {[info exists ::env(IMAGE_CONGESTION)]} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -allow_congestion
+  lappend options -display_option [list "Heat Maps/Routing Congestion" true]
+}
+
+# Draw cells and the chosen layers, without the dense lower wiring
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer [expr {$layer in $::env(IMAGE_LAYERS)}]]
 }

@@ -21,13 +21,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: rails, M5 to M7 straps and the M8 and M9 mesh
-# M6 is the only horizontal signal layer over the banks, so its straps stay sparse;
+# M6 straps keep the stock 5.4 um pitch, so that every 6 um tag macro has both nets above it;
 # M8 and M9 carry no signals and take wide, dense straps for the bump current.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0

@@ -28,6 +28,17 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
+report_cells_by_unit $reports/place_cells_by_unit.txt
+
+# Report utilization as cells, taps and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "place: utilization %.1f%% of a %.1f x %.1f um core" [expr {100 * $used / $core_area}] [um [$core dx]] [um [$core dy]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 write_db $results/3_place.odb

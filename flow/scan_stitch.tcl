@@ -69,7 +69,7 @@ foreach item $flops {
   lassign [source_through_buffers [[$inst findITerm D] getNet]] kind source
   if {$kind eq "port"} {
     set first_stage($inst) 1
-  } elseif {$kind eq "cell" && [[$source findITerm CLK] ne "NULL"]} {
+  } elseif {$kind eq "cell" && [$source findITerm CLK] ne "NULL"} {
     if {[clock_root [[$source findITerm CLK] getNet]] ne $clock_of($inst)} {
       set first_stage($inst) 1
     }

@@ -101,6 +101,45 @@ proc clock_root {net} {
   return ""
 }
 
+# Count cells and area by unit, the first one or two levels of instance names
+proc report_cells_by_unit {file_name} {
+  array set count {}
+  array set area {}
+  set flavours [dict create L 0 R 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set levels [split [string map {\\ ""} [$inst getName]] .]
+    if {[llength $levels] == 1} {
+      set unit "(top level)"
+    } elseif {[regexp {^g_} [lindex $levels 0]] && [llength $levels] > 2} {
+      set unit [join [lrange $levels 0 1] .]
+    } else {
+      set unit [lindex $levels 0]
+    }
+    if {![info exists count($unit)]} {
+      set count($unit) 0
+      set area($unit) 0.0
+    }
+    incr count($unit)
+    set area($unit) [expr {$area($unit) + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+    incr total
+  }
+  set out [open $file_name w]
+  puts $out [format "%-28s %8s %10s" unit cells area_um2]
+  foreach unit [lsort [array names count]] {
+    puts $out [format "%-28s %8d %10.1f" $unit $count($unit) $area($unit)]
+  }
+  puts $out [format "%-28s %8d" total $total]
+  dict for {flavour number} $flavours {
+    puts $out [format "threshold %-3s %8d instances, %.1f%%" $flavour $number [expr {100.0 * $number / $total}]]
+  }
+  close $out
+}
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -19,7 +19,8 @@ set prefix $reports/${stage}_$mode
 report_wns -digits 1 > $prefix.wns.txt
 report_tns -digits 1 > $prefix.tns.txt
 report_worst_slack -min -digits 1 > $prefix.hold.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pin} -digits 1 > $prefix.paths.txt
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -fields {slew cap fanout input_pin} -digits 1 > $prefix.paths.txt
+report_checks -path_delay max -group_path_count 300 -sort_by_slack -format end -digits 1 > $prefix.endpoints.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
 check_setup -verbose > $prefix.check_setup.txt

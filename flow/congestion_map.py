@@ -1,0 +1,136 @@
+"""Congestion map from global routing guides.
+
+Each guide box that runs along its layer's direction over more than one gcell adds one
+track of demand to every gcell that it covers; boxes of a single gcell only reach a via
+or a pin. Gcells are summed in tiles of 5 by 5.
+Capacity is the gcell's track count on that layer less the share that the power
+straps and the router's adjustment take. The map shows, for each gcell, the highest
+ratio of demand to capacity over the signal layers, from black (empty) through blue,
+green and yellow to red (full) and white (over).
+
+    python3 flow/congestion_map.py GUIDES DEF OUT.png [WIDTH]
+"""
+
+import re
+import struct
+import sys
+import zlib
+
+# Track pitch in nm, the share of tracks left after straps and the 0.25 adjustment, and direction
+LAYERS = {
+    "M2": (39, 0.75 * 0.93, "h"),
+    "M3": (36, 0.75, "v"),
+    "M4": (48, 0.75, "h"),
+    "M5": (48, 0.75 * 0.96, "v"),
+    "M6": (64, 0.75 * 0.86, "h"),
+    "M7": (64, 0.75 * 0.94, "v"),
+}
+TILE = 5
+
+
+def read_die(def_path):
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                return [int(value) for value in match.groups()]
+    raise SystemExit("no DIEAREA in " + def_path)
+
+
+def read_guides(guide_path):
+    boxes = []
+    with open(guide_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 5 and fields[4] in LAYERS:
+                x0, y0, x1, y1 = (int(value) for value in fields[:4])
+                boxes.append((x0, y0, x1, y1, fields[4]))
+    return boxes
+
+
+def gcell_size(boxes):
+    sizes = {}
+    for x0, y0, x1, y1, _ in boxes:
+        size = min(x1 - x0, y1 - y0)
+        sizes[size] = sizes.get(size, 0) + 1
+    return max(sizes, key=sizes.get)
+
+
+def colour(ratio):
+    if ratio <= 0.0:
+        return (0, 0, 0)
+    if ratio > 1.0:
+        return (255, 255, 255)
+    stops = [(0.0, (0, 0, 60)), (0.4, (0, 80, 255)), (0.6, (0, 200, 0)), (0.8, (255, 230, 0)), (1.0, (255, 0, 0))]
+    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
+        if ratio <= high:
+            share = (ratio - low) / (high - low)
+            return tuple(int(a + share * (b - a)) for a, b in zip(low_rgb, high_rgb))
+    return stops[-1][1]
+
+
+def write_png(path, width, height, rows):
+    raw = b"".join(b"\x00" + bytes(row) for row in rows)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    guide_path, def_path, png_path = sys.argv[1:4]
+    width = int(sys.argv[4]) if len(sys.argv) > 4 else 1200
+    die_x0, die_y0, die_x1, die_y1 = read_die(def_path)
+    boxes = read_guides(guide_path)
+    size = gcell_size(boxes)
+    columns = (die_x1 - die_x0 + size - 1) // size
+    rows = (die_y1 - die_y0 + size - 1) // size
+    print(f"congestion map: {len(boxes)} guides, gcell {size / 1000:.2f} um, {columns} x {rows} gcells")
+
+    # Add each guide's demand to the gcells it covers
+    demand = {layer: [[0] * columns for _ in range(rows)] for layer in LAYERS}
+    for x0, y0, x1, y1, layer in boxes:
+        along = (x1 - x0) if LAYERS[layer][2] == "h" else (y1 - y0)
+        if along <= size:
+            continue
+        for row in range(max(0, (y0 - die_y0) // size), min(rows, (y1 - die_y0 - 1) // size + 1)):
+            for column in range(max(0, (x0 - die_x0) // size), min(columns, (x1 - die_x0 - 1) // size + 1)):
+                demand[layer][row][column] += 1
+
+    # Take the fullest layer of each tile
+    tile_rows = (rows + TILE - 1) // TILE
+    tile_columns = (columns + TILE - 1) // TILE
+    ratio = [[0.0] * tile_columns for _ in range(tile_rows)]
+    for layer, (pitch, free, _) in LAYERS.items():
+        capacity = TILE * TILE * size / pitch * free
+        for tile_row in range(tile_rows):
+            for tile_column in range(tile_columns):
+                used = sum(demand[layer][row][column]
+                           for row in range(tile_row * TILE, min(rows, (tile_row + 1) * TILE))
+                           for column in range(tile_column * TILE, min(columns, (tile_column + 1) * TILE)))
+                ratio[tile_row][tile_column] = max(ratio[tile_row][tile_column], used / capacity)
+    rows, columns = tile_rows, tile_columns
+    fullest = max(max(line) for line in ratio)
+    over = sum(value > 1.0 for line in ratio for value in line)
+    above_90 = sum(value > 0.9 for line in ratio for value in line)
+    print(f"congestion map: fullest tile {100 * fullest:.0f}%, {above_90} tiles above 90%, {over} above 100%")
+
+    # Draw rows from the north edge down
+    scale = max(1, width // columns)
+    image = []
+    for row in reversed(range(rows)):
+        pixels = []
+        for column in range(columns):
+            pixels.extend(colour(ratio[row][column]) * scale)
+        image.extend([pixels] * scale)
+    write_png(png_path, columns * scale, rows * scale, image)
+
+
+if __name__ == "__main__":
+    main()
