@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+# Simulator call for the unknown-output check
+
+set -euo pipefail
+
+file_list=$1
+seed=$2
+netlist=$3
+log=$4
+shift 4
+
+# Four states from X; a netlist runs without its cells' specify blocks
+options=(-f "$file_list" --top tb_xcheck --seed "$seed" --threads 1 --build-threads 2)
+if [ "$netlist" = 1 ]; then
+  options+=(-nospecify)
+fi
+poppy sim "${options[@]}" "$@" > "$log" 2>&1
