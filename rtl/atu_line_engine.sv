@@ -276,7 +276,11 @@ module atu_line_engine (
 
   // Wait one cycle in READ_REQUEST so that the write-back match sees the new line
   always_ff @(posedge clk) begin
-    request_checked <= state == READ_REQUEST;
+    if (rst) begin
+      request_checked <= 1'b0;
+    end else begin
+      request_checked <= state == READ_REQUEST;
+    end
   end
 
   // Hold the line, victim and walk position
