@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# Simulator call for the scan shift check
+
+set -euo pipefail
+
+file_list=$1
+seed=$2
+log=$3
+shift 3
+
+# Run the netlist from X without its cells' specify blocks
+poppy sim -f "$file_list" --top tb_scan_shift --seed "$seed" --threads 1 --build-threads 2 -nospecify \
+  +seed="$seed" "$@" > "$log" 2>&1
