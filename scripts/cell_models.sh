@@ -20,9 +20,10 @@ fi
 awk '/^primitive/,/^endprimitive/' "$cell_dir"/asap7sc7p5t_*_RVT_*.v |
   awk '/^primitive/ { name = $2; sub(/[ (].*/, "", name); keep = !(name in seen); seen[name] = 1 } keep' > "$output.tmp"
 
-# Copy the RVT modules for the LVT and SLVT names too, because the kit models RVT only
+# Copy the RVT modules for the LVT and SLVT names too, because the kit models RVT only;
+# the kit's empty modules stand for the tap, filler and decap cells
 for suffix in R L SL; do
-  awk '/^`timescale/ { print } /^module/,/^endmodule/' "$cell_dir"/asap7sc7p5t_*_RVT_*.v |
+  awk '/^`timescale/ { print } /^module/,/^endmodule/' "$cell_dir"/asap7sc7p5t_*_RVT_*.v "$cell_dir"/empty.v |
     sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$suffix/g" >> "$output.tmp"
 done
 mv "$output.tmp" "$output"

@@ -15,4 +15,15 @@ xcheck: xcheck-rtl xcheck-synth
 xcheck-selftest:
 	scripts/xcheck.sh --selftest --work build/xcheck/selftest
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest
+# Shift through every scan chain of the stitched netlist, against the chain definition of the flow
+SCAN_NETLIST ?= $(CURDIR)/build/atu/3_place.v
+SCAN_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
+
+scan-shift:
+	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/check
+
+# The shift must fail against a definition with one flop taken out
+scan-shift-selftest:
+	scripts/scan_shift.sh --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/selftest
+
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-shift scan-shift-selftest

@@ -1,0 +1,375 @@
+// Scan shift through every chain
+
+`timescale 1ns/1ps
+
+module tb_scan_shift;
+
+  localparam int CHAINS = 16;
+  localparam real SHIFT_HALF = 5.0;
+  localparam real SAMPLE_BEFORE_EDGE = 1.0;
+  localparam real TCK_HALF = 20.0;
+  localparam real TAP_RESET_NS = 10.0;
+  localparam logic [2:0] IR_SCAN_MODE = 3'b100;
+  localparam int FLUSH_MARGIN = 16;
+  localparam int REPORT_LIMIT = 20;
+
+  logic clk;
+  logic axi_clk;
+  logic tck;
+  logic rst_n;
+  logic axi_rst_n;
+  logic trst_n;
+
+  logic         req_valid;
+  logic         req_ready;
+  logic [31:0]  req_addr;
+  logic [1:0]   req_sector;
+  logic [2:0]   req_op;
+  logic [2:0]   req_format;
+  logic [3:0]   req_word_mask;
+  logic [7:0]   req_half_mask;
+  logic [255:0] req_operand;
+  logic [255:0] req_compare;
+  logic [11:0]  req_tag;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [255:0] rsp_old;
+  logic [11:0]  rsp_tag;
+  logic [3:0]   rsp_status;
+  logic         l2_rd_valid;
+  logic         l2_rd_ready;
+  logic [31:0]  l2_rd_addr;
+  logic         l2_fill_valid;
+  logic         l2_fill_ready;
+  logic [31:0]  l2_fill_addr;
+  logic [1:0]   l2_fill_beat;
+  logic [255:0] l2_fill_data;
+  logic         l2_wb_valid;
+  logic         l2_wb_ready;
+  logic [31:0]  l2_wb_addr;
+  logic [1:0]   l2_wb_beat;
+  logic [255:0] l2_wb_data;
+  logic         l2_wb_done;
+  logic         l2_idle;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  atu dut (.*);
+
+  // Hold every functional input at its idle value, with all clocks stopped
+  initial begin
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    tck = 1'b0;
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    trst_n = 1'b1;
+    req_valid = 1'b0;
+    req_addr = '0;
+    req_sector = '0;
+    req_op = '0;
+    req_format = '0;
+    req_word_mask = '0;
+    req_half_mask = '0;
+    req_operand = '0;
+    req_compare = '0;
+    req_tag = '0;
+    rsp_ready = 1'b1;
+    l2_rd_ready = 1'b1;
+    l2_fill_valid = 1'b0;
+    l2_fill_addr = '0;
+    l2_fill_beat = '0;
+    l2_fill_data = '0;
+    l2_wb_ready = 1'b1;
+    l2_wb_done = 1'b0;
+    l2_idle = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  // Step the TAP once
+  task automatic tap_step(input logic tms_value, input logic tdi_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_HALF);
+    tck = 1'b1;
+    #(TCK_HALF);
+    tck = 1'b0;
+  endtask
+
+  // Load an instruction from Run-Test/Idle and return there
+  task automatic tap_instruction(input logic [2:0] code);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      tap_step(i == 2, code[i]);
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  // Chain definition: flops and lockup latches of each chain, from the file given by +chains=
+  int chain_flops [CHAINS];
+  int chain_lockups [CHAINS];
+  int longest;
+  int shortest;
+  int shift_cycles;
+  int probe_cycle;
+
+  task automatic read_chains();
+    string path;
+    int    fd;
+    int    chain;
+    int    flops;
+    int    lockups;
+    int    seen;
+    if (!$value$plusargs("chains=%s", path)) begin
+      $error("no chain definition given (+chains=FILE)");
+      $finish;
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $error("cannot open %s", path);
+      $finish;
+    end
+    seen = 0;
+    while ($fscanf(fd, "%d %d %d", chain, flops, lockups) == 3) begin
+      if (chain < 0 || chain >= CHAINS || flops < 1) begin
+        $error("bad chain line %0d %0d %0d in %s", chain, flops, lockups, path);
+        $finish;
+      end
+      chain_flops[chain] = flops;
+      chain_lockups[chain] = lockups;
+      seen++;
+    end
+    $fclose(fd);
+    if (seen != CHAINS) begin
+      $error("%0d chains in %s, expected %0d", seen, path, CHAINS);
+      $finish;
+    end
+  endtask
+
+  // Pseudo-random scan data, one xorshift word a cycle
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Bits applied to each chain, by shift cycle
+  bit applied [CHAINS][$];
+  int cycle;
+  int mismatches;
+  int unknowns;
+  int checked_bits;
+  int chain_checked [CHAINS];
+  int chain_errors [CHAINS];
+  int probe_errors;
+  int flops_probed;
+  int lockups_probed;
+
+  // Draw the next bit of every chain
+  task automatic apply_bits();
+    random_state = next_random(random_state);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      applied[chain].push_back(random_state[chain]);
+      scan_in[chain] = random_state[chain];
+    end
+  endtask
+
+  // After shift edge cycle, the flop at a position holds the bit applied position edges earlier,
+  // inverted once for each flop before it, and shows the complement at QN
+  function automatic logic expected_qn(input int chain, input int position);
+    int source;
+    source = cycle - position;
+    if (source < 0) begin
+      return 1'bx;
+    end
+    return !(applied[chain][source] ^ position[0]);
+  endfunction
+
+  task automatic check_flop(input int chain, input int position, input string name, input logic qn);
+    logic expected;
+    flops_probed++;
+    expected = expected_qn(chain, position);
+    if (qn !== expected) begin
+      probe_errors++;
+      if (probe_errors <= REPORT_LIMIT) begin
+        $display("chain %0d flop %0d (%s): QN %b, expected %b", chain, position, name, qn, expected);
+      end
+    end
+  endtask
+
+  // A lockup latch passes the QN of the flop before it while the clock is low
+  task automatic check_lockup(input int chain, input int position, input string name, input logic q);
+    logic expected;
+    lockups_probed++;
+    expected = expected_qn(chain, position);
+    if (q !== expected) begin
+      probe_errors++;
+      if (probe_errors <= REPORT_LIMIT) begin
+        $display("chain %0d lockup after flop %0d (%s): Q %b, expected %b", chain, position, name, q, expected);
+      end
+    end
+  endtask
+
+`include "scan_probes.svh"
+
+  // After shift edge cycle, scan_out shows the bit applied flops - 1 edges earlier, inverted once per flop
+  task automatic check_outputs();
+    int source;
+    logic expected;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      source = cycle - (chain_flops[chain] - 1);
+      if (source < 0) begin
+        continue;
+      end
+      expected = applied[chain][source] ^ chain_flops[chain][0];
+      checked_bits++;
+      chain_checked[chain]++;
+      if ($isunknown(scan_out[chain])) begin
+        unknowns++;
+      end
+      if (scan_out[chain] !== expected) begin
+        mismatches++;
+        chain_errors[chain]++;
+        if (mismatches <= REPORT_LIMIT) begin
+          $display("[%0t] scan_out[%0d] %b after shift %0d, expected %b (bit %0d of scan_in)", $time, chain,
+                   scan_out[chain], cycle + 1, expected, source);
+        end
+      end
+    end
+  endtask
+
+  int seed;
+
+  initial begin
+    read_chains();
+    longest = 0;
+    shortest = chain_flops[0];
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (chain_flops[chain] > longest) begin
+        longest = chain_flops[chain];
+      end
+      if (chain_flops[chain] < shortest) begin
+        shortest = chain_flops[chain];
+      end
+      chain_checked[chain] = 0;
+      chain_errors[chain] = 0;
+    end
+    shift_cycles = 2 * longest + FLUSH_MARGIN;
+    probe_cycle = longest + FLUSH_MARGIN / 2;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    mismatches = 0;
+    unknowns = 0;
+    checked_bits = 0;
+    probe_errors = 0;
+    flops_probed = 0;
+    lockups_probed = 0;
+    $display("chains of %0d to %0d flops, %0d shift cycles", shortest, longest, shift_cycles);
+
+    // Clear the TAP and select SCAN_MODE
+    #(TCK_HALF);
+    trst_n = 1'b0;
+    #(TAP_RESET_NS);
+    trst_n = 1'b1;
+    #(TCK_HALF);
+    tap_step(1'b0, 1'b0);
+    tap_instruction(IR_SCAN_MODE);
+    #(TCK_HALF);
+    $display("[%0t] SCAN_MODE loaded through the TAP", $time);
+
+    // Test mode holds the handshake outputs low even with the core state unknown
+    if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || l2_rd_valid !== 1'b0 || s_axi_arready !== 1'b0) begin
+      $display("SCAN FAIL: handshake outputs %b%b%b%b in test mode, expected 0000",
+               req_ready, rsp_valid, l2_rd_valid, s_axi_arready);
+      $error("test mode not seen at the outputs");
+      $finish;
+    end
+    $display("[%0t] test mode holds the handshake outputs low", $time);
+
+    // Shift with scan_en high, clk and axi_clk in phase at 100 MHz; scan_in changes on the falling edge
+    scan_en = 1'b1;
+    apply_bits();
+    #(SHIFT_HALF);
+    for (cycle = 0; cycle < shift_cycles; cycle++) begin
+      clk = 1'b1;
+      axi_clk = 1'b1;
+      #(SHIFT_HALF);
+      clk = 1'b0;
+      axi_clk = 1'b0;
+      apply_bits();
+      #(SHIFT_HALF - SAMPLE_BEFORE_EDGE);
+      check_outputs();
+      if (cycle == probe_cycle) begin
+        check_all_flops();
+        $display("[%0t] after shift %0d: %0d flops and %0d lockup latches probed, %0d wrong", $time, cycle + 1,
+                 flops_probed, lockups_probed, probe_errors);
+      end
+      if (cycle % 200 == 199) begin
+        $display("[%0t] shift %0d: %0d bits checked at scan_out, %0d wrong", $time, cycle + 1, checked_bits,
+                 mismatches);
+      end
+      #(SAMPLE_BEFORE_EDGE);
+    end
+    scan_en = 1'b0;
+
+    // Report each chain
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %2d: %0d flops, %0d lockup, %0d bits checked, %0d wrong", chain, chain_flops[chain],
+               chain_lockups[chain], chain_checked[chain], chain_errors[chain]);
+    end
+    if (mismatches > 0 || probe_errors > 0 || flops_probed == 0 || checked_bits == 0) begin
+      $display("SCAN FAIL: %0d of %0d bits wrong at scan_out (%0d unknown), %0d of %0d probes wrong", mismatches,
+               checked_bits, unknowns, probe_errors, flops_probed + lockups_probed);
+      $error("scan shift does not match the chain definition");
+    end else begin
+      $display("SCAN PASS: %0d bits checked at scan_out over %0d chains, %0d flops and %0d lockup latches probed",
+               checked_bits, CHAINS, flops_probed, lockups_probed);
+    end
+    $finish;
+  end
+
+endmodule
