@@ -1,0 +1,857 @@
+===========================
+Topminnow-ATU specification
+===========================
+
+Topminnow-ATU is the typed atomic compare-exchange unit of a GPU memory
+partition. One unit sits beside each L2 slice, and the GPU has 48 of them. The
+unit executes 64-bit and packed-format image atomics at the memory side, so
+the shader cores never pull the line. It keeps its own 16 KB line store,
+applies the operation in four lanes, writes the new words back into the store
+and returns the old values. Misses are filled from the L2 slice, and dirty
+lines are written back to it.
+
+The block is one flat level named ``atu`` in ASAP7. It runs at 900 MHz and
+holds about 50,000 cell instances and 13 SRAM macros. Its ports, registers and
+the order of events at each of them are given in the interface specification.
+This document gives the function, the pipeline, the test features, the
+floorplan, the power grid and the timing budgets, and derives the main sizes.
+
+Function
+========
+
+A request names one 32-byte sector of a 128-byte line and up to four 64-bit
+words in it. Word *j* of a request is word 4·\ *s* + *j* of the line, where *s*
+is the sector. The unit looks the line up, reads the enabled words, applies
+the operation to every channel of each word, writes the results and returns
+the old words with the request's tag and a status.
+
+Line store
+----------
+
+The store holds 128 lines of 128 bytes in 64 sets of two ways. Bits [5:0] of
+the line address select the set and bits [31:6] are the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - Macro
+     - Count
+     - Use
+     - Organization
+   * - ``fakeram_256x64``
+     - 8
+     - data banks
+     - word *w* of a line in bank *w* mod 8, at row {way, set, *w*/8}
+   * - ``fakeram7_64x28``
+     - 2
+     - tags, one macro per way
+     - row = set, holding {valid, dirty, tag[25:0]}
+   * - ``fakeregfile_32x46``
+     - 3
+     - parked operands
+     - one 138-bit row per queue entry across the three macros: operand 64,
+       compare 64, op 3, format 3, half mask 2, word 2
+
+Lane *j* of sector *s* reads bank 4·(*s* mod 2) + *j*. The four words of a
+request therefore lie in four different banks, and lane *j* only ever uses
+banks *j* and 4 + *j*. Every macro sits behind a wrapper that holds the MBIST
+multiplexer on each input pin and forces the chip enable low while
+``scan_en`` is high. The macros power up with random contents, which is why
+the tag sweep described below follows every reset.
+
+Operations and formats
+----------------------
+
+A lane decodes one stored 64-bit word into channels by format, applies the
+operation to each channel with the old value *o*, the operand *a* and the
+compare value *c*, and encodes the result. Channel 0 sits at the low bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 44
+
+   * - Code
+     - Format
+     - Channels
+     - Texel width
+     - Legal operations
+   * - 0
+     - R64UI
+     - 1 × 64
+     - 64
+     - all eight
+   * - 1
+     - R32UI
+     - 2 × 32
+     - 32
+     - all eight
+   * - 2
+     - R32SI
+     - 2 × 32
+     - 32
+     - all eight
+   * - 3
+     - R32F
+     - 2 × 32
+     - 32
+     - CMPXCHG, XCHG, ADD, MIN, MAX
+   * - 4
+     - RG16F
+     - 4 × 16
+     - 32
+     - CMPXCHG, XCHG, ADD, MIN, MAX
+   * - 5
+     - RGBA16F
+     - 4 × 16
+     - 64
+     - CMPXCHG, XCHG, ADD, MIN, MAX
+   * - 6
+     - RGBA8 UNORM
+     - 8 × 8
+     - 32
+     - CMPXCHG, XCHG, ADD, MIN, MAX
+   * - 7
+     - RGBA8 SNORM
+     - 8 × 8
+     - 32
+     - CMPXCHG, XCHG, ADD, MIN, MAX
+
+The operation codes are 0 CMPXCHG, 1 XCHG, 2 ADD, 3 MIN, 4 MAX, 5 AND, 6 OR
+and 7 XOR. Each channel gets the following new value:
+
+* CMPXCHG writes *a* where *o* equals *c* bit for bit, and keeps *o*
+  otherwise. Floats are compared as bits, so +0 and −0 differ and a NaN equals
+  a NaN with the same bits.
+* XCHG writes *a*.
+* ADD wraps modulo 2\ :sup:`64` for R64UI and modulo 2\ :sup:`32` for R32UI
+  and R32SI. For the float and normalized formats see the next two sections.
+* MIN and MAX compare unsigned for R64UI, R32UI and UNORM, and as two's
+  complement for R32SI and SNORM. Floats follow the rules below.
+* AND, OR and XOR work bit by bit, and exist for the integer formats only.
+
+A word *j* is written only when bit *j* of the word mask is set and the status
+is OK. For the formats with 32-bit texels, texel *k* of word *j* changes only
+where bit 2·\ *j* + *k* of the half mask is set, and the other texel keeps its
+old bits. The half mask is ignored for R64UI and RGBA16F.
+
+Float add
+---------
+
+FP32 (R32F) and FP16 (RG16F, RGBA16F) add follow IEEE 754 binary32 and
+binary16 with these rules:
+
+* The sum is rounded to nearest, ties to even.
+* Subnormal inputs are used as they are, and subnormal results are kept. No
+  value is flushed to zero.
+* A sum too large for the format becomes infinity of its sign.
+* A NaN in either input, or the sum of two infinities of opposite sign, gives
+  the canonical quiet NaN: 0x7FC00000 for FP32 and 0x7E00 for FP16. Input NaN
+  payloads are not kept.
+* An exact zero sum is +0, unless both inputs are −0, which gives −0.
+
+Float min and max
+-----------------
+
+MIN and MAX on floats follow IEEE minNum and maxNum. Where exactly one input
+is a NaN, the result is the other input, bit for bit. Where both are NaN, the
+result is the canonical quiet NaN. −0 counts as below +0, so MIN of +0 and −0
+is −0 and MAX is +0, in either order. Infinities order as usual.
+
+Normalized add
+--------------
+
+UNORM add is an unsigned 8-bit sum saturated to [0, 255]. SNORM add is a
+signed sum clamped to [−127, 127]. ADD therefore never produces −128 (0x80),
+although a stored −128 is read as −128, and MIN or MAX can return it.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - the operation was applied
+   * - 1
+     - ILLEGAL
+     - the operation is not legal for the format
+   * - 2
+     - DISABLED
+     - the format's bit in FORMAT_ENABLE is clear
+
+DISABLED takes precedence over ILLEGAL. A request with status 1 or 2 goes
+through the pipeline like any other, may cause a fill, returns the old words
+that it read and writes nothing. Each such response adds one to the matching
+error counter as soon as the response is formed, even if a core reset later
+drops it before the handshake. A request with an empty word mask is legal,
+returns zero old words with the status that the same rules give, and writes
+nothing. The response returns the whole old word for every word in the mask,
+whatever the half mask says, and zero for the other words.
+
+Pipeline
+========
+
+Slots
+-----
+
+The data banks alternate between a read cycle and a write cycle, so every
+word of a request is read and written back on single-port banks. A slot
+starts on every other ``clk`` edge. Call the edge at which a request is
+accepted edge 0. Slots start on even edges, the banks are read on even edges
+and written on odd edges, and the tag macros are read on odd edges and written
+on even edges.
+
+Each slot has one owner: the line engine, a retry from the queue or a new
+request. The owner is chosen in the cycle before the slot starts, from
+registered state only, in that order of priority. ``req_ready`` is a register
+output, and it is high only in a cycle whose closing edge starts a slot owned
+by a new request. A new request is admitted only if both of these hold:
+
+* the response FIFO has a credit for every request in flight and for this one.
+* the park buffer and the queue have room reserved for every word of each
+  accepted request that can still park, and for the words of this one.
+
+``req_ready`` is also low while the core is in reset, while it sweeps the
+tags, while it drains for a flush or for MBIST, and during MBIST. Once a
+request has been accepted, nothing delays it: the pipeline never stalls S0 or
+S1, and a request that cannot proceed parks instead.
+
+Stage map
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 18 58
+
+   * - Stage
+     - Edge or cycle
+     - Place
+     - Work
+   * - IN
+     - edge 0
+     - west edge
+     - request register, with no logic in front of it
+   * - S0
+     - cycle 0
+     - west band
+     - overlap check of line, sector and word against the queue, the park and
+       retry buffers and the request one slot ahead, and tag read address to
+       both tag macros, which read at edge 1
+   * - S1
+     - cycle 1
+     - west band
+     - tag compare, hit and way, status, park decision on overlap or miss, and
+       bank address and enables through the MBIST multiplexers for the read at
+       edge 2
+   * - S2
+     - cycle 2
+     - bank columns
+     - bank read data through the bank-to-lane multiplexer (lane *j* takes
+       bank *j* or 4 + *j*)
+   * - L1
+     - edge 3, cycle 3
+     - lane strips
+     - lane input register, then decode, integer operations, float exponent
+       compare, alignment and add
+   * - L2
+     - edge 4, cycle 4
+     - lane strips
+     - float normalization and rounding, result select, encode, write data to
+       the bank pins
+   * - WB
+     - edge 5
+     - bank columns
+     - bank write
+   * - R
+     - edge 6
+     - east band
+     - response register, then the response FIFO and the output register
+
+A request therefore meets another in the banks only when that one is a slot
+ahead. That request is in S2 while the new one is in S0, and it writes at edge
+5 of its own slot, one edge after the new request reads at edge 4 of its own.
+The overlap check exists for this case.
+
+Hit latency
+-----------
+
+The latency of a request is the number of ``clk`` cycles from its acceptance
+edge (``req_valid`` and ``req_ready`` high) to the edge at which its response
+is taken (``rsp_valid`` and ``rsp_ready`` high). On an uncontended hit with
+``rsp_ready`` held high the latency is exactly 7 cycles, whatever fills,
+parks, retries or flush traffic surround it. An uncontended hit is a request
+that hits, overlaps no parked or earlier request on a word, and finds the
+response FIFO empty of older responses. The requirements allow at most 11, and
+the partition's return path counts on the figure being fixed. The testbench
+asserts it for every uncontended hit in every run (``FIGURE
+hit_latency_cycles``).
+
+With ``rsp_ready`` high the unit answers one request every two cycles, so a
+four-word request every two cycles is the sustained throughput on hits
+(``FIGURE cycles_per_request``, at most 2.0).
+
+Overlap, park and retry
+-----------------------
+
+Two requests overlap when they name the same line, the same sector and at
+least one common word, counting only words whose mask bits are set. In S0 a
+new request is compared with every parked request, the words in the park and
+retry buffers, and the request one slot ahead. A retry is compared only with
+the parked requests older than itself and with the request one slot ahead.
+Seventeen comparators see the registered address in this one cycle, so the
+address register is copied for the fan-out, and the park decision is
+registered before it drives the queue and the pipeline valids.
+
+A request parks at edge 2 of its slot when it overlaps an older request that
+has not yet written, or when it misses. A request without words never parks.
+The words go first into the park buffer, which is made of flops and holds two
+four-word requests, and from there into the queue macros one row per cycle,
+since each macro has one write port. Parking therefore runs at one four-word
+request every four cycles on average. Admission reserves room in the park
+buffer and in the queue for the request in S0, which can still park, and for
+the new one, so a park never holds a slot or delays a later hit. A park
+buffer of one request would lower ``req_ready`` in every other slot even with
+an empty queue, and halve the throughput. A parked request gives back its
+response credit until it retries.
+
+Only the oldest parked request retries, once all its words are in the queue
+and its line is valid. Its rows are read into the retry buffer, also of flops,
+before it claims a slot. It keeps its queue entry until it passes S1 as a
+hit, and a retry that parks again keeps its age. Letting younger requests
+retry first can livelock, and this rule also means that a request never passes
+an older parked request that overlaps it. The order between requests that do
+not overlap is free. A retry goes through S0 to R like a new request.
+
+Line engine
+===========
+
+The line engine fills one line at a time, and only for the oldest parked
+request when its line is missing, so a filled line stays until that request
+has used it. The engine owns the slots that it claims, and takes these steps:
+
+#. It chooses the victim way. An invalid way is taken first, way 0 before
+   way 1. Where both are valid, a round-robin bit of the set chooses, and
+   flips on each use.
+#. It reads the victim's dirty bit at edge 1 of its own slot and writes the
+   victim's tag invalid at edge 2. From then on a request to the victim line
+   misses and parks. A hit sets the dirty bit at edge 2 of its slot, so the
+   engine sees every hit that came before.
+#. If the victim is dirty, it reads the 16 words in two later read slots
+   (eight banks in each) and sends them to the L2 as four write-back beats.
+   Beat *b* carries words 4·\ *b* to 4·\ *b* + 3. A request that saw the tag
+   valid started at least one slot before the invalidation, and has written
+   its words before the first of these reads, so no further wait is needed.
+#. It requests the new line from the L2, but never while a write-back of that
+   same line still waits for its ``l2_wb_done``. The L2 may therefore serve
+   reads and write-backs in any order and never returns a line older than one
+   that the unit has written.
+#. It writes the four fill beats at edge 5 of four fill slots, each beat into
+   four banks. It writes the tag valid and clean at the first even edge after
+   the last fill write, never at the tag edge of a fill slot, so no request
+   can hit the line before all of its words are in the banks.
+
+``l2_wb_done`` carries no address. The unit keeps its pending write-backs in
+order and matches each pulse to the oldest. Fill beats that carry another line
+address, or a beat number that has already arrived, are accepted and dropped.
+Once admission runs, such a beat can only come from a faulty L2, so the check
+is a second line of defence. The real protection after a core reset is the
+wait for ``l2_idle``, because a beat with the expected address can still be
+left over from a read issued before the reset. The L2 protocol and its
+ordering rules are given in the interface specification.
+
+A hit to a line that the engine is not touching is never delayed by the
+engine, since the slot choice is made before acceptance.
+
+Flush
+-----
+
+A flush is started by writing the FLUSH bit over AXI. The unit stops
+admission, lets every accepted and parked request complete, then walks all
+128 lines with the line engine. Every dirty line is written back, and every
+line is made invalid. The flush ends once every write-back has received its
+``l2_wb_done``. FLUSH_BUSY is set from the start until that point, and
+admission resumes when it clears. A flush written while one is running is
+ignored, and one written while the core is in reset is refused. A flush
+written during the tag sweep starts after the sweep.
+
+Tag sweep
+---------
+
+After every release of the core reset, after leaving scan mode and after
+MBIST, the engine writes both tag macros invalid, one row of each on each of
+64 even edges, so the sweep takes 128 cycles. During and after the sweep it
+keeps ``l2_fill_ready`` high and drops every fill beat, ignores
+``l2_wb_done``, and waits for ``l2_idle``. Admission starts only once the
+sweep is complete and ``l2_idle`` has been seen high. ``req_ready`` therefore
+stays low for at least 128 cycles after the release.
+
+Resets
+======
+
+The unit has three resets, all active low. Each domain keeps working while
+another is in reset, and no port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles (4.44 ns)
+     - clears the pipeline, queue, line engine, response FIFO, counters,
+       flush state and MBIST results, drops requests in flight, parked
+       requests, responses not yet taken and every line in the store, and
+       ends with the tag sweep
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 4 ``axi_clk`` cycles (8.89 ns)
+     - clears the AXI slave, drops a transfer in progress and sets
+       FORMAT_ENABLE back to all formats enabled
+   * - ``trst_n``
+     - ``tck``
+     - 10 ns
+     - clears the TAP asynchronously, selects IDCODE and clears
+       ``test_mode``, also with ``tck`` stopped
+
+``rst_n`` and ``axi_rst_n`` are asserted and released through a two-flop
+synchronizer in their own clock domain. Both edges are synchronized, so the
+reset reaches every register on a clock edge and never inside its setup
+window. The registers use a synchronous reset from the synchronizer output,
+because the kit's scan flops have no asynchronous reset. One edge with the
+synchronized reset high clears every register of the domain, pipeline
+valids, queue, handshakes and all.
+
+The minimum low time of these two resets follows from that path. The first
+synchronizer flop may miss the falling edge of the pin by one cycle, the
+synchronizer takes two more, and the registers clear on the next edge. Four
+cycles of the domain's clock cover these steps. At that length the
+synchronized core reset stays high for at least three ``clk`` cycles, which is
+longer than the two ``clk`` cycles of any command pulse from the AXI domain,
+so no such pulse can start before a core reset and still be seen after it.
+The tag sweep and the wait for ``l2_idle`` then clear the L2 side.
+
+``trst_n`` needs no clock. Its 10 ns covers the distribution of the reset net
+to every TAP register and to ``test_mode``, which the constraints bound to
+that figure, and the cells' own minimum pulse width many times over. A reset
+of the TAP alone does not stop an MBIST run that has started, and leaves its
+results readable.
+
+A core reset alone keeps the AXI slave working. While the core is in reset,
+STATUS.CORE_IN_RESET reads 1, the counters read 0, and writes of CONTROL or
+of a counter are refused. An AXI reset alone leaves the core, its counters
+and a running flush untouched.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk``
+     - 900 MHz
+     - core clock, period 1.111 ns
+   * - ``axi_clk``
+     - 450 MHz
+     - made by the partition by dividing ``clk`` by two, so its rising edges
+       coincide with every other ``clk`` rising edge
+   * - ``tck``
+     - 25 MHz
+     - TAP clock, asynchronous to both
+
+``axi_clk`` enters on its own port, but it is timed as a clock generated from
+the ``clk`` port and divided by two. Its source latency covers the divider's
+clock-to-output delay outside the block, 37 ps at the fast corner to 89 ps at
+the slow one. Both clocks are therefore timed together, and AXI and core
+registers exchange data without synchronizers. The block balances the
+``axi_clk`` tree to the insertion delay of the ``clk`` tree, and the
+integration notes publish both insertion delays from the routed block. The
+only crossings are between ``tck`` and ``clk`` (``mbist_go``, the MBIST status
+and ``test_mode``) and the asynchronous reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - functional traffic at 900 MHz, ``scan_en`` low, ``test_mode`` low
+   * - ``shift``
+     - scan shift with ``scan_en`` and ``test_mode`` high, ``clk`` and
+       ``axi_clk`` driven by the tester at 100 MHz, ``tck`` idle
+   * - ``mbist``
+     - MBIST running at 900 MHz on all 13 macros
+
+Test
+====
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 state machine on ``tck`` with a 3-bit instruction
+register, following the structure of the reference BSDL model of the part's
+1149.1 port (sections INSTRUCTION_OPCODE and IDCODE_REGISTER). The instruction
+register captures 001 and holds IDCODE after Test-Logic-Reset. BYPASS is the
+all-ones code, and every code without a function selects BYPASS. Three user
+instructions start MBIST, read its status and enter scan mode. ``tdo`` changes
+on the falling edge of ``tck``. The TAP is not scanned, and ``trst_n`` clears
+its registers and ``test_mode`` directly. The codes, the IDCODE value and the
+data register layouts are given in the interface specification.
+
+MBIST_START sets a flag in the ``tck`` domain when the state machine enters
+Run-Test/Idle with that instruction loaded. The flag stays set until another
+instruction is updated or the TAP is reset, and the core sees its rising edge
+through a two-flop synchronizer. MBIST_STATUS captures the status register.
+Its done bit crosses to ``tck`` through a two-flop synchronizer, and the other
+fields are static once done is set, so they are read only after it.
+
+SCAN_MODE drives ``test_mode`` from Update-IR until another instruction is
+updated or the TAP is reset. While ``test_mode`` is high:
+
+* both reset synchronizers are bypassed, so ``rst_n`` and ``axi_rst_n`` reset
+  their domains directly from the pins,
+* every macro's chip enable is held low while ``scan_en`` is high,
+* every valid and ready output is held low.
+
+When ``test_mode`` falls, the core and the AXI domain both stay in reset,
+with their valid and ready outputs low, until ``rst_n`` and ``axi_rst_n``
+respectively have been pulsed low. You must pulse both. Two flops that are not
+scanned hold this state: ``test_mode`` sets them asynchronously and each
+domain's reset clears its own.
+
+MBIST
+-----
+
+One March C- controller in the ``clk`` domain tests all 13 macros at once at
+900 MHz. It runs the elements {up w0} {up r0, w1} {up r1, w0} {down r0, w1}
+{down r1, w0} {up r0} with solid backgrounds from one shared 8-bit address
+counter. Each macro takes part only at the addresses below its depth (256, 64
+and 32 rows). Each wrapper compares its own read data, and keeps a fail flag
+and the first failing address.
+
+A run has these phases:
+
+#. The synchronized rising edge of the MBIST_START flag asks the core to
+   stop. Admission stops, and every accepted and parked request completes.
+#. The store is flushed as by the FLUSH command, so no dirty line is lost.
+#. MBIST takes the macros and runs. It destroys the contents of every macro.
+#. The tag sweep runs, and admission resumes after it.
+
+The results stay until the next start or core reset. March C- makes 10
+operations at each of 256 addresses, so a run takes a little over 2,560
+cycles. The exact count is to be measured. The macro numbering of the status
+register is given in the interface specification. The proof runs MBIST on the
+final netlist once clean, when every macro must pass, and then once for each
+macro with a stuck bit injected into its model, when exactly that macro must
+fail at the first address that holds the bit.
+
+Scan
+----
+
+Every core and AXI register becomes a scan flop after synthesis. The TAP and
+the two hold flops of the test mode are not scanned. Clock gates are ICG
+cells behind a wrapper, with ``scan_en`` as their test enable.
+
+* There are 16 chains, stitched by placement after a first global placement.
+* The longest chain is at most 2% longer than the shortest.
+* A lockup latch (``DLLx1``) sits at every change between ``clk`` and
+  ``axi_clk`` in a chain.
+* A chain is stitched within one region of the floorplan and never hops
+  across a bank column, to avoid wires over the banks.
+* No chain ends on the first flop of a synchronizer.
+
+ASAP7's scan flop has only an inverted output, so the chains invert. The flow
+writes the chain definitions (order, scan-in, scan-out and lockup latches) as a
+hand-off file.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The plan's cell estimate is 10,000 scan flops (3,650 µm²), 40,000 other cells
+(2,800 µm²) and 1,100 flops of park and retry buffers (400 µm²), with 15% added
+by repair and the clock tree, which gives 7,880 µm². The macros take 6,100
+µm² (eight banks of 16.72 × 42.0 µm, two tag macros of 14.63 × 6.0 µm and three
+queue macros of 6.08 × 16.8 µm). At 53% utilization the core needs
+(7,880 + 6,100) / 0.53 = 26,380 µm². At 1.5:1 this is a core of about
+199 × 133 µm, long in the west-east direction.
+
+The flow sizes the core in the same way from the synthesized netlist, with
+flops counted as their scan twins and one well tap per 25 µm of row, and
+rounds it to whole rows and sites. The trial netlist gives 8,404 µm² of cells
+after the scan swap, hence a core of 204.1 × 136.1 µm. The outline is fixed at
+RTL freeze.
+
+Regions
+-------
+
+Every signal pin of a data bank lies on one 42 µm edge, on M4. The banks stand
+in four columns. Column *j* holds bank *j* above bank 4 + *j*, mirrored so
+that their pins face east into lane strip *j*, so bank data never crosses
+another bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - west band, 35 µm
+     - request pins and input register, S0 and S1 logic, queue flops, park and
+       retry buffers, with the three queue macros and the two tag macros
+       stacked against the west edge, pins facing east
+   * - columns and lane strips
+     - column 0, lane 0, column 1, lane 1, column 2, lane 2, column 3 and
+       lane 3, each column 16.72 µm wide and each strip a quarter of the
+       remaining width (about 23 µm in the trial floorplan)
+   * - east band, 10 µm
+     - response register, response FIFO and output register at the east edge
+   * - north strip
+     - L2 beat registers and the line engine, whose fill and write-back words
+       run to and from the lane strips on M5 and M7
+   * - south strip
+     - AXI slave, TAP, MBIST controller, scan ports, clock and reset pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - west
+     - request port
+   * - east
+     - response port, toward the return crossbar
+   * - north
+     - L2 port
+   * - south
+     - AXI4-Lite, TAP, scan, clocks and resets
+
+Signals are routed on M1 to M7, and M8 and M9 carry only power. The macros
+block M1 to M4, so wires cross them on M5 to M7, and M6 is the only horizontal
+layer over them. The macros' clock pins are disconnected before clock tree
+synthesis and joined to the register tree after it, with their arrival within
+30 ps of the flops they exchange data with.
+
+Wires over the bank columns
+---------------------------
+
+A column of two banks is 84 µm high plus the gap between them, which gives
+about 1,310 M6 tracks at the 64 nm pitch. The M6 power straps and the router's
+margin leave about 850 of them for signals. Data flows west to east, so the
+wires that cross column *k* on M6 are these:
+
+* the lane inputs of every lane *j* ≥ *k* (operand 64, compare 64, op 3,
+  format 3, half mask 2, valid and write), 138 wires a lane, since lane *j*
+  lies east of column *j*,
+* the address and enables of every column *j* ≥ *k*, about 12 wires a column,
+  since the bank pins face east,
+* the shared MBIST bus to the bank wrappers, about 22 wires,
+* the old words of every lane *j* < *k* on their way to the east band, 65
+  wires a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 12 16 12 12
+
+   * - Column
+     - Lane inputs
+     - Bank controls
+     - MBIST
+     - Old words
+     - Total
+     - Share of 850
+   * - 0
+     - 552
+     - 48
+     - 22
+     - 0
+     - 622
+     - 73%
+   * - 1
+     - 414
+     - 36
+     - 22
+     - 65
+     - 537
+     - 63%
+   * - 2
+     - 276
+     - 24
+     - 22
+     - 130
+     - 452
+     - 53%
+   * - 3
+     - 138
+     - 12
+     - 22
+     - 195
+     - 367
+     - 43%
+
+Column 0 is the most loaded. The MBIST fail flags and first failing addresses
+run south to the controller inside the lane strips, and the fill and
+write-back words run north, on the vertical layers, so neither crosses a
+column. The congestion map of the first global route checks this count.
+
+Power grid
+==========
+
+The grid feeds both rails from bumps at a 50 µm pitch over the block, with
+VDD and VSS alternating in a checkerboard. The sign-off analysis feeds each
+bump at the points where its net's M9 straps cross a 16 µm square centred on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of one net
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018 µm
+     - 0.54 µm
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12 µm
+     - 5.4 µm
+     - straps, at 1.08 µm over the macros to reach their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 µm
+     - 10.8 µm
+     - sparse straps, since M6 is the only signal layer across the banks
+   * - M7
+     - vertical
+     - 0.544 µm
+     - 10.8 µm
+     - straps
+   * - M8
+     - horizontal
+     - 1.6 µm
+     - 5.2 µm
+     - mesh, power only, VDD and VSS 1.0 µm apart
+   * - M9
+     - vertical
+     - 1.6 µm
+     - 5.2 µm
+     - mesh, power only, VDD and VSS 1.0 µm apart
+
+Derivation
+----------
+
+The requirements limit the static drop to 3% per rail at 1.25 times the
+workload's power. Static drop is linear in current, and sign-off computes it
+at the workload's power, so the limit is 3% / 1.25 = 2.4%, or 16.8 mV of the
+0.70 V typical supply.
+
+The workload's power is 33.6 mW in the macros (8 × 3.5 mW in the banks,
+2 × 1.0 mW in the tags and 3 × 1.2 mW in the queue macros) and an estimated
+20 mW in the logic, so 53.6 mW or 77 mA over about 0.027 mm². That is 2.0
+W/mm² on average, and about 5 W/mm² over a bank. Each rail has six bumps over
+the core, each serving about 5,000 µm² and 13 mA.
+
+Most of the drop arises in the M8 and M9 mesh, where each bump's current
+spreads out from its 16 µm square. Treat the two layers as a sheet whose
+resistance is the metal's sheet resistance times the ratio of pitch to width.
+For current *I* drawn evenly from a disc of radius *R* = 40 µm around a source
+of radius *r* = 9 µm, the drop is *I* · *R*\ :sub:`sheet` / 2π ·
+(ln(*R*/*r*) − 1/2), about 0.16 · *I* · *R*\ :sub:`sheet`. M8 and M9 have 0.4
+Ω per square. With 1.6 µm straps at a 5.2 µm pitch the sheet is 1.3 Ω per
+square, and 13 mA gives about 2.7 mV (0.4%) on average. The bank field draws
+two and a half times the average density and the bumps near the edges serve
+uneven areas, so a mesh model with the power of each region put in its place
+reads about two and a half times that: 1.0% on VDD with the bumps centred on
+the core, and 1.7% at the worst alignment of the 50 µm array. The difference
+is the margin for the partition's bump placement.
+
+Below the mesh, each strap carries the current of its band over half its span
+to the next layer up. The M1 and M2 rails, the M5 straps over the banks and
+the M6 and M7 straps add under 0.3% together at a bank's density. The vias
+between the layers add little, since each M8 and M9 crossing holds over a
+hundred cuts. The total stays under 2.0% at the worst alignment, within the
+2.4% limit.
+
+The straps are 1.6 µm wide, the width that is known to pass the kit's rules
+on M8 and M9. Above 1.0 µm of width, parallel straps must stand 1.0 µm apart,
+so VDD and VSS alternate with 1.0 µm gaps, and each net covers 31% of each
+layer. The grid-only estimate of the flow on the trial floorplan, with straps
+at a 5.0 µm pitch, the macros at their workload power and the logic spread
+over the well taps, reads 0.97% on VDD and 0.78% on VSS, which agrees with the
+mesh model. All these figures are estimates, since the macro power is given
+and the logic's placement is not yet known. Sign-off's drop on the routed
+block is to be measured.
+
+Timing budgets
+==============
+
+Sign-off times setup and hold at the slow corner (SS, 0.63 V, 100 °C) and hold
+also at the fast corner, in all three modes, with 33 ps of setup and 8 ps of
+hold uncertainty. It derates data and launch clock paths by 5% late and the
+capture clock by 5% early. A stage then leaves a nominal delay *d* with
+1.05 · *d* ≤ 1,111 − 33 − 0.10 · *I*, where *I* is the clock insertion delay
+common to launch and capture. With *I* about 200 ps, a stage leaves about
+1,008 ps, and each further 100 ps of insertion costs about 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Path
+     - Nominal budget at the slow corner
+   * - one stage
+     - about 1,008 ps
+   * - request input to its register
+     - 1,111 − 555 − 33 = 523 ps before derates, so the register stands at
+       the west edge
+   * - response register to output
+     - 1,111 − 500 − 33 = 578 ps before derates, so the register stands at the
+       east edge
+   * - L2 port, both ways
+     - 1,111 − 445 − 33 = 633 ps before derates
+   * - AXI4-Lite ports
+     - 2,222 − 1,000 − 33 = 1,189 ps before derates
+   * - TAP inputs
+     - 40 − 16 = 24 ns at the inputs, and 4 ns for ``tdo``, which leaves on
+       the falling edge
+   * - tag read to bank address pin (S1)
+     - 218 ps clock to output in the typical-only model, which sign-off
+       derates by 10% to 240 ps, then compare, way select, MBIST multiplexer
+       and wire to column 3, and 50 ps of setup, leaving about 718 ps for the
+       logic and wire (estimate)
+   * - bank read to lane register (S2)
+     - 240 ps of clock to output, the bank-to-lane multiplexer and a few µm of
+       wire in the lane strip (estimate)
+   * - lane, two stages (L1, L2)
+     - about 2,016 ps for decode, float add, rounding, encode, the fill and
+       MBIST multiplexers and the wire back to the bank pins, with 50 ps of
+       setup at the bank (estimate)
+
+The figures marked as estimates rest on the typical-only SRAM model. The
+macro pins also need about 50 ps of hold at every corner, which the hold
+repair supplies with a few buffers on each input.
+
+At most 28% of the instances may be SLVT cells, for the leakage budget.
