@@ -9,7 +9,7 @@ netlist=$3
 log=$4
 shift 4
 
-# Four states from X; a netlist runs without its cells' specify blocks
+# Run in four states from X, and run a netlist without its cells' specify blocks
 options=(-f "$file_list" --top tb_xcheck --seed "$seed" --threads 1 --build-threads 2)
 if [ "$netlist" = 1 ]; then
   options+=(-nospecify)
