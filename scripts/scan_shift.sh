@@ -47,9 +47,9 @@ say "netlist $netlist ($(date -r "$netlist" '+%F %T'))"
 say "chains $chains ($(date -r "$chains" '+%F %T'))"
 "$root/scripts/cell_models.sh" "$work/cells.v" || fail "no cell models"
 
-# Read a chain definition into per-chain counts and a probe of every flop and lockup latch.
-# Rows: chain, position, kind, instance, clock, scan_in, scan_out. A lockup must stand exactly
-# where the clock changes between two flops.
+# Read a chain definition into counts by chain and a probe of every flop and lockup latch.
+# Its rows hold chain, position, kind, instance, clock, scan_in and scan_out. A lockup latch
+# must stand exactly where the clock changes between two flops.
 prepare() {
   local definition=$1
   local dir=$2
@@ -103,7 +103,7 @@ prepare() {
     }' "$definition"
 }
 
-# Simulate one chain definition against the netlist; returns 0 only on a clean pass
+# Simulate one chain definition against the netlist, and return 0 only on a clean pass
 run() {
   local name=$1
   local definition=$2

@@ -2,7 +2,7 @@
 
 XCHECK_NETLIST ?= $(CURDIR)/build/atu/1_synth.v
 
-# No unknown control output after reset, on the RTL and on the synthesized netlist
+# Check for unknown control outputs after reset, on the RTL and on the synthesized netlist
 xcheck-rtl:
 	scripts/xcheck.sh --work build/xcheck/rtl
 
@@ -11,7 +11,7 @@ xcheck-synth:
 
 xcheck: xcheck-rtl xcheck-synth
 
-# The check must fail when either reset is left out
+# Show that the check fails without either reset
 xcheck-selftest:
 	scripts/xcheck.sh --selftest --work build/xcheck/selftest
 
@@ -22,7 +22,7 @@ SCAN_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
 scan-shift:
 	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/check
 
-# The shift must fail against a definition with one flop taken out
+# Show that the shift fails against a definition with one flop taken out
 scan-shift-selftest:
 	scripts/scan_shift.sh --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/selftest
 

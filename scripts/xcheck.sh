@@ -62,7 +62,7 @@ echo "$root/sim/xcheck/tb_xcheck.sv" >> "$file_list"
 netlist_run=0
 [ -n "$netlist" ] && netlist_run=1
 
-# Run once and print its progress; returns 0 only on a clean pass
+# Run once, print its progress, and return 0 only on a clean pass
 run() {
   local name=$1
   shift

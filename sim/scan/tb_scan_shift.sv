@@ -142,7 +142,7 @@ module tb_scan_shift;
     tap_step(1'b0, 1'b0);
   endtask
 
-  // Chain definition: flops and lockup latches of each chain, from the file given by +chains=
+  // Read the flop and lockup latch counts of each chain from the file given by +chains=
   int chain_flops [CHAINS];
   int chain_lockups [CHAINS];
   int longest;
@@ -183,7 +183,7 @@ module tb_scan_shift;
     end
   endtask
 
-  // Pseudo-random scan data, one xorshift word a cycle
+  // Draw pseudo-random scan data, one xorshift word a cycle
   logic [31:0] random_state;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -195,7 +195,7 @@ module tb_scan_shift;
     return value;
   endfunction
 
-  // Bits applied to each chain, by shift cycle
+  // Record the bits applied to each chain, by shift cycle
   bit applied [CHAINS][$];
   int cycle;
   int mismatches;
@@ -321,7 +321,7 @@ module tb_scan_shift;
     #(TCK_HALF);
     $display("[%0t] SCAN_MODE loaded through the TAP", $time);
 
-    // Test mode holds the handshake outputs low even with the core state unknown
+    // Check that test mode holds the handshake outputs low while the core state is unknown
     if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || l2_rd_valid !== 1'b0 || s_axi_arready !== 1'b0) begin
       $display("SCAN FAIL: handshake outputs %b%b%b%b in test mode, expected 0000",
                req_ready, rsp_valid, l2_rd_valid, s_axi_arready);
@@ -330,7 +330,7 @@ module tb_scan_shift;
     end
     $display("[%0t] test mode holds the handshake outputs low", $time);
 
-    // Shift with scan_en high, clk and axi_clk in phase at 100 MHz; scan_in changes on the falling edge
+    // Shift at 100 MHz with scan_en high and clk and axi_clk in phase, changing scan_in on the falling edge
     scan_en = 1'b1;
     apply_bits();
     #(SHIFT_HALF);

@@ -15,7 +15,7 @@ module tb_xcheck;
   localparam int SWEEP_TIMEOUT = 3000;
   localparam int RESPONSE_TIMEOUT = 3000;
   localparam int AXI_TIMEOUT = 200;
-  localparam int CHECK_CYCLES = 600;
+  localparam int CHECK_CYCLES = 1000;
   localparam int FILL_LATENCY = 6;
   localparam int DONE_LATENCY = 5;
   localparam int REPORT_LIMIT = 20;
@@ -107,7 +107,7 @@ module tb_xcheck;
     end
   end
 
-  // Hold every input at its idle value; the TAP stays in Test-Logic-Reset
+  // Hold every input at its idle value, with the TAP in Test-Logic-Reset
   initial begin
     req_valid = 1'b0;
     req_addr = '0;
@@ -145,7 +145,7 @@ module tb_xcheck;
     trst_n = 1'b1;
   end
 
-  // L2 model: fills each read after a few cycles, answers each line write-back with a done pulse
+  // Model the L2, which fills each read after a few cycles and answers each line write-back with a done pulse
   logic [31:0] read_queue [$];
   int          reads_taken;
   int          fills_sent;
@@ -234,7 +234,7 @@ module tb_xcheck;
     end
   end
 
-  // Check every control output in the middle of each clk cycle, and the payload while its valid is high
+  // Check every control output in the middle of each clk cycle, and each payload while its valid is high
   bit checking;
   bit tap_checking;
   int checked_cycles;
@@ -287,7 +287,7 @@ module tb_xcheck;
     end
   end
 
-  // Requests of the run: op, format, address, sector, word mask, half mask
+  // List the requests by op, format, address, sector, word mask and half mask
   typedef struct {
     logic [2:0]  op;
     logic [2:0]  format;
@@ -443,7 +443,7 @@ module tb_xcheck;
     tap_checking = 1'b1;
     $display("[%0t] trst_n pulsed for %0.1f ns", $time, TAP_RESET_NS);
 
-    // Hold each domain in reset for its minimum time; the self-test can skip either
+    // Hold each domain in reset for its minimum time, unless the self-test skips it
     @(posedge axi_clk);
     #(INPUT_DELAY);
     if ($test$plusargs("skip_core_reset")) begin
