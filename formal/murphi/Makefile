@@ -9,7 +9,7 @@ BUILD ?= ../../build/murphi
 
 MODELS := atu_messages atu_messages_2way atu_pipeline
 
-.PHONY: all check broken clean
+.PHONY: all check broken clean rumur
 .SECONDARY:
 
 all: check broken
@@ -17,11 +17,16 @@ all: check broken
 # Run every model and fail on an error, a time-out or a missing result
 check: $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
 
-# Break one rule at a time and require each model to fail on it
+# Break one rule at a time and require each model to fail on it.
+# One thread keeps the search breadth-first, so each counterexample is a shortest one.
 broken: $(BUILD)/broken.pass
 
 $(BUILD):
 	mkdir -p $@
+
+# Stop early when the checker is missing
+rumur:
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: install it with apt-get install rumur"; exit 1; }
 
 # Derive the two-way configuration of the message model
 $(BUILD)/atu_messages_2way.m: atu_messages.m | $(BUILD)
@@ -35,7 +40,7 @@ $(BUILD)/atu_pipeline.m: atu_pipeline.m | $(BUILD)
 	cp $< $@
 
 # Generate the verifier; the pipeline model ticks every edge, so its liveness property replaces the deadlock check
-$(BUILD)/%.c: $(BUILD)/%.m
+$(BUILD)/%.c: $(BUILD)/%.m | rumur
 	$(RUMUR) --threads $(THREADS) --deadlock-detection \
 	  $(if $(findstring pipeline,$*),off,stuck) --output $@ $<
 
@@ -71,7 +76,7 @@ BROKEN := \
   atu_pipeline:BUG:7:every accepted request is answered \
   atu_pipeline:PSIZE:2:admission blocked with an empty queue
 
-$(BUILD)/broken.pass: atu_messages.m atu_pipeline.m | $(BUILD)
+$(BUILD)/broken.pass: atu_messages.m atu_pipeline.m | $(BUILD) rumur
 	@rm -f $@ $(BUILD)/broken.txt
 	@printf '%s\n' "$(BROKEN)" | sed -e 's/ \(atu_[a-z]*:\)/\n\1/g' > $(BUILD)/broken.list
 	@while IFS=: read -r model name value message; do \
@@ -80,7 +85,7 @@ $(BUILD)/broken.pass: atu_messages.m atu_pipeline.m | $(BUILD)
 	  echo "model $$model with $$name = $$value: expecting \"$$message\""; \
 	  sed -e "s/^  $$name: [0-9]*;/  $$name: $$value;/" $$model.m > $$base.m; \
 	  grep -q "^  $$name: $$value;" $$base.m || { echo "  FAIL: constant $$name not found"; exit 1; }; \
-	  $(RUMUR) --quiet --threads $(THREADS) --deadlock-detection $$( [ $$model = atu_pipeline ] && echo off || echo stuck ) \
+	  $(RUMUR) --quiet --threads 1 --deadlock-detection $$( [ $$model = atu_pipeline ] && echo off || echo stuck ) \
 	    --output $$base.c $$base.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $$base.bin $$base.c -lpthread || exit 1; \
 	  timeout $(TIME_LIMIT) $$base.bin > $$base.log 2>&1; rc=$$?; \

@@ -228,7 +228,7 @@ begin
 end;
 
 -- initial state, with each event budget chosen freely
-ruleset rb: budget_t; fb: budget_t; wb: budget_t do
+ruleset resets: budget_t; flushes: budget_t; writes: budget_t do
 startstate "power-up"
   phase := RUN;
   busy := false;
@@ -262,9 +262,9 @@ startstate "power-up"
   fill_count := 0;
   undefine done_chan;
   done_count := 0;
-  resets_left := rb;
-  flushes_left := fb;
-  writes_left := wb;
+  resets_left := resets;
+  flushes_left := flushes;
+  writes_left := writes;
 end;
 endruleset;
 

@@ -255,7 +255,6 @@ begin
   rq[r].read := true;
 end;
 
-ruleset rb: 0..0 do
 startstate "power-up"
   odd := true;
   owner := O_NONE;
@@ -289,7 +288,6 @@ startstate "power-up"
   undefine wb_queue;
   wb_count := 0;
 end;
-endruleset;
 
 -- one clk edge; the crossbar, the L2 fill and the L2 write-back completion are free inputs
 ruleset input: input_t; fill_arrives: boolean; wb_completes: boolean do
