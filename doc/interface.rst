@@ -389,10 +389,13 @@ outstanding from that handshake until all four of its beats have been taken.
 The L2 answers a read with four fill beats of that line, each with its line
 address and beat number. The beats may come in any order and at any pace, and
 not before the read's handshake. The L2 holds a beat until it is taken.
-``l2_fill_ready`` is low in reset, and may fall for a few cycles after each
-beat taken while a read is outstanding. The unit writes a beat only if its
-address matches the outstanding read and that beat number has not yet
-arrived, and drops every other beat that it takes. From the release of the core reset until
+``l2_fill_ready`` is driven from a register and is low in reset. While no read
+is outstanding it stays high, and every beat is taken and dropped. While a
+read is outstanding, ``l2_fill_ready`` falls after each beat taken while the
+beat is checked. A beat whose address differs from the read, or whose beat
+number has already arrived, is dropped, and ``l2_fill_ready`` rises again in
+the next cycle. A matching beat keeps it low until the beat has been written
+into the banks. From the release of the core reset until
 the tag sweep is done and ``l2_idle`` has been seen high, it drops every beat.
 
 Write-back
@@ -401,6 +404,8 @@ Write-back
 The unit sends a dirty line as four write-back beats in the order 0, 1, 2, 3,
 each with its line address and beat number, and finishes one line before it
 starts the next. It holds ``l2_wb_valid`` and the beat until ``l2_wb_ready``.
+Up to four line write-backs can be pending at once, and the unit starts no
+further write-back until a pulse of ``l2_wb_done`` frees a place.
 
 The L2 raises ``l2_wb_done`` for one cycle for each line whose four beats it
 has taken, in the order of the write-backs, and only once a later L2 read of
@@ -660,8 +665,8 @@ Empty word mask
 
 Flush and traffic
   Requests accepted before the flush began, parked ones included, complete
-  before any line is written back. No request is accepted while FLUSH_BUSY is
-  set. After the flush every line is invalid, every dirty line has been
+  before the flush walks the store, and their misses are filled and may evict
+  lines as usual. No request is accepted while FLUSH_BUSY is set. After the flush every line is invalid, every dirty line has been
   written back and acknowledged, and the first request to any line misses.
 
 MBIST and traffic

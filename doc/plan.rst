@@ -185,10 +185,12 @@ Status
      - DISABLED
      - the format's bit in FORMAT_ENABLE is clear
 
-DISABLED takes precedence over ILLEGAL. A request with status 1 or 2 goes
+DISABLED takes precedence over ILLEGAL. The status is decided in S1 of the
+pass that completes the request, so a request that parked uses the
+FORMAT_ENABLE value of its last pass. A request with status 1 or 2 goes
 through the pipeline like any other, may cause a fill, returns the old words
 that it read and writes nothing. Each such response adds one to the matching
-error counter as soon as the response is formed, even if a core reset later
+error counter when it enters the response FIFO, even if a core reset later
 drops it before the handshake. A request with an empty word mask is legal,
 returns zero old words with the status that the same rules give, and writes
 nothing. The response returns the whole old word for every word in the mask,
@@ -202,32 +204,49 @@ Slots
 
 The data banks alternate between a read cycle and a write cycle, so every
 word of a request is read and written back on single-port banks. A slot
-starts on every other ``clk`` edge. Call the edge at which a request is
-accepted edge 0. Slots start on even edges, the banks are read on even edges
-and written on odd edges, and the tag macros are read on odd edges and written
-on even edges.
+starts on every other ``clk`` edge, the slot edge. Edges below are counted
+from the slot edge of the request in question, which for a new request is its
+acceptance edge, edge 0. The banks are read on even edges and written on odd
+edges. The tag macros are read on odd edges and written on even edges. After
+a core reset the first slot edge is the second edge after the release.
 
-Each slot has one owner: the line engine, a retry from the queue or a new
-request. The owner is chosen in the cycle before the slot starts, from
-registered state only, in that order of priority. ``req_ready`` is a register
-output, and it is high only in a cycle whose closing edge starts a slot owned
-by a new request. A new request is admitted only if both of these hold:
+Each slot has one owner, chosen in this order of priority: the line engine,
+a retry of the oldest parked request, a new request. The owner of the slot at
+edge 0 is chosen in cycle −2 from registered state only, and the choice is
+registered at edge −1. ``req_ready`` comes from that register, so it is high
+only in cycle −1, before a slot edge whose slot goes to a new request.
 
-* the response FIFO has a credit for every request in flight and for this one.
-* the park buffer and the queue have room reserved for every word of each
-  accepted request that can still park, and for the words of this one.
+A new request, and likewise a retry, is admitted only if the response path
+has room for it. The response FIFO holds four responses and the output
+register a fifth. A response credit is taken at edge 1 by a request that will
+answer, given back one edge after its response handshake, and given back at
+edge 3 by a request that parks. Admission requires that the credits in use,
+plus one for the request in S0 if it will answer, plus one for the new
+request, come to at most 5. With ``rsp_ready`` held high this allows one
+request every two cycles.
 
-``req_ready`` is also low while the core is in reset, while it sweeps the
-tags, while it drains for a flush or for MBIST, and during MBIST. Once a
-request has been accepted, nothing delays it: the pipeline never stalls S0 or
-S1, and a request that cannot proceed parks instead.
+A new request is also admitted only if room is reserved for every word that
+can still park. Let *U* be the allocated queue entries, *P* the park buffer
+words not yet written to the queue macros, *w*\ :sub:`a` the words of a new
+request in S2 that parks and is allocated at the next edge, and
+*w*\ :sub:`b` the words of the new request in S0. A new request is admitted
+only if *U* + *w*\ :sub:`a` + *w*\ :sub:`b` ≤ 12 and *P* + *w*\ :sub:`a` +
+*w*\ :sub:`b` ≤ 8, which keeps four queue entries and four park buffer rows
+for the words of the request being admitted. A retry needs no new space,
+since it keeps its entries.
+
+``req_ready`` is also low while the core is in reset, during the tag sweep,
+while a flush or the flush before MBIST is pending or running, and while
+MBIST mode is set. Once a request has been accepted nothing delays it. The
+pipeline never stalls S0 or S1, and a request that cannot proceed parks
+instead.
 
 Stage map
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 18 58
+   :widths: 10 14 18 58
 
    * - Stage
      - Edge or cycle
@@ -236,47 +255,56 @@ Stage map
    * - IN
      - edge 0
      - west edge
-     - request register, with no logic in front of it
+     - request register, loaded from the port when ``req_ready`` is high,
+       with no logic in front of it but the load enable
    * - S0
      - cycle 0
      - west band
-     - overlap check of line, sector and word against the queue, the park and
-       retry buffers and the request one slot ahead, and tag read address to
-       both tag macros, which read at edge 1
+     - tag read address to both tag macros, overlap comparators and the
+       round-robin bit of the set
+   * - 
+     - edge 1
+     - 
+     - tag read, overlap flag registered
    * - S1
      - cycle 1
      - west band
-     - tag compare, hit and way, status, park decision on overlap or miss, and
-       bank address and enables through the MBIST multiplexers for the read at
-       edge 2
+     - tag compare, hit, way and status, park decision, dirty-bit write or
+       victim invalidation, line engine start, and the bank address
+       {way, set, *s*/2} and enables through the MBIST multiplexers
+   * - 
+     - edge 2
+     - bank columns
+     - bank read, tag write
    * - S2
      - cycle 2
      - bank columns
-     - bank read data through the bank-to-lane multiplexer (lane *j* takes
-       bank *j* or 4 + *j*)
+     - bank-to-lane multiplexer (lane *j* takes bank *j* for an even sector
+       and bank 4 + *j* for an odd one), queue allocation of a parked new
+       request
    * - L1
      - edge 3, cycle 3
      - lane strips
-     - lane input register, then decode, integer operations, float exponent
-       compare, alignment and add
+     - lane input register and old-word register, then decode, integer
+       operations, float exponent compare, alignment and add
    * - L2
      - edge 4, cycle 4
      - lane strips
-     - float normalization and rounding, result select, encode, write data to
-       the bank pins
+     - float normalization and rounding, result select and encode, then the
+       fill and MBIST multiplexers to the bank pins
    * - WB
      - edge 5
      - bank columns
-     - bank write
+     - bank write, response FIFO write, error event
    * - R
      - edge 6
      - east band
-     - response register, then the response FIFO and the output register
+     - response output register, ``rsp_valid`` high from this edge
 
-A request therefore meets another in the banks only when that one is a slot
-ahead. That request is in S2 while the new one is in S0, and it writes at edge
-5 of its own slot, one edge after the new request reads at edge 4 of its own.
-The overlap check exists for this case.
+A request meets another in the banks only when that one is a slot ahead. That
+request is in S2 while the new one is in S0, and it writes at edge 3 of the
+new request's count, after the new request's tag read but before any later
+slot reads. The overlap check exists for this case.
 
 Hit latency
 -----------
@@ -286,11 +314,10 @@ edge (``req_valid`` and ``req_ready`` high) to the edge at which its response
 is taken (``rsp_valid`` and ``rsp_ready`` high). On an uncontended hit with
 ``rsp_ready`` held high the latency is exactly 7 cycles, whatever fills,
 parks, retries or flush traffic surround it. An uncontended hit is a request
-that hits, overlaps no parked or earlier request on a word, and finds the
-response FIFO empty of older responses. The requirements allow at most 11, and
-the partition's return path counts on the figure being fixed. The testbench
-asserts it for every uncontended hit in every run (``FIGURE
-hit_latency_cycles``).
+that does not park, and whose response finds no older response waiting in
+the response FIFO. The requirements allow at most 11, and the partition's
+return path counts on the figure being fixed. The testbench asserts it for
+every uncontended hit in every run (``FIGURE hit_latency_cycles``).
 
 With ``rsp_ready`` high the unit answers one request every two cycles, so a
 four-word request every two cycles is the sustained throughput on hits
@@ -301,95 +328,120 @@ Overlap, park and retry
 
 Two requests overlap when they name the same line, the same sector and at
 least one common word, counting only words whose mask bits are set. In S0 a
-new request is compared with every parked request, the words in the park and
-retry buffers, and the request one slot ahead. A retry is compared only with
-the parked requests older than itself and with the request one slot ahead.
-Seventeen comparators see the registered address in this one cycle, so the
-address register is copied for the fan-out, and the park decision is
-registered before it drives the queue and the pipeline valids.
+new request is compared with every valid queue entry, whether its row is
+still in the park buffer, in the queue macros or in the retry buffer, and
+with the slot one ahead, whether or not that slot parks. A retry is the
+oldest parked request, so it is compared only with the slot one ahead, and
+only if that slot did not park. Seventeen comparators see the registered
+address in this one cycle. Two copies of the address, sector and mask
+registers feed eight queue comparators each, and the overlap flag is
+registered before it drives the park decision, the queue and the pipeline
+valids.
 
-A request parks at edge 2 of its slot when it overlaps an older request that
-has not yet written, or when it misses. A request without words never parks.
-The words go first into the park buffer, which is made of flops and holds two
-four-word requests, and from there into the queue macros one row per cycle,
-since each macro has one write port. Parking therefore runs at one four-word
-request every four cycles on average. Admission reserves room in the park
-buffer and in the queue for the request in S0, which can still park, and for
-the new one, so a park never holds a slot or delays a later hit. A park
-buffer of one request would lower ``req_ready`` in every other slot even with
-an empty queue, and halve the throughput. A parked request gives back its
-response credit until it retries.
+A request parks when it has words and either overlaps or misses. A request
+with an empty word mask never parks, never misses and never causes a fill.
+A parked new request allocates its words at the tail of the queue at edge 3,
+lowest word first. The queue is a circular buffer of 16 word entries in age
+order, with the line address, sector, word index, tag and grouping flags in
+flops, and the 138-bit rows in the queue macros (entry *e* at row *e*). The
+rows go first into the park buffer, eight rows of flops, and from there into
+the queue macros one row per cycle, oldest first, since each macro has one
+write port. The park buffer thus holds two four-word requests. A park buffer
+of one request would lower ``req_ready`` in every other slot even with an
+empty queue, and halve the throughput.
 
-Only the oldest parked request retries, once all its words are in the queue
-and its line is valid. Its rows are read into the retry buffer, also of flops,
-before it claims a slot. It keeps its queue entry until it passes S1 as a
-hit, and a retry that parks again keeps its age. Letting younger requests
-retry first can livelock, and this rule also means that a request never passes
-an older parked request that overlaps it. The order between requests that do
-not overlap is free. A retry goes through S0 to R like a new request.
+Only the oldest parked request retries. Its rows are read into the retry
+buffer, four words of flops, one row per cycle once each has been written to
+the macros. It retries when all its words are in the retry buffer, the line
+engine is idle and a response credit is free. At most one retry is in
+flight, and the next attempt starts at the earliest three slots after the
+previous one. A retry that hits and overlaps nothing completes, and frees its
+entries at edge 3. A retry that misses or overlaps again stays at the head
+with its entries, so it keeps its age. Retrying younger requests first can
+livelock, and strict age order also means that a request never passes an
+older parked request that overlaps it. The order between requests that do not
+share a word is free, and a hit may pass a parked request to another word of
+the same line.
 
 Line engine
 ===========
 
-The line engine fills one line at a time, and only for the oldest parked
-request when its line is missing, so a filled line stays until that request
-has used it. The engine owns the slots that it claims, and takes these steps:
+The line engine fills one line at a time. It starts in S1 of a request that
+misses, has words, and is the oldest parked request: a retry, or a new
+request while the queue is empty and no park is being allocated. That request
+parks, and the engine works for it, so a filled line stays until that request
+has used it.
 
-#. It chooses the victim way. An invalid way is taken first, way 0 before
-   way 1. Where both are valid, a round-robin bit of the set chooses, and
-   flips on each use.
-#. It reads the victim's dirty bit at edge 1 of its own slot and writes the
-   victim's tag invalid at edge 2. From then on a request to the victim line
-   misses and parks. A hit sets the dirty bit at edge 2 of its slot, so the
-   engine sees every hit that came before.
-#. If the victim is dirty, it reads the 16 words in two later read slots
-   (eight banks in each) and sends them to the L2 as four write-back beats.
-   Beat *b* carries words 4·\ *b* to 4·\ *b* + 3. A request that saw the tag
-   valid started at least one slot before the invalidation, and has written
-   its words before the first of these reads, so no further wait is needed.
-#. It requests the new line from the L2, but never while a write-back of that
-   same line still waits for its ``l2_wb_done``. The L2 may therefore serve
-   reads and write-backs in any order and never returns a line older than one
-   that the unit has written.
-#. It writes the four fill beats at edge 5 of four fill slots, each beat into
-   four banks. It writes the tag valid and clean at the first even edge after
-   the last fill write, never at the tag edge of a fill slot, so no request
-   can hit the line before all of its words are in the banks.
+#. In the same S1 the victim way is chosen. Way 0 is taken if it is invalid,
+   else way 1 if it is invalid, else the way that the set's round-robin bit
+   names. The bit is cleared by a core reset and flips each time it is used.
+   The victim's tag and dirty bit have been read at edge 1, and its tag is
+   written invalid at edge 2. Every later request to the victim line misses
+   and parks.
+#. If the victim is dirty, the engine waits until its write-back buffer is
+   free and fewer than four write-backs are pending, then reads the 16 words
+   in two engine slots, eight banks in each. The victim's last write by the
+   pipeline comes from the slot one ahead at edge 3, and the first engine
+   slot reads at edge 6 at the earliest, so no further wait is needed. The
+   words go to the L2 as four write-back beats in order. Beat *b* carries
+   words 4·\ *b* to 4·\ *b* + 3.
+#. It requests the new line from the L2, but not while a write-back of that
+   same line is pending. The L2 may therefore serve reads and write-backs in
+   any order and never returns a line older than one that the unit has
+   written.
+#. Each fill beat that matches takes one engine slot and is written at that
+   slot's odd edge, into four banks. Beats may come in any order.
+#. After the fourth beat is written, one more engine slot writes the tag
+   valid and clean, two slots after the last fill write. No request can hit
+   the line before all of its words are in the banks. The engine is idle from
+   that tag write on, and the request it worked for retries.
 
-``l2_wb_done`` carries no address. The unit keeps its pending write-backs in
-order and matches each pulse to the oldest. Fill beats that carry another line
-address, or a beat number that has already arrived, are accepted and dropped.
-Once admission runs, such a beat can only come from a faulty L2, so the check
-is a second line of defence. The real protection after a core reset is the
-wait for ``l2_idle``, because a beat with the expected address can still be
-left over from a read issued before the reset. The L2 protocol and its
-ordering rules are given in the interface specification.
+A request that hits sets the line's dirty bit at edge 2 if the line is not yet
+dirty, the status is OK and it overlaps nothing. A request with status
+ILLEGAL or DISABLED parks, misses and fills like any other, but never sets the
+dirty bit. The tag macros take at most one write on an even edge, in this
+order of precedence: the tag sweep, an engine tag write, then a request's
+dirty-bit write or victim invalidation.
 
-A hit to a line that the engine is not touching is never delayed by the
-engine, since the slot choice is made before acceptance.
+``l2_wb_done`` carries no address. The unit keeps up to four pending
+write-backs in order and matches each pulse to the oldest. A pulse with no
+write-back pending is ignored. Fill beats that carry another line address, or
+a beat number that has already arrived, are accepted and dropped, and so is
+every beat that comes while no read is outstanding. Once admission runs, such
+a beat can only come from a faulty L2, so this check is a second line of
+defence. The protection after a core reset is the wait for ``l2_idle``,
+because a beat with the expected address can still be left over from a read
+issued before the reset. The L2 protocol and its ordering rules are given in
+the interface specification.
 
 Flush
 -----
 
-A flush is started by writing the FLUSH bit over AXI. The unit stops
-admission, lets every accepted and parked request complete, then walks all
-128 lines with the line engine. Every dirty line is written back, and every
-line is made invalid. The flush ends once every write-back has received its
-``l2_wb_done``. FLUSH_BUSY is set from the start until that point, and
-admission resumes when it clears. A flush written while one is running is
-ignored, and one written while the core is in reset is refused. A flush
-written during the tag sweep starts after the sweep.
+A flush is started by writing the FLUSH bit over AXI. The first ``clk`` cycle
+of the command sets FLUSH_BUSY, unless it is already set, and stops
+admission at once. Retries go on until the queue is empty, so every accepted
+and parked request completes and its misses are filled. Once the pipeline,
+the queue and the retry buffer are empty and the engine is idle, the engine
+walks the store. For each set in turn one engine slot reads both tags and
+writes both invalid, and each valid dirty way is written back. At the end the
+walk waits until every write-back has received its ``l2_wb_done``. Then
+FLUSH_BUSY clears and admission resumes.
+
+A flush written while FLUSH_BUSY is set is ignored. A flush written while the
+core is in reset is refused. A flush written during the tag sweep or during
+MBIST waits until they are over, and then walks the store, which holds no
+valid line.
 
 Tag sweep
 ---------
 
 After every release of the core reset, after leaving scan mode and after
-MBIST, the engine writes both tag macros invalid, one row of each on each of
-64 even edges, so the sweep takes 128 cycles. During and after the sweep it
-keeps ``l2_fill_ready`` high and drops every fill beat, ignores
-``l2_wb_done``, and waits for ``l2_idle``. Admission starts only once the
-sweep is complete and ``l2_idle`` has been seen high. ``req_ready`` therefore
-stays low for at least 128 cycles after the release.
+MBIST, the 64 rows of both tag macros are written invalid on 64 consecutive
+slot edges. The sweep then waits for ``l2_idle`` high, through one register,
+before admission opens. During the sweep no read is outstanding, so
+``l2_fill_ready`` is high and every fill beat is dropped, and ``l2_wb_done``
+finds no write-back pending. With ``l2_idle`` already high, the first request
+can be accepted about 132 cycles after the core reset ends.
 
 Resets
 ======
