@@ -384,7 +384,7 @@ L2 read and fill
 
 The line engine has at most one read outstanding. It raises ``l2_rd_valid``
 with the line address and holds both until ``l2_rd_ready``. The read is
-outstanding from that handshake until all four of its beats have been taken.
+outstanding from that handshake until all four of its beats have matched.
 
 The L2 answers a read with four fill beats of that line, each with its line
 address and beat number. The beats may come in any order and at any pace, and
@@ -395,8 +395,9 @@ read is outstanding, ``l2_fill_ready`` falls after each beat taken while the
 beat is checked. A beat whose address differs from the read, or whose beat
 number has already arrived, is dropped, and ``l2_fill_ready`` rises again in
 the next cycle. A matching beat keeps it low until the beat has been written
-into the banks. From the release of the core reset until
-the tag sweep is done and ``l2_idle`` has been seen high, it drops every beat.
+into the banks. From the release of the core reset until the tag sweep is
+done and ``l2_idle`` has been seen high, no read is outstanding, so every beat
+is dropped.
 
 Write-back
 ----------
@@ -409,8 +410,9 @@ further write-back until a pulse of ``l2_wb_done`` frees a place.
 
 The L2 raises ``l2_wb_done`` for one cycle for each line whose four beats it
 has taken, in the order of the write-backs, and only once a later L2 read of
-that line returns the written data. The unit counts each write-back as
-pending from its first beat until its ``l2_wb_done``.
+that line returns the written data. A write-back is pending from the moment
+the unit decides to write the line back until its ``l2_wb_done``. A pulse
+while no write-back is pending is ignored.
 
 Ordering rules of the L2 port
 -----------------------------
@@ -437,9 +439,9 @@ arrive in either order or together. ``s_axi_bvalid`` rises at the edge after
 the one at which the later of the two was taken, and no new write address or
 data is taken until the response has gone. The read data is sampled at the
 edge at which the read address is taken, and ``s_axi_rvalid`` rises at that
-same edge. No new
-read address is taken until the read response has gone. Every ready and
-valid output of the slave is low while the AXI domain is in reset.
+same edge. No new read address is taken until the read response has gone.
+Every ready and valid output of the slave is low while the AXI domain is in
+reset.
 
 Registers
 =========

@@ -485,13 +485,20 @@ synchronized reset high clears every register of the domain, pipeline
 valids, queue, handshakes and all.
 
 The minimum low time of these two resets follows from that path. The first
-synchronizer flop may miss the falling edge of the pin by one cycle, the
-synchronizer takes two more, and the registers clear on the next edge. Four
-cycles of the domain's clock cover these steps. At that length the
-synchronized core reset stays high for at least three ``clk`` cycles, which is
-longer than the two ``clk`` cycles of any command pulse from the AXI domain,
-so no such pulse can start before a core reset and still be seen after it.
-The tag sweep and the wait for ``l2_idle`` then clear the L2 side.
+synchronizer flop samples the pin, and an edge that comes close to the pin's
+fall or rise may resolve either way. A low time of *n* cycles therefore gives
+at least *n* − 1 edges that certainly see the reset, and the synchronized
+reset is high for at least as many cycles, two edges later. Every register
+clears at the first edge of that time. The synchronized core reset must also
+last a whole ``axi_clk`` cycle, which is two ``clk`` cycles, so that a command
+pulse from the AXI domain (flush or counter clear) that starts as the reset
+arrives also ends inside it and is lost, not taken after the release. Three
+cycles of low time are the least that give this, and the minimum of four
+keeps one cycle of margin. The AXI reset has the same synchronizer and the
+same figure in its own clock. One edge would clear its registers, and the
+rest holds the slave's ready and valid outputs low for at least three
+``axi_clk`` cycles, so a master that is reset with it sees the reset. The core reset need not wait for the L2, since the tag
+sweep and the wait for ``l2_idle`` clear that side after the release.
 
 ``trst_n`` needs no clock. Its 10 ns covers the distribution of the reset net
 to every TAP register and to ``test_mode``, which the constraints bound to
@@ -705,9 +712,10 @@ synthesis and joined to the register tree after it, with their arrival within
 Wires over the bank columns
 ---------------------------
 
-A column of two banks is 84 µm high plus the gap between them, which gives
-about 1,310 M6 tracks at the 64 nm pitch. The M6 power straps and the router's
-margin leave about 850 of them for signals. Data flows west to east, so the
+A column of two banks with the 2.16 µm gap between them is 86.2 µm high,
+which gives about 1,350 M6 tracks at the 64 nm pitch. The M6 power straps take
+about 7% of them, and with a third kept as the router's margin about 850
+remain for signals. Data flows west to east, so the
 wires that cross column *k* on M6 are these:
 
 * the lane inputs of every lane *j* ≥ *k* (operand 64, compare 64, op 3,
@@ -716,8 +724,8 @@ wires that cross column *k* on M6 are these:
 * the address and enables of every column *j* ≥ *k*, about 12 wires a column,
   since the bank pins face east,
 * the shared MBIST bus to the bank wrappers, about 22 wires,
-* the old words of every lane *j* < *k* on their way to the east band, 65
-  wires a lane.
+* the old words of every lane *j* < *k* on their way to the response
+  register in the east band, 64 wires a lane.
 
 .. list-table::
    :header-rows: 1
@@ -741,22 +749,22 @@ wires that cross column *k* on M6 are these:
      - 414
      - 36
      - 22
-     - 65
-     - 537
+     - 64
+     - 536
      - 63%
    * - 2
      - 276
      - 24
      - 22
-     - 130
-     - 452
+     - 128
+     - 450
      - 53%
    * - 3
      - 138
      - 12
      - 22
-     - 195
-     - 367
+     - 192
+     - 364
      - 43%
 
 Column 0 is the most loaded. The MBIST fail flags and first failing addresses
