@@ -370,6 +370,7 @@ module atu
   atu_request_stage u_request_stage (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .slot_last      (slot_last),
     .req_valid      (req_valid),
     .req_ready      (req_ready_slot),
@@ -469,6 +470,7 @@ module atu
   atu_queue u_queue (
     .clk           (clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .slot_last     (slot_last),
     .s2_alloc      (s2_alloc),
     .s2_done       (s2_done),
@@ -636,6 +638,7 @@ module atu
   atu_writeback u_writeback (
     .clk           (clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .reserve       (wb_reserve),
     .reserve_line  (wb_line),
     .capture       (op_capture),
@@ -657,6 +660,7 @@ module atu
   atu_fill u_fill (
     .clk              (clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .l2_fill_valid    (l2_fill_valid),
     .l2_fill_ready    (l2_fill_ready_core),
     .l2_fill_addr     (l2_fill_addr),
@@ -698,6 +702,7 @@ module atu
   atu_response u_response (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .slot_last      (slot_last),
     .s2_go          (s2_go),
     .s2_mask        (s2_mask),

@@ -3,6 +3,7 @@
 module atu_fill (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         l2_fill_valid,
   output logic         l2_fill_ready,
@@ -30,12 +31,20 @@ module atu_fill (
   assign take = l2_fill_ready && l2_fill_valid && read_outstanding;
   assign match = check && beat_line == target_line && !received[fill_beat];
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      beat_line <= l2_fill_addr;
-      fill_beat <= l2_fill_beat;
-      fill_data <= l2_fill_data;
-    end
+  // Gate the beat register, which loads only for fills
+  logic beat_clk;
+
+  atu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_line <= l2_fill_addr;
+    fill_beat <= l2_fill_beat;
+    fill_data <= l2_fill_data;
   end
 
   always_ff @(posedge clk) begin

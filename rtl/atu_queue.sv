@@ -5,6 +5,7 @@ module atu_queue
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
   input  logic                         slot_last,
 
   // park of the slot in S2
@@ -72,6 +73,8 @@ module atu_queue
   logic [3:0][4:0]   lane_entry;
   logic [3:0]        lane_last;
   logic [2:0]        alloc_count;
+  logic [QUEUE_WORDS-1:0][LANES-1:0] entry_take;
+  logic [PARK_WORDS-1:0][LANES-1:0]  park_take;
   logic              alloc;
   logic              pop;
 
@@ -115,11 +118,9 @@ module atu_queue
         if (pop && 4'(4'(entry) - head[3:0]) < 4'(retry_count)) begin
           entry_valid[entry] <= 1'b0;
         end
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (alloc && s2_mask[lane] && lane_entry[lane][3:0] == 4'(entry)) begin
-            entry_valid[entry] <= 1'b1;
-            entry_written[entry] <= 1'b0;
-          end
+        if (|entry_take[entry]) begin
+          entry_valid[entry] <= 1'b1;
+          entry_written[entry] <= 1'b0;
         end
         if (write_ptr != tail && write_ptr[3:0] == 4'(entry)) begin
           entry_written[entry] <= 1'b1;
@@ -128,29 +129,89 @@ module atu_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (alloc && s2_mask[lane] && lane_entry[lane][3:0] == 4'(entry)) begin
-          entry_line[entry] <= s2_line;
-          entry_sector[entry] <= s2_sector;
-          entry_word[entry] <= 2'(lane);
-          entry_tag[entry] <= s2_tag;
-          entry_last[entry] <= lane_last[lane];
-        end
-      end
+  // Select the lane that each entry and park row takes
+  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry_select
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign entry_take[entry][lane] = alloc && s2_mask[lane] && lane_entry[lane][3:0] == 4'(entry);
     end
   end
 
-  // Hold parked rows until the macros take them, one row a cycle
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < PARK_WORDS; slot++) begin
+  for (genvar slot = 0; slot < PARK_WORDS; slot++) begin : g_park_select
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign park_take[slot][lane] = alloc && s2_mask[lane] && lane_entry[lane][2:0] == 3'(slot);
+    end
+  end
+
+  // Gate the entry flops, which load only when a request parks
+  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
+    logic entry_clk;
+    logic [1:0] take_lane;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|entry_take[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_comb begin
+      take_lane = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (alloc && s2_mask[lane] && lane_entry[lane][2:0] == 3'(slot)) begin
-          park_row[slot] <= lane_row[lane];
+        if (entry_take[entry][lane]) begin
+          take_lane = 2'(lane);
         end
       end
     end
+
+    logic [31:0] line;
+    logic [1:0]  sector;
+    logic [1:0]  word;
+    logic [11:0] tag;
+    logic        last;
+
+    always_ff @(posedge entry_clk) begin
+      line <= s2_line;
+      sector <= s2_sector;
+      word <= take_lane;
+      tag <= s2_tag;
+      last <= lane_last[take_lane];
+    end
+
+    assign entry_line[entry] = line;
+    assign entry_sector[entry] = sector;
+    assign entry_word[entry] = word;
+    assign entry_tag[entry] = tag;
+    assign entry_last[entry] = last;
+  end
+
+  // Hold parked rows until the macros take them, one row a cycle
+  for (genvar slot = 0; slot < PARK_WORDS; slot++) begin : g_park
+    logic park_clk;
+    logic [1:0] take_lane;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|park_take[slot]),
+      .test_enable (scan_en),
+      .gclk        (park_clk)
+    );
+
+    always_comb begin
+      take_lane = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (park_take[slot][lane]) begin
+          take_lane = 2'(lane);
+        end
+      end
+    end
+
+    logic [137:0] row;
+
+    always_ff @(posedge park_clk) begin
+      row <= lane_row[take_lane];
+    end
+
+    assign park_row[slot] = row;
   end
 
   assign ram_wen = write_ptr != tail;
@@ -236,10 +297,33 @@ module atu_queue
       retry_count <= retry_count + 3'd1;
       retry_op <= ram_rdata[130:128];
       retry_format <= ram_rdata[133:131];
-      retry_half[2*read_word+:2] <= ram_rdata[135:134];
-      retry_compare[64*read_word+:64] <= ram_rdata[127:64];
-      retry_operand[64*read_word+:64] <= ram_rdata[63:0];
     end
+  end
+
+  // Gate each word of the retry buffer, which loads only while a retry is read
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_retry
+    logic retry_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_pending && read_word == 2'(lane)),
+      .test_enable (scan_en),
+      .gclk        (retry_clk)
+    );
+
+    logic [1:0]  half;
+    logic [63:0] compare;
+    logic [63:0] operand;
+
+    always_ff @(posedge retry_clk) begin
+      half <= ram_rdata[135:134];
+      compare <= ram_rdata[127:64];
+      operand <= ram_rdata[63:0];
+    end
+
+    assign retry_half[2*lane+:2] = half;
+    assign retry_compare[64*lane+:64] = compare;
+    assign retry_operand[64*lane+:64] = operand;
   end
 
   // Allow one retry of the buffer in flight at a time

@@ -5,6 +5,7 @@ module atu_request_stage
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         slot_last,
 
   input  logic         req_valid,
@@ -118,25 +119,33 @@ module atu_request_stage
   logic         s2_way;
   logic         s2_new;
 
-  // Load the request straight from the port
-  always_ff @(posedge clk) begin
-    if (req_ready) begin
-      in_line <= req_addr;
-      in_sector <= req_sector;
-      in_op <= req_op;
-      in_format <= req_format;
-      in_mask <= req_word_mask;
-      in_half <= req_half_mask;
-      in_operand <= req_operand;
-      in_compare <= req_compare;
-      in_tag <= req_tag;
-      line_copy_a <= req_addr;
-      sector_copy_a <= req_sector;
-      mask_copy_a <= req_word_mask;
-      line_copy_b <= req_addr;
-      sector_copy_b <= req_sector;
-      mask_copy_b <= req_word_mask;
-    end
+  // Load the request straight from the port through a gated clock
+  logic in_clk;
+  logic operand_clk;
+
+  atu_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (req_ready),
+    .test_enable (scan_en),
+    .gclk        (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_line <= req_addr;
+    in_sector <= req_sector;
+    in_op <= req_op;
+    in_format <= req_format;
+    in_mask <= req_word_mask;
+    in_half <= req_half_mask;
+    in_operand <= req_operand;
+    in_compare <= req_compare;
+    in_tag <= req_tag;
+    line_copy_a <= req_addr;
+    sector_copy_a <= req_sector;
+    mask_copy_a <= req_word_mask;
+    line_copy_b <= req_addr;
+    sector_copy_b <= req_sector;
+    mask_copy_b <= req_word_mask;
   end
 
   assign in_line_a = line_copy_a;
@@ -223,14 +232,19 @@ module atu_request_stage
   end
 
   // Hold the operands for the lanes through cycles 2 and 3
-  always_ff @(posedge clk) begin
-    if (slot_last && st_request) begin
-      s2_op <= s_op;
-      s2_format <= s_format;
-      s2_half <= st_retry ? retry_half : in_half;
-      s2_operand <= st_retry ? retry_operand : in_operand;
-      s2_compare <= st_retry ? retry_compare : in_compare;
-    end
+  atu_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (slot_last && st_request),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    s2_op <= s_op;
+    s2_format <= s_format;
+    s2_half <= st_retry ? retry_half : in_half;
+    s2_operand <= st_retry ? retry_operand : in_operand;
+    s2_compare <= st_retry ? retry_compare : in_compare;
   end
 
   assign s2_alloc = s2_park && s2_new;

@@ -5,6 +5,7 @@ module atu_response
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              slot_last,
 
   input  logic              s2_go,
@@ -50,26 +51,50 @@ module atu_response
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!slot_last && s2_go) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        old_data[64*lane+:64] <= s2_mask[lane] ? lane_old[lane] : 64'd0;
-      end
-      old_tag <= s2_tag;
-      old_status <= s2_status;
+  logic old_clk;
+
+  atu_clock_gate u_old_gate (
+    .clk         (clk),
+    .enable      (!slot_last && s2_go),
+    .test_enable (scan_en),
+    .gclk        (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      old_data[64*lane+:64] <= s2_mask[lane] ? lane_old[lane] : 64'd0;
     end
+    old_tag <= s2_tag;
+    old_status <= s2_status;
   end
 
   // Write the FIFO at edge 5 and move the head to the output register
   assign push = !slot_last && old_valid;
   assign pop = count != 3'd0 && (!rsp_valid || rsp_ready);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data[write_ptr] <= old_data;
-      fifo_tag[write_ptr] <= old_tag;
-      fifo_status[write_ptr] <= old_status;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == 2'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    logic [255:0] data;
+    logic [11:0]  tag;
+    logic [3:0]   status;
+
+    always_ff @(posedge entry_clk) begin
+      data <= old_data;
+      tag <= old_tag;
+      status <= old_status;
     end
+
+    assign fifo_data[entry] = data;
+    assign fifo_tag[entry] = tag;
+    assign fifo_status[entry] = status;
   end
 
   always_ff @(posedge clk) begin
@@ -98,12 +123,19 @@ module atu_response
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      rsp_old <= fifo_data[read_ptr];
-      rsp_tag <= fifo_tag[read_ptr];
-      rsp_status <= fifo_status[read_ptr];
-    end
+  logic output_clk;
+
+  atu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rsp_old <= fifo_data[read_ptr];
+    rsp_tag <= fifo_tag[read_ptr];
+    rsp_status <= fifo_status[read_ptr];
   end
 
   // Register the handshake for the credit count and the error events

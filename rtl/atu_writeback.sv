@@ -3,6 +3,7 @@
 module atu_writeback (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              reserve,
   input  logic [31:0]       reserve_line,
@@ -41,18 +42,44 @@ module atu_writeback (
   assign beat_done = l2_wb_valid && l2_wb_ready;
   assign last_beat = beat_done && l2_wb_beat == 2'd3;
 
-  // Collect the victim's 16 words, eight per read slot
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        line_word[8*capture_half+bank] <= bank_rdata[bank];
-      end
-    end else if (beat_done) begin
-      for (int word = 0; word < 12; word++) begin
-        line_word[word] <= line_word[word+4];
-      end
+  // Collect the victim's 16 words, eight per read slot, and shift one beat per handshake
+  // Each half is gated; the buffer loads only for write-backs.
+  logic low_clk;
+  logic high_clk;
+
+  atu_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      ((capture && !capture_half) || beat_done),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  atu_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      ((capture && capture_half) || beat_done),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  logic [7:0][63:0] low_word;
+  logic [7:0][63:0] high_word;
+
+  always_ff @(posedge low_clk) begin
+    for (int word = 0; word < 8; word++) begin
+      low_word[word] <= capture ? bank_rdata[word] : line_word[word+4];
     end
   end
+
+  always_ff @(posedge high_clk) begin
+    for (int word = 0; word < 4; word++) begin
+      high_word[word] <= capture ? bank_rdata[word] : high_word[word+4];
+    end
+    for (int word = 4; word < 8; word++) begin
+      high_word[word] <= capture ? bank_rdata[word] : 64'd0;
+    end
+  end
+
+  assign line_word = {high_word, low_word};
 
   assign l2_wb_data = {line_word[3], line_word[2], line_word[1], line_word[0]};
 
