@@ -50,6 +50,9 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	  TIMING_STAGE=3_place TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
 	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/3_3_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/3_3_timing_$$mode.log; exit 1; }; \
 	  grep -A3 '^timing' $(LOG_DIR)/3_3_timing_$$mode.log; \
+	  if grep -E 'STA-036[0-9]|STA-0471' $(LOG_DIR)/3_3_timing_$$mode.log; then \
+	    echo "constraints of $$mode name objects that do not exist"; exit 1; \
+	  fi; \
 	done
 	{ grep -hE '^(floorplan|pdn|scan swap|scan stitch|place):|Percentage drop' \
 	    $(LOG_DIR)/2_1_floorplan.log $(LOG_DIR)/2_2_pdn.log $(LOG_DIR)/3_1_scan.log $(LOG_DIR)/3_2_place.log; \
