@@ -105,8 +105,9 @@ signoff: final
 model:
 	$(MAKE) -C formal/murphi
 
-# CI sequence: the flow through global placement, the equivalence check and the project's checks
-CI_CHECKS ?= check-early check-floorplan
+# CI sequence: the flow through placement, the equivalence check and the project's checks
+# scripts/checks.mk may name its own targets in CI_CHECKS.
+CI_CHECKS ?= signoff-early floorplan-check
 ci: place eqcheck $(CI_CHECKS)
 
 clean:

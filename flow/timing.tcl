@@ -25,6 +25,11 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold_paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
 check_setup -verbose > $prefix.check_setup.txt
 
+# Stop on an unclocked register or an unconstrained endpoint
+if {[file size $prefix.check_setup.txt] > 0} {
+  error "check_setup finds unclocked or unconstrained parts in $mode, see $prefix.check_setup.txt"
+}
+
 # Print the summary to the log
 puts "timing $stage $mode:"
 report_wns -digits 1
