@@ -665,6 +665,18 @@ Empty word mask
   fills. It is answered with the fixed latency, and its order against other
   responses is free.
 
+FORMAT_ENABLE and requests in flight
+  A request takes its status from FORMAT_ENABLE as it stands in S1 of the
+  pass that completes it. A request that parked therefore sees a change that
+  is written while it waits, and requests in flight around the write may see
+  either value.
+
+Counter clear and error events
+  A counter clear acts in the first ``clk`` cycle of its command. An error
+  event in that same cycle counts after the clear, so the counter then holds
+  1. An event in flight that enters the response FIFO later is counted
+  normally.
+
 Flush and traffic
   Requests accepted before the flush began, parked ones included, complete
   before the flush walks the store, and their misses are filled and may evict

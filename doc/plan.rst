@@ -563,14 +563,14 @@ TAP
 ---
 
 The TAP is an IEEE 1149.1 state machine on ``tck`` with a 3-bit instruction
-register, following the structure of the reference BSDL model of the part's
-1149.1 port (sections INSTRUCTION_OPCODE and IDCODE_REGISTER). The instruction
-register captures 001 and holds IDCODE after Test-Logic-Reset. BYPASS is the
-all-ones code, and every code without a function selects BYPASS. Three user
-instructions start MBIST, read its status and enter scan mode. ``tdo`` changes
-on the falling edge of ``tck``. The TAP is not scanned, and ``trst_n`` clears
-its registers and ``test_mode`` directly. The codes, the IDCODE value and the
-data register layouts are given in the interface specification.
+register. It follows the structure of the reference BSDL model of the part's
+1149.1 port (sections INSTRUCTION_OPCODE and IDCODE_REGISTER), with IDCODE
+selected after reset and BYPASS for every code without a function. Three user
+instructions start MBIST, read its status and enter scan mode. ``tdo``
+changes on the falling edge of ``tck``. The TAP is not scanned, and
+``trst_n`` clears its registers and ``test_mode`` directly. The instruction
+codes, the IDCODE value and the data register layouts are given in the
+interface specification.
 
 MBIST_START sets a flag in the ``tck`` domain when the state machine enters
 Run-Test/Idle with that instruction loaded. The flag stays set until another
