@@ -371,7 +371,7 @@ Request and response
 The unit takes a request at an edge where ``req_valid`` and ``req_ready`` are
 high, and reads no request field at any other edge. It places no rule on
 ``req_valid``. ``req_ready`` is high for at most one cycle of each two-cycle
-slot, so the unit takes at most one request every two cycles.
+slot, and the unit takes at most one request every two cycles.
 
 ``rsp_valid`` stays high, with the response fields unchanged, until the
 response is taken. Only a core reset withdraws a response that has not been
@@ -396,8 +396,7 @@ beat is checked. A beat whose address differs from the read, or whose beat
 number has already arrived, is dropped, and ``l2_fill_ready`` rises again in
 the next cycle. A matching beat keeps it low until the beat has been written
 into the banks. From the release of the core reset until the tag sweep is
-done and ``l2_idle`` has been seen high, no read is outstanding, so every beat
-is dropped.
+done and ``l2_idle`` has been seen high, no read is outstanding and every beat is dropped.
 
 Write-back
 ----------
@@ -656,7 +655,7 @@ A line under fill
 A line under eviction
   Once the victim's tag is invalid, a request to the victim line misses and
   parks. It retries after the current fill, misses again, and the line is read
-  from the L2 only after its ``l2_wb_done``, so the request sees every write
+  from the L2 only after its ``l2_wb_done``. The request sees every write
   made before the eviction. A request that hit the victim before the
   invalidation completes before the line is read for write-back.
 
@@ -673,8 +672,7 @@ FORMAT_ENABLE and requests in flight
 
 Counter clear and error events
   A counter clear acts in the first ``clk`` cycle of its command. An error
-  event in that same cycle counts after the clear, so the counter then holds
-  1. An event in flight that enters the response FIFO later is counted
+  event in that same cycle counts after the clear, and the counter then holds 1. An event in flight that enters the response FIFO later is counted
   normally.
 
 Flush and traffic

@@ -121,8 +121,7 @@ The operation codes are 0 CMPXCHG, 1 XCHG, 2 ADD, 3 MIN, 4 MAX, 5 AND, 6 OR
 and 7 XOR. Each channel gets the following new value:
 
 * CMPXCHG writes *a* where *o* equals *c* bit for bit, and keeps *o*
-  otherwise. Floats are compared as bits, so +0 and −0 differ and a NaN equals
-  a NaN with the same bits.
+  otherwise. Floats are compared as bits: +0 and −0 differ, and a NaN equals a NaN with the same bits.
 * XCHG writes *a*.
 * ADD wraps modulo 2\ :sup:`64` for R64UI and modulo 2\ :sup:`32` for R32UI
   and R32SI. For the float and normalized formats see the next two sections.
@@ -155,8 +154,7 @@ Float min and max
 
 MIN and MAX on floats follow IEEE minNum and maxNum. Where exactly one input
 is a NaN, the result is the other input, bit for bit. Where both are NaN, the
-result is the canonical quiet NaN. −0 counts as below +0, so MIN of +0 and −0
-is −0 and MAX is +0, in either order. Infinities order as usual.
+result is the canonical quiet NaN. −0 counts as below +0. MIN of +0 and −0 is −0 and MAX is +0, in either order. Infinities order as usual.
 
 Normalized add
 --------------
@@ -202,8 +200,7 @@ Pipeline
 Slots
 -----
 
-The data banks alternate between a read cycle and a write cycle, so every
-word of a request is read and written back on single-port banks. A slot
+Every word of a request is read and written back on single-port banks, which therefore alternate between a read cycle and a write cycle. A slot
 starts on every other ``clk`` edge, the slot edge. Edges below are counted
 from the slot edge of the request in question, which for a new request is its
 acceptance edge, edge 0. The banks are read on even edges and written on odd
@@ -213,8 +210,7 @@ a core reset the first slot edge is the second edge after the release.
 Each slot has one owner, chosen in this order of priority: the line engine,
 a retry of the oldest parked request, a new request. The owner of the slot at
 edge 0 is chosen in cycle −2 from registered state only, and the choice is
-registered at edge −1. ``req_ready`` comes from that register, so it is high
-only in cycle −1, before a slot edge whose slot goes to a new request.
+registered at edge −1. ``req_ready`` comes from that register and is high only in cycle −1, before a slot edge whose slot goes to a new request.
 
 A new request, and likewise a retry, is admitted only if the response path
 has room for it. The response FIFO holds four responses and the output
@@ -319,8 +315,7 @@ the response FIFO. The requirements allow at most 11, and the partition's
 return path counts on the figure being fixed. The testbench asserts it for
 every uncontended hit in every run (``FIGURE hit_latency_cycles``).
 
-With ``rsp_ready`` high the unit answers one request every two cycles, so a
-four-word request every two cycles is the sustained throughput on hits
+With ``rsp_ready`` high the unit sustains one four-word request every two cycles on hits
 (``FIGURE cycles_per_request``, at most 2.0).
 
 Overlap, park and retry
@@ -330,8 +325,7 @@ Two requests overlap when they name the same line, the same sector and at
 least one common word, counting only words whose mask bits are set. In S0 a
 new request is compared with every valid queue entry, whether its row is
 still in the park buffer, in the queue macros or in the retry buffer, and
-with the slot one ahead, whether or not that slot parks. A retry is the
-oldest parked request, so it is compared only with the slot one ahead, and
+with the slot one ahead, whether or not that slot parks. A retry is the oldest parked request. It is compared only with the slot one ahead, and
 only if that slot did not park. Seventeen comparators see the registered
 address in this one cycle. Two copies of the address, sector and mask
 registers feed eight queue comparators each, and the overlap flag is
@@ -356,8 +350,7 @@ the macros. It retries when all its words are in the retry buffer, the line
 engine is idle and a response credit is free. At most one retry is in
 flight, and the next attempt starts at the earliest three slots after the
 previous one. A retry that hits and overlaps nothing completes, and frees its
-entries at edge 3. A retry that misses or overlaps again stays at the head
-with its entries, so it keeps its age. Retrying younger requests first can
+entries at edge 3. A retry that misses or overlaps again stays at the head with its entries and keeps its age. Retrying younger requests first can
 livelock, and strict age order also means that a request never passes an
 older parked request that overlaps it. The order between requests that do not
 share a word is free, and a hit may pass a parked request to another word of
@@ -368,9 +361,7 @@ Line engine
 
 The line engine fills one line at a time. It starts in S1 of a request that
 misses, has words, and is the oldest parked request: a retry, or a new
-request while the queue is empty and no park is being allocated. That request
-parks, and the engine works for it, so a filled line stays until that request
-has used it.
+request while the queue is empty and no park is being allocated. That request parks, and the engine works for it. A filled line therefore stays until that request has used it.
 
 #. In the same S1 the victim way is chosen. Way 0 is taken if it is invalid,
    else way 1 if it is invalid, else the way that the set's round-robin bit
@@ -407,9 +398,7 @@ dirty-bit write or victim invalidation.
 write-backs in order and matches each pulse to the oldest. A pulse with no
 write-back pending is ignored. Fill beats that carry another line address, or
 a beat number that has already arrived, are accepted and dropped, and so is
-every beat that comes while no read is outstanding. Once admission runs, such
-a beat can only come from a faulty L2, so this check is a second line of
-defence. The protection after a core reset is the wait for ``l2_idle``,
+every beat that comes while no read is outstanding. Once admission runs, only a faulty L2 can send such a beat, and the check is a second line of defence. The protection after a core reset is the wait for ``l2_idle``,
 because a beat with the expected address can still be left over from a read
 issued before the reset. The L2 protocol and its ordering rules are given in
 the interface specification.
@@ -419,8 +408,7 @@ Flush
 
 A flush is started by writing the FLUSH bit over AXI. The first ``clk`` cycle
 of the command sets FLUSH_BUSY, unless it is already set, and stops
-admission at once. Retries go on until the queue is empty, so every accepted
-and parked request completes and its misses are filled. Once the pipeline,
+admission at once. Retries go on until the queue is empty. Every accepted and parked request completes, and its misses are filled. Once the pipeline,
 the queue and the retry buffer are empty and the engine is idle, the engine
 walks the store. For each set in turn one engine slot reads both tags and
 writes both invalid, and each valid dirty way is written back. At the end the
@@ -477,9 +465,7 @@ is in reset.
        ``test_mode``, also with ``tck`` stopped
 
 ``rst_n`` and ``axi_rst_n`` are asserted and released through a two-flop
-synchronizer in their own clock domain. Both edges are synchronized, so the
-reset reaches every register on a clock edge and never inside its setup
-window. The registers use a synchronous reset from the synchronizer output,
+synchronizer in their own clock domain. Both edges are synchronized. The reset then reaches each register on a clock edge and never inside its setup window. The registers use a synchronous reset from the synchronizer output,
 because the kit's scan flops have no asynchronous reset. One edge with the
 synchronized reset high clears every register of the domain, pipeline
 valids, queue, handshakes and all.
@@ -496,9 +482,9 @@ arrives also ends inside it and is lost, not taken after the release. Three
 cycles of low time are the least that give this, and the minimum of four
 keeps one cycle of margin. The AXI reset has the same synchronizer and the
 same figure in its own clock. One edge would clear its registers, and the
-rest holds the slave's ready and valid outputs low for at least three
-``axi_clk`` cycles, so a master that is reset with it sees the reset. The core reset need not wait for the L2, since the tag
-sweep and the wait for ``l2_idle`` clear that side after the release.
+other cycles are margin for the synchronizer. The core reset need not wait for
+the L2, since the tag sweep and the wait for ``l2_idle`` clear that side after
+the release.
 
 ``trst_n`` needs no clock. Its 10 ns covers the distribution of the reset net
 to every TAP register and to ``test_mode``, which the constraints bound to
@@ -526,8 +512,7 @@ Clocks and modes
      - core clock, period 1.111 ns
    * - ``axi_clk``
      - 450 MHz
-     - made by the partition by dividing ``clk`` by two, so its rising edges
-       coincide with every other ``clk`` rising edge
+     - made by the partition by dividing ``clk`` by two, with rising edges on alternate ``clk`` rising edges
    * - ``tck``
      - 25 MHz
      - TAP clock, asynchronous to both
@@ -577,13 +562,12 @@ Run-Test/Idle with that instruction loaded. The flag stays set until another
 instruction is updated or the TAP is reset, and the core sees its rising edge
 through a two-flop synchronizer. MBIST_STATUS captures the status register.
 Its done bit crosses to ``tck`` through a two-flop synchronizer, and the other
-fields are static once done is set, so they are read only after it.
+fields are static once done is set and are read only after it.
 
 SCAN_MODE drives ``test_mode`` from Update-IR until another instruction is
 updated or the TAP is reset. While ``test_mode`` is high:
 
-* both reset synchronizers are bypassed, so ``rst_n`` and ``axi_rst_n`` reset
-  their domains directly from the pins,
+* both reset synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` reset their domains directly from the pins,
 * every macro's chip enable is held low while ``scan_en`` is high,
 * every valid and ready output is held low.
 
@@ -607,13 +591,12 @@ A run has these phases:
 
 #. The synchronized rising edge of the MBIST_START flag asks the core to
    stop. Admission stops, and every accepted and parked request completes.
-#. The store is flushed as by the FLUSH command, so no dirty line is lost.
+#. The store is flushed as by the FLUSH command, and no dirty line is lost.
 #. MBIST takes the macros and runs. It destroys the contents of every macro.
 #. The tag sweep runs, and admission resumes after it.
 
 The results stay until the next start or core reset. March C- makes 10
-operations at each of 256 addresses, so a run takes a little over 2,560
-cycles. The exact count is to be measured. The macro numbering of the status
+operations at each of 256 addresses, and a run takes a little over 2,560 cycles. The exact count is to be measured. The macro numbering of the status
 register is given in the interface specification. The proof runs MBIST on the
 final netlist once clean, when every macro must pass, and then once for each
 macro with a stuck bit injected into its model, when exactly that macro must
@@ -634,7 +617,7 @@ cells behind a wrapper, with ``scan_en`` as their test enable.
   across a bank column, to avoid wires over the banks.
 * No chain ends on the first flop of a synchronizer.
 
-ASAP7's scan flop has only an inverted output, so the chains invert. The flow
+The chains invert, because ASAP7's scan flop has only an inverted output. The flow
 writes the chain definitions (order, scan-in, scan-out and lockup latches) as a
 hand-off file.
 
@@ -663,8 +646,7 @@ Regions
 
 Every signal pin of a data bank lies on one 42 µm edge, on M4. The banks stand
 in four columns. Column *j* holds bank *j* above bank 4 + *j*, mirrored so
-that their pins face east into lane strip *j*, so bank data never crosses
-another bank.
+that their pins face east into lane strip *j*. Bank data thus crosses no other bank.
 
 .. list-table::
    :header-rows: 1
@@ -704,8 +686,7 @@ another bank.
      - AXI4-Lite, TAP, scan, clocks and resets
 
 Signals are routed on M1 to M7, and M8 and M9 carry only power. The macros
-block M1 to M4, so wires cross them on M5 to M7, and M6 is the only horizontal
-layer over them. The macros' clock pins are disconnected before clock tree
+block M1 to M4. Wires cross them on M5 to M7, with M6 the only horizontal layer over them. The macros' clock pins are disconnected before clock tree
 synthesis and joined to the register tree after it, with their arrival within
 30 ps of the flops they exchange data with.
 
@@ -715,8 +696,7 @@ Wires over the bank columns
 A column of two banks with the 2.16 µm gap between them is 86.2 µm high,
 which gives about 1,350 M6 tracks at the 64 nm pitch. The M6 power straps take
 about 7% of them, and with a third kept as the router's margin about 850
-remain for signals. Data flows west to east, so the
-wires that cross column *k* on M6 are these:
+remain for signals. Data flows west to east, and the wires that cross column *k* on M6 are these:
 
 * the lane inputs of every lane *j* ≥ *k* (operand 64, compare 64, op 3,
   format 3, half mask 2, valid and write), 138 wires a lane, since lane *j*
@@ -769,8 +749,7 @@ wires that cross column *k* on M6 are these:
 
 Column 0 is the most loaded. The MBIST fail flags and first failing addresses
 run south to the controller inside the lane strips, and the fill and
-write-back words run north, on the vertical layers, so neither crosses a
-column. The congestion map of the first global route checks this count.
+write-back words run north, on the vertical layers. Neither crosses a column. The congestion map of the first global route checks this count.
 
 Power grid
 ==========
@@ -843,7 +822,7 @@ of radius *r* = 9 µm, the drop is *I* · *R*\ :sub:`sheet` / 2π ·
 Ω per square. With 1.6 µm straps at a 5.2 µm pitch the sheet is 1.3 Ω per
 square, and 13 mA gives about 2.7 mV (0.4%) on average. The bank field draws
 two and a half times the average density and the bumps near the edges serve
-uneven areas, so a mesh model with the power of each region put in its place
+uneven areas. A mesh model with the power of each region put in its place
 reads about two and a half times that: 1.0% on VDD with the bumps centred on
 the core, and 1.7% at the worst alignment of the 50 µm array. The difference
 is the margin for the partition's bump placement.
