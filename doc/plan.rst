@@ -567,8 +567,8 @@ fields are static once done is set and are read only after it.
 SCAN_MODE drives ``test_mode`` from Update-IR until another instruction is
 updated or the TAP is reset. While ``test_mode`` is high:
 
-* both reset synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` reset their domains directly from the pins,
-* every macro's chip enable is held low while ``scan_en`` is high,
+* both reset synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n``
+  reset their domains directly from the pins,
 * every valid and ready output is held low.
 
 When ``test_mode`` falls, the core and the AXI domain both stay in reset,
