@@ -331,12 +331,12 @@ TAP, scan, clocks and resets
    * - ``scan_in``
      - in
      - 16
-     - ``clk``
-     - chain inputs
+     - shift
+     - chain inputs, shifted on ``clk`` and ``axi_clk`` at 100 MHz
    * - ``scan_out``
      - out
      - 16
-     - ``clk``
+     - shift
      - chain outputs
    * - ``clk``
      - in
