@@ -8,6 +8,8 @@ straps and the router's adjustment take. The map shows, for each gcell, the high
 ratio of demand to capacity over the signal layers, from black (empty) through blue,
 green and yellow to red (full) and white (over).
 
+It also counts, for each bank column, the nets that cross it on M6 level with the banks.
+
     python3 flow/congestion_map.py GUIDES DEF OUT.png [WIDTH]
 """
 
@@ -46,6 +48,31 @@ def read_guides(guide_path):
                 x0, y0, x1, y1 = (int(value) for value in fields[:4])
                 boxes.append((x0, y0, x1, y1, fields[4]))
     return boxes
+
+
+def read_banks(def_path, width=16720, height=42000):
+    banks = []
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*- (\S+) fakeram_256x64 .*?\( (-?\d+) (-?\d+) \)", line)
+            if match:
+                x, y = int(match.group(2)), int(match.group(3))
+                banks.append((x, y, x + width, y + height))
+    return banks
+
+
+def column_crossings(boxes, banks):
+    columns = {}
+    for x0, y0, x1, y1 in banks:
+        span = columns.setdefault(x0, [x1, y0, y1])
+        span[1] = min(span[1], y0)
+        span[2] = max(span[2], y1)
+    for index, (x0, (x1, y0, y1)) in enumerate(sorted(columns.items())):
+        middle = (x0 + x1) // 2
+        nets = sum(1 for bx0, by0, bx1, by1, layer in boxes
+                   if layer == "M6" and bx0 < middle < bx1 and by0 >= y0 and by1 <= y1)
+        tracks = (y1 - y0) // 64
+        print(f"congestion map: column {index}: {nets} M6 wires cross level with the banks, {tracks} tracks there")
 
 
 def gcell_size(boxes):
@@ -89,6 +116,7 @@ def main():
     die_x0, die_y0, die_x1, die_y1 = read_die(def_path)
     boxes = read_guides(guide_path)
     size = gcell_size(boxes)
+    column_crossings(boxes, read_banks(def_path))
     columns = (die_x1 - die_x0 + size - 1) // size
     rows = (die_y1 - die_y0 + size - 1) // size
     print(f"congestion map: {len(boxes)} guides, gcell {size / 1000:.2f} um, {columns} x {rows} gcells")
