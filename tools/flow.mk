@@ -49,7 +49,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	for mode in $(TIMING_MODES); do \
 	  TIMING_STAGE=3_place TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
 	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/3_3_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/3_3_timing_$$mode.log; exit 1; }; \
-	  grep -A3 '^timing' $(LOG_DIR)/3_3_timing_$$mode.log; \
+	  grep -A4 '^timing' $(LOG_DIR)/3_3_timing_$$mode.log; \
 	  if grep -E 'STA-036[0-9]|STA-0471' $(LOG_DIR)/3_3_timing_$$mode.log; then \
 	    echo "constraints of $$mode name objects that do not exist"; exit 1; \
 	  fi; \
@@ -58,7 +58,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	    $(LOG_DIR)/2_1_floorplan.log $(LOG_DIR)/2_2_pdn.log $(LOG_DIR)/3_1_scan.log $(LOG_DIR)/3_2_place.log; \
 	  tail -4 $(REPORTS_DIR)/place_cells_by_unit.txt; \
 	  for mode in $(TIMING_MODES); do \
-	    echo "$$mode: $$(cat $(REPORTS_DIR)/3_place_$$mode.wns.txt) $$(cat $(REPORTS_DIR)/3_place_$$mode.tns.txt)"; \
+	    echo "$$mode: $$(cat $(REPORTS_DIR)/3_place_$$mode.wns.txt) $$(cat $(REPORTS_DIR)/3_place_$$mode.tns.txt) $$(cat $(REPORTS_DIR)/3_place_$$mode.setup.txt)"; \
 	    sed -n '1,16p' $(REPORTS_DIR)/3_place_$$mode.endpoints.txt; \
 	  done; } > $(REPORTS_DIR)/3_place_summary.txt
 
