@@ -18,6 +18,7 @@ if {[string match *groute* $stage]} {
 set prefix $reports/${stage}_$mode
 report_wns -digits 1 > $prefix.wns.txt
 report_tns -digits 1 > $prefix.tns.txt
+report_worst_slack -max -digits 1 > $prefix.setup.txt
 report_worst_slack -min -digits 1 > $prefix.hold.txt
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -fields {slew cap fanout input_pin} -digits 1 > $prefix.paths.txt
 report_checks -path_delay max -group_path_count 300 -sort_by_slack -format end -digits 1 > $prefix.endpoints.txt
@@ -34,4 +35,5 @@ if {[file size $prefix.check_setup.txt] > 0} {
 puts "timing $stage $mode:"
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
