@@ -18,7 +18,8 @@ RESULTS_DIR := $(CURDIR)/build/$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
-EQUIV_DIR := $(realpath $(CURDIR)/build)/$(DESIGN)/eqcheck
+BUILD_REAL := $(shell mkdir -p $(CURDIR)/build && cd $(CURDIR)/build && pwd -P)
+EQUIV_DIR := $(BUILD_REAL)/$(DESIGN)/eqcheck
 FLOW_DIR := $(CURDIR)/flow
 
 # Settings by stage
