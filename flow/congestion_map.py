@@ -1,16 +1,6 @@
-"""Congestion map from global routing guides.
+"""Congestion map from global routing guides
 
-Each guide box that runs along its layer's direction over more than one gcell adds one
-track of demand to every gcell that it covers; boxes of a single gcell only reach a via
-or a pin. Gcells are summed in tiles of 5 by 5.
-Capacity is the gcell's track count on that layer less the share that the power
-straps and the router's adjustment take. The map shows, for each gcell, the highest
-ratio of demand to capacity over the signal layers, from black (empty) through blue,
-green and yellow to red (full) and white (over).
-
-It also counts, for each bank column, the nets that cross it on M6 level with the banks.
-
-    python3 flow/congestion_map.py GUIDES DEF OUT.png [WIDTH]
+Usage: python3 flow/congestion_map.py GUIDES DEF OUT.png [WIDTH]
 """
 
 import re
@@ -122,6 +112,8 @@ def main():
     print(f"congestion map: {len(boxes)} guides, gcell {size / 1000:.2f} um, {columns} x {rows} gcells")
 
     # Add each guide's demand to the gcells it covers
+    # Only boxes that run along their layer over more than one gcell carry a wire;
+    # a box of one gcell reaches a via or a pin.
     demand = {layer: [[0] * columns for _ in range(rows)] for layer in LAYERS}
     for x0, y0, x1, y1, layer in boxes:
         along = (x1 - x0) if LAYERS[layer][2] == "h" else (y1 - y0)
@@ -131,7 +123,7 @@ def main():
             for column in range(max(0, (x0 - die_x0) // size), min(columns, (x1 - die_x0 - 1) // size + 1)):
                 demand[layer][row][column] += 1
 
-    # Take the fullest layer of each tile
+    # Take the fullest layer of each tile of 5 by 5 gcells
     tile_rows = (rows + TILE - 1) // TILE
     tile_columns = (columns + TILE - 1) // TILE
     ratio = [[0.0] * tile_columns for _ in range(tile_rows)]
@@ -149,7 +141,7 @@ def main():
     above_90 = sum(value > 0.9 for line in ratio for value in line)
     print(f"congestion map: fullest tile {100 * fullest:.0f}%, {above_90} tiles above 90%, {over} above 100%")
 
-    # Draw rows from the north edge down
+    # Draw rows from the north edge down, black through blue, green and yellow to red, white when over
     scale = max(1, width // columns)
     image = []
     for row in reversed(range(rows)):

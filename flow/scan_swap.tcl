@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # The TAP's registers and the reset hold flops stay plain flops
-set unscanned_patterns {*u_tap.* *u_tap/* *hold*}
+set unscanned_patterns {u_tap.* u_reset_ctrl.*_hold$*}
 
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
