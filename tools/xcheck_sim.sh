@@ -9,9 +9,10 @@ netlist=$3
 log=$4
 shift 4
 
-# Run in four states from X, and run a netlist without its cells' specify blocks
+# Run in four states from X, and run a netlist without its cells' specify blocks.
+# The shell gives way to the simulator, so that a time-out stops the simulator itself.
 options=(-f "$file_list" --top tb_xcheck --seed "$seed" --threads 1 --build-threads 2)
 if [ "$netlist" = 1 ]; then
   options+=(-nospecify)
 fi
-poppy sim "${options[@]}" "$@" > "$log" 2>&1
+exec poppy sim "${options[@]}" "$@" > "$log" 2>&1
