@@ -48,48 +48,62 @@ say "chains $chains ($(date -r "$chains" '+%F %T'))"
 "$root/scripts/cell_models.sh" "$work/cells.v" || fail "no cell models"
 
 # Read a chain definition into counts by chain and a probe of every flop and lockup latch.
-# Its rows hold chain, position, kind, instance, clock, scan_in and scan_out. A lockup latch
-# must stand exactly where the clock changes between two flops.
+# Its columns are found by the names in its header row. A lockup latch must stand exactly
+# where the clock changes between two flops.
 prepare() {
   local definition=$1
   local dir=$2
   mkdir -p "$dir"
   awk -F'\t' -v chain_count="$chain_count" -v counts="$dir/chains.txt" -v probes="$dir/scan_probes.svh" '
     function problem(text) {
-      print "chain definition, line " NR ": " text > "/dev/stderr"
+      if (++problems <= 20) print "chain definition, line " NR ": " text > "/dev/stderr"
       bad = 1
     }
-    /^#/ || $1 == "chain" || NF == 0 { next }
+    /^#/ || NF == 0 { next }
+    !header {
+      for (i = 1; i <= NF; i++) column[$i] = i
+      split("chain position kind instance clock scan_in scan_out", wanted, " ")
+      for (i in wanted) {
+        if (!(wanted[i] in column)) problem("no column " wanted[i] " in the header")
+      }
+      header = 1
+      if (bad) exit 1
+      next
+    }
     {
-      if (NF < 7) { problem("expected 7 fields, found " NF); next }
-      chain = $1 + 0
-      name = $4
+      chain = $(column["chain"]) + 0
+      position = $(column["position"])
+      kind = $(column["kind"])
+      clock = $(column["clock"])
+      name = $(column["instance"])
       gsub(/\\/, "", name)
-      if (chain < 0 || chain >= chain_count) { problem("chain " $1 " out of range"); next }
-      if ($2 + 0 != rows[chain]) problem("position " $2 " where " rows[chain] " was due")
-      if ($6 != "scan_in[" chain "]" || $7 != "scan_out[" chain "]") problem("ports " $6 " and " $7 " on chain " chain)
+      if (chain < 0 || chain >= chain_count) { problem("chain " chain " out of range"); next }
+      if (position + 0 != rows[chain]) problem("position " position " where " rows[chain] " was due")
+      if ($(column["scan_in"]) != "scan_in[" chain "]" || $(column["scan_out"]) != "scan_out[" chain "]")
+        problem("ports " $(column["scan_in"]) " and " $(column["scan_out"]) " on chain " chain)
       rows[chain]++
-      if ($3 == "flop") {
-        if (flops[chain] > 0 && last_clock[chain] != $5 && !lockup_open[chain])
-          problem("clock changes from " last_clock[chain] " to " $5 " without a lockup latch")
-        if (lockup_open[chain] && lockup_clock[chain] == $5)
-          problem("lockup latch between two flops on " $5)
+      if (kind == "flop") {
+        if (flops[chain] > 0 && last_clock[chain] != clock && !lockup_open[chain])
+          problem("clock changes from " last_clock[chain] " to " clock " without a lockup latch")
+        if (lockup_open[chain] && lockup_clock[chain] == clock)
+          problem("lockup latch between two flops on " clock)
         lockup_open[chain] = 0
         lines[++line_count] = sprintf("    check_flop(%d, %d, \"%s\", dut.\\%s .QN);", chain, flops[chain], name, name)
         flops[chain]++
-        last_clock[chain] = $5
-      } else if ($3 == "lockup") {
+        last_clock[chain] = clock
+      } else if (kind == "lockup") {
         if (flops[chain] == 0) problem("lockup latch before the first flop")
-        if ($5 != last_clock[chain]) problem("lockup latch on " $5 " after a flop on " last_clock[chain])
+        if (clock != last_clock[chain]) problem("lockup latch on " clock " after a flop on " last_clock[chain])
         lockup_open[chain] = 1
-        lockup_clock[chain] = $5
+        lockup_clock[chain] = clock
         lines[++line_count] = sprintf("    check_lockup(%d, %d, \"%s\", dut.\\%s .Q);", chain, flops[chain] - 1, name, name)
         lockups[chain]++
       } else {
-        problem("unknown kind " $3)
+        problem("unknown kind " kind)
       }
     }
     END {
+      if (!header) problem("no header row")
       for (chain = 0; chain < chain_count; chain++) {
         if (flops[chain] == 0) problem("chain " chain " has no flops")
         if (lockup_open[chain]) problem("chain " chain " ends on a lockup latch")
@@ -139,9 +153,13 @@ run() {
 if [ "$selftest" = 1 ]; then
   broken=$work/chains_one_flop_removed.tsv
   awk -F'\t' -v OFS='\t' '
-    /^#/ || $1 == "chain" { print; next }
-    $1 == 5 && $3 == "flop" && removed == "" && $2 >= 100 { removed = $4; next }
-    $1 == 5 && removed != "" { $2 = $2 - 1 }
+    /^#/ || NF == 0 { print; next }
+    !header { for (i = 1; i <= NF; i++) column[$i] = i; header = 1; print; next }
+    $(column["chain"]) == 5 && $(column["kind"]) == "flop" && removed == "" && $(column["position"]) >= 100 {
+      removed = $(column["instance"])
+      next
+    }
+    $(column["chain"]) == 5 && removed != "" { $(column["position"]) = $(column["position"]) - 1 }
     { print }
     END { print removed > "/dev/stderr" }' "$work/chains.tsv" 2> "$work/removed.txt" > "$broken"
   [ -s "$work/removed.txt" ] || fail "no flop to remove from chain 5"
