@@ -110,7 +110,7 @@ module atu
   logic [103:0] mbist_fail_addr;
 
   // slot control
-  logic       slot_last;
+  logic [4:0] slot_last_copy;
   logic       req_ready_slot;
   logic       retry_go;
   logic       engine_go;
@@ -131,6 +131,9 @@ module atu
   logic [31:0]  s_line;
   logic [1:0]   s_sector;
   logic [3:0]   s_mask;
+  logic [31:0]  s1_line;
+  logic [1:0]   s1_sector;
+  logic [3:0]   s1_mask;
   logic         s1_write_hit;
   logic         engine_start;
   logic         overlap;
@@ -360,7 +363,7 @@ module atu
     .queue_used     (queue_used),
     .park_used      (park_used),
     .rsp_handshake  (rsp_handshake),
-    .slot_last      (slot_last),
+    .slot_last_copy (slot_last_copy),
     .req_ready      (req_ready_slot),
     .retry_go       (retry_go),
     .engine_go      (engine_go)
@@ -371,7 +374,7 @@ module atu
     .clk            (clk),
     .rst            (core_rst),
     .scan_en        (scan_en),
-    .slot_last      (slot_last),
+    .slot_last      (slot_last_copy[0]),
     .req_valid      (req_valid),
     .req_ready      (req_ready_slot),
     .req_addr       (req_addr),
@@ -412,6 +415,9 @@ module atu
     .s_line         (s_line),
     .s_sector       (s_sector),
     .s_mask         (s_mask),
+    .s1_line        (s1_line),
+    .s1_sector      (s1_sector),
+    .s1_mask        (s1_mask),
     .s1_write_hit   (s1_write_hit),
     .engine_start   (engine_start),
     .s2_request     (s2_request),
@@ -443,7 +449,7 @@ module atu
   atu_overlap u_overlap (
     .clk          (clk),
     .rst          (core_rst),
-    .slot_last    (slot_last),
+    .slot_last    (slot_last_copy[0]),
     .st_new       (st_new),
     .st_retry     (st_retry),
     .in_line_a    (in_line_a),
@@ -471,7 +477,7 @@ module atu
     .clk           (clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
-    .slot_last     (slot_last),
+    .slot_last     (slot_last_copy[1]),
     .s2_alloc      (s2_alloc),
     .s2_done       (s2_done),
     .s2_retry      (s2_retry),
@@ -515,11 +521,12 @@ module atu
   atu_tag_ctrl u_tag_ctrl (
     .clk               (clk),
     .rst               (core_rst),
-    .slot_last         (slot_last),
+    .slot_last         (slot_last_copy[2]),
     .sweep_write       (sweep_write),
     .sweep_row         (sweep_row),
     .st_request        (st_request),
-    .s_line            (s_line),
+    .s_set             (s_line[5:0]),
+    .s1_line           (s1_line),
     .s1_write_hit      (s1_write_hit),
     .engine_start      (engine_start),
     .engine_flush_tag  (op_flush_tag),
@@ -543,11 +550,11 @@ module atu
   );
 
   atu_bank_ctrl u_bank_ctrl (
-    .slot_last        (slot_last),
+    .slot_last        (slot_last_copy[2]),
     .st_request       (st_request),
-    .s_set            (s_line[5:0]),
-    .s_sector         (s_sector),
-    .s_mask           (s_mask),
+    .s1_set           (s1_line[5:0]),
+    .s1_sector        (s1_sector),
+    .s1_mask          (s1_mask),
     .hit1             (hit1),
     .engine_read      (op_read),
     .engine_read_half (op_read_half),
@@ -594,12 +601,12 @@ module atu
   atu_line_engine u_line_engine (
     .clk               (clk),
     .rst               (core_rst),
-    .slot_last         (slot_last),
+    .slot_last         (slot_last_copy[3]),
     .engine_go         (engine_go),
     .engine_need       (engine_need),
     .engine_idle       (engine_idle),
     .engine_start      (engine_start),
-    .start_line        (s_line),
+    .start_line        (s1_line),
     .victim_way        (victim_way),
     .victim_tag        (victim_tag),
     .victim_dirty      (victim_dirty),
@@ -681,7 +688,7 @@ module atu
   atu_mode_ctrl u_mode_ctrl (
     .clk           (clk),
     .rst           (core_rst),
-    .slot_last     (slot_last),
+    .slot_last     (slot_last_copy[4]),
     .l2_idle       (l2_idle),
     .flush_start   (flush_start),
     .mbist_request (mbist_request),
@@ -703,7 +710,7 @@ module atu
     .clk            (clk),
     .rst            (core_rst),
     .scan_en        (scan_en),
-    .slot_last      (slot_last),
+    .slot_last      (slot_last_copy[4]),
     .s2_go          (s2_go),
     .s2_mask        (s2_mask),
     .s2_tag         (s2_tag),

@@ -7,9 +7,9 @@ module atu_bank_ctrl
 
   // request read in S1
   input  logic              st_request,
-  input  logic [5:0]        s_set,
-  input  logic [1:0]        s_sector,
-  input  logic [3:0]        s_mask,
+  input  logic [5:0]        s1_set,
+  input  logic [1:0]        s1_sector,
+  input  logic [3:0]        s1_mask,
   input  logic              hit1,
 
   // victim read by the line engine
@@ -52,7 +52,7 @@ module atu_bank_ctrl
     localparam int LANE = bank % 4;
     localparam logic HALF = 1'(bank / 4);
 
-    assign read_ce[bank] = engine_read || (st_request && s_mask[LANE] && s_sector[0] == HALF);
+    assign read_ce[bank] = engine_read || (st_request && s1_mask[LANE] && s1_sector[0] == HALF);
     assign write_we[bank] = (lane_out_write[LANE] && s4_parity == HALF)
                             || (engine_fill && engine_fill_beat[0] == HALF);
 
@@ -65,7 +65,7 @@ module atu_bank_ctrl
 
   // Row {way, set, sector / 2}; only the way bit waits for the tag compare
   assign read_addr = engine_read ? {engine_way, engine_set, engine_read_half}
-                                 : {hit1, s_set, s_sector[1]};
+                                 : {hit1, s1_set, s1_sector[1]};
   assign write_addr = engine_fill ? {engine_way, engine_set, engine_fill_beat[1]}
                                   : {s4_way, s4_set, s4_row};
 

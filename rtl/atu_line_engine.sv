@@ -67,7 +67,8 @@ module atu_line_engine (
     WALK_CAPTURE = 4'd8,
     WALK_WAY     = 4'd9,
     WALK_NEXT    = 4'd10,
-    WALK_END     = 4'd11
+    WALK_END     = 4'd11,
+    WB_RESERVE   = 4'd12
   } engine_state_t;
 
   typedef enum logic [1:0] {
@@ -80,6 +81,8 @@ module atu_line_engine (
   engine_state_t state;
 
   logic        fill_mode;
+  logic        start_seen;
+  logic        start_dirty;
   logic [25:0] victim_line_tag;
   logic        read_half;
   logic        request_checked;
@@ -106,7 +109,7 @@ module atu_line_engine (
   logic        read_done;
   logic        ops_idle;
 
-  assign engine_idle = state == IDLE;
+  assign engine_idle = state == IDLE && !start_seen;
   assign target_line = {engine_target_tag, engine_set};
   assign wb_line = {victim_line_tag, engine_set};
   assign l2_rd_addr = target_line;
@@ -175,7 +178,7 @@ module atu_line_engine (
   assign release_beat = !slot_last && op_fill;
 
   // Reserve the write-back buffer and queue the line for its done pulse
-  assign wb_reserve = state == WB_WAIT && !wb_busy && !pending_full;
+  assign wb_reserve = state == WB_RESERVE;
 
   assign read_accepted = l2_rd_valid && l2_rd_ready;
 
@@ -194,16 +197,19 @@ module atu_line_engine (
       walk_done <= 1'b0;
       case (state)
         IDLE: begin
-          if (engine_start) begin
-            state <= victim_dirty ? WB_WAIT : READ_REQUEST;
+          if (start_seen) begin
+            state <= start_dirty ? WB_WAIT : READ_REQUEST;
           end else if (walk_start) begin
             state <= WALK_TAG;
           end
         end
         WB_WAIT: begin
-          if (wb_reserve) begin
-            state <= VICTIM_READ;
+          if (!wb_busy && !pending_full) begin
+            state <= WB_RESERVE;
           end
+        end
+        WB_RESERVE: begin
+          state <= VICTIM_READ;
         end
         VICTIM_READ: begin
           if (read_done) begin
@@ -283,17 +289,29 @@ module atu_line_engine (
     end
   end
 
-  // Hold the line, victim and walk position
+  // Register the start, so that the tag compare only drives one flop here
   always_ff @(posedge clk) begin
-    if (state == IDLE && engine_start) begin
+    if (rst) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= engine_start;
+    end
+  end
+
+  // Hold the line, victim and walk position
+  // An idle engine takes the line and victim of every cycle, whether or not it starts; the
+  // values of the S1 that starts it are the last ones taken.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && walk_start) begin
+      engine_set <= '0;
+      fill_mode <= 1'b0;
+    end else if (state == IDLE && !start_seen) begin
       engine_set <= start_line[5:0];
       engine_target_tag <= start_line[31:6];
       engine_way <= victim_way;
       victim_line_tag <= victim_tag;
+      start_dirty <= victim_dirty;
       fill_mode <= 1'b1;
-    end else if (state == IDLE && walk_start) begin
-      engine_set <= '0;
-      fill_mode <= 1'b0;
     end else if (state == WALK_WAY) begin
       engine_way <= walk_way;
       victim_line_tag <= walk_tag[walk_way];

@@ -73,8 +73,12 @@ module atu_queue
   logic [3:0][4:0]   lane_entry;
   logic [3:0]        lane_last;
   logic [2:0]        alloc_count;
+  logic [QUEUE_WORDS-1:0][LANES-1:0] entry_select;
+  logic [PARK_WORDS-1:0][LANES-1:0]  park_select;
   logic [QUEUE_WORDS-1:0][LANES-1:0] entry_take;
   logic [PARK_WORDS-1:0][LANES-1:0]  park_take;
+  logic                              alloc_write;
+  logic [2:0]                        alloc_written;
   logic              alloc;
   logic              pop;
 
@@ -129,17 +133,35 @@ module atu_queue
     end
   end
 
-  // Select the lane that each entry and park row takes
+  // Select the lane that each entry and park row takes, in cycle 2
   for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry_select
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign entry_take[entry][lane] = alloc && s2_mask[lane] && lane_entry[lane][3:0] == 4'(entry);
+      assign entry_select[entry][lane] = alloc && s2_mask[lane] && lane_entry[lane][3:0] == 4'(entry);
     end
   end
 
   for (genvar slot = 0; slot < PARK_WORDS; slot++) begin : g_park_select
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign park_take[slot][lane] = alloc && s2_mask[lane] && lane_entry[lane][2:0] == 3'(slot);
+      assign park_select[slot][lane] = alloc && s2_mask[lane] && lane_entry[lane][2:0] == 3'(slot);
     end
+  end
+
+  // Write the entries and park rows at edge 4 from the registered selection
+  // The S2 registers still hold the parked request in cycle 3.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_take <= '0;
+      park_take <= '0;
+      alloc_write <= 1'b0;
+    end else begin
+      entry_take <= entry_select;
+      park_take <= park_select;
+      alloc_write <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_written <= alloc_count;
   end
 
   // Gate the entry flops, which load only when a request parks
@@ -224,8 +246,8 @@ module atu_queue
       tail <= '0;
       write_ptr <= '0;
     end else begin
-      if (alloc) begin
-        tail <= tail + 5'(alloc_count);
+      if (alloc_write) begin
+        tail <= tail + 5'(alloc_written);
       end
       if (pop) begin
         head <= head + 5'(retry_count);
@@ -241,7 +263,16 @@ module atu_queue
   assign queue_empty = head == tail;
 
   // Read the head request into the retry buffer once its rows are written
-  assign load_start = !retry_loaded && !load_active && head != tail && !pop;
+  // Start the load one cycle after the queue becomes non-empty, so that the head compare
+  // does not drive the retry buffer enables
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_start <= 1'b0;
+    end else begin
+      load_start <= !retry_loaded && !load_active && !load_start && head != tail;
+    end
+  end
+
   assign load_read = load_active && !load_issued && entry_written[load_ptr[3:0]];
 
   assign ram_ren = load_read;

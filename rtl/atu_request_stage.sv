@@ -54,6 +54,9 @@ module atu_request_stage
   output logic [31:0]  s_line,
   output logic [1:0]   s_sector,
   output logic [3:0]   s_mask,
+  output logic [31:0]  s1_line,
+  output logic [1:0]   s1_sector,
+  output logic [3:0]   s1_mask,
   output logic         s1_write_hit,
   output logic         engine_start,
 
@@ -109,6 +112,8 @@ module atu_request_stage
 
   logic [2:0]   s_op;
   logic [2:0]   s_format;
+  logic [2:0]   s1_op;
+  logic [2:0]   s1_format;
   logic [11:0]  s_tag;
   logic [3:0]   s1_status;
   logic         s1_status_ok;
@@ -177,11 +182,22 @@ module atu_request_stage
   assign s_format = st_retry ? retry_format : in_format;
   assign s_tag = st_retry ? retry_tag : in_tag;
 
-  // Decide the status in S1; a disabled format wins over an illegal operation
+  // Register the selected request for S1, so that the tag compare starts from flops
+  always_ff @(posedge clk) begin
+    if (!slot_last) begin
+      s1_line <= s_line;
+      s1_sector <= s_sector;
+      s1_mask <= s_mask;
+      s1_op <= s_op;
+      s1_format <= s_format;
+    end
+  end
+
+  // Decide the status in S1, a disabled format before an illegal operation
   always_comb begin
-    if (!format_enable[s_format]) begin
+    if (!format_enable[s1_format]) begin
       s1_status = STATUS_DISABLED;
-    end else if (!op_legal(s_op, s_format)) begin
+    end else if (!op_legal(s1_op, s1_format)) begin
       s1_status = STATUS_ILLEGAL;
     end else begin
       s1_status = STATUS_OK;
@@ -189,7 +205,7 @@ module atu_request_stage
   end
 
   assign s1_status_ok = s1_status == STATUS_OK;
-  assign s1_mask_any = |s_mask;
+  assign s1_mask_any = |s1_mask;
   assign s1_miss = !(hit0 || hit1);
 
   // Park on an overlap or a miss; a request without words never parks
@@ -222,9 +238,9 @@ module atu_request_stage
 
   always_ff @(posedge clk) begin
     if (slot_last) begin
-      s2_line <= s_line;
-      s2_sector <= s_sector;
-      s2_mask <= s_mask;
+      s2_line <= s1_line;
+      s2_sector <= s1_sector;
+      s2_mask <= s1_mask;
       s2_tag <= s_tag;
       s2_status <= s1_status;
       s2_way <= hit1;
@@ -240,8 +256,8 @@ module atu_request_stage
   );
 
   always_ff @(posedge operand_clk) begin
-    s2_op <= s_op;
-    s2_format <= s_format;
+    s2_op <= s1_op;
+    s2_format <= s1_format;
     s2_half <= st_retry ? retry_half : in_half;
     s2_operand <= st_retry ? retry_operand : in_operand;
     s2_compare <= st_retry ? retry_compare : in_compare;

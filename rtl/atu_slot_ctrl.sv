@@ -18,7 +18,7 @@ module atu_slot_ctrl (
   input  logic [3:0] park_used,
   input  logic       rsp_handshake,
 
-  output logic       slot_last,
+  output logic [4:0] slot_last_copy,
   output logic       req_ready,
   output logic       retry_go,
   output logic       engine_go
@@ -29,6 +29,7 @@ module atu_slot_ctrl (
   localparam logic [4:0] QUEUE_LIMIT = 5'd12;
   localparam logic [3:0] PARK_LIMIT = 4'd8;
 
+  logic       slot_last;
   logic [2:0] credit_used;
   logic [3:0] credit_need;
   logic [5:0] queue_need;
@@ -50,6 +51,19 @@ module atu_slot_ctrl (
       slot_last <= !slot_last;
     end
   end
+
+  // Keep copies of the phase for the units, each driving its own enables
+  (* keep *) logic [4:0] phase_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_copy <= '0;
+    end else begin
+      phase_copy <= ~phase_copy;
+    end
+  end
+
+  assign slot_last_copy = phase_copy;
 
   // Count response credits held by slots that will answer
   assign credit_add = !slot_last && s0_response;

@@ -11,7 +11,8 @@ module atu_tag_ctrl
   input  logic [5:0]        sweep_row,
 
   input  logic              st_request,
-  input  logic [31:0]       s_line,
+  input  logic [5:0]        s_set,
+  input  logic [31:0]       s1_line,
   input  logic              s1_write_hit,
   input  logic              engine_start,
 
@@ -40,6 +41,9 @@ module atu_tag_ctrl
 
   logic [SETS-1:0] round_robin;
   logic            round_robin_set;
+  logic            toggle;
+  logic [5:0]      toggle_set;
+  logic            toggle_value;
   logic [1:0]      hit;
   logic [1:0]      request_we;
   logic [1:0]      engine_we;
@@ -50,7 +54,7 @@ module atu_tag_ctrl
     assign way_valid[way] = tag_rdata[way][27];
     assign way_dirty[way] = tag_rdata[way][26];
     assign way_tag[way] = tag_rdata[way][25:0];
-    assign hit[way] = way_valid[way] && way_tag[way] == s_line[31:6];
+    assign hit[way] = way_valid[way] && way_tag[way] == s1_line[31:6];
   end
 
   assign hit0 = hit[0];
@@ -59,7 +63,7 @@ module atu_tag_ctrl
   // Choose an invalid way, way 0 first, else the round-robin way of the set
   always_ff @(posedge clk) begin
     if (!slot_last) begin
-      round_robin_set <= round_robin[s_line[5:0]];
+      round_robin_set <= round_robin[s_set];
     end
   end
 
@@ -76,11 +80,25 @@ module atu_tag_ctrl
   assign victim_tag = victim_way ? way_tag[1] : way_tag[0];
   assign victim_dirty = victim_way ? way_valid[1] && way_dirty[1] : way_valid[0] && way_dirty[0];
 
+  // Toggle the round-robin bit one cycle after the engine starts, off the compare path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      toggle <= 1'b0;
+    end else begin
+      toggle <= engine_start && way_valid == 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    toggle_set <= s1_line[5:0];
+    toggle_value <= !round_robin_set;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       round_robin <= '0;
-    end else if (engine_start && way_valid == 2'b11) begin
-      round_robin[s_line[5:0]] <= !round_robin_set;
+    end else if (toggle) begin
+      round_robin[toggle_set] <= toggle_value;
     end
   end
 
@@ -95,11 +113,11 @@ module atu_tag_ctrl
   assign read_enable = st_request || engine_flush_tag;
 
   always_comb begin
-    tag_addr = s_line[5:0];
+    tag_addr = s_set;
     tag_ce = '0;
     tag_we = '0;
-    tag_wdata[0] = {hit[0], hit[0], s_line[31:6]};
-    tag_wdata[1] = {hit[1], hit[1], s_line[31:6]};
+    tag_wdata[0] = {hit[0], hit[0], s1_line[31:6]};
+    tag_wdata[1] = {hit[1], hit[1], s1_line[31:6]};
     if (!slot_last) begin
       if (engine_flush_tag) begin
         tag_addr = engine_set;
@@ -117,6 +135,7 @@ module atu_tag_ctrl
       tag_wdata[0] = {engine_tag_write, 1'b0, engine_target_tag};
       tag_wdata[1] = {engine_tag_write, 1'b0, engine_target_tag};
     end else begin
+      tag_addr = s1_line[5:0];
       tag_ce = request_we;
       tag_we = request_we;
     end
