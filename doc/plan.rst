@@ -275,9 +275,7 @@ Stage map
    * - S2
      - cycle 2
      - bank columns
-     - bank-to-lane multiplexer (lane *j* takes bank *j* for an even sector
-       and bank 4 + *j* for an odd one), queue allocation of a parked new
-       request
+     - bank-to-lane multiplexer (lane *j* takes bank *j* for an even sector and bank 4 + *j* for an odd one), queue entries of a parked new request selected
    * - L1
      - edge 3, cycle 3
      - lane strips
@@ -334,8 +332,7 @@ valids.
 
 A request parks when it has words and either overlaps or misses. A request
 with an empty word mask never parks, never misses and never causes a fill.
-A parked new request allocates its words at the tail of the queue at edge 3,
-lowest word first. The queue is a circular buffer of 16 word entries in age
+A parked new request allocates its words at the tail of the queue, lowest word first. They are selected in S2 and written at edge 4. The queue is a circular buffer of 16 word entries in age
 order, with the line address, sector, word index, tag and grouping flags in
 flops, and the 138-bit rows in the queue macros (entry *e* at row *e*). The
 rows go first into the park buffer, eight rows of flops, and from there into
