@@ -133,8 +133,8 @@ the plan.
      - serious
      - macro clock pins joined to the register tree after clock tree
        synthesis, within 30 ps of their flops
-     - macro clock-pin arrival report after the tree (not built yet), and
-       sign-off slack on the bank paths
+     - the clock tree stage's report of macro clock-pin arrival against the
+       neighbouring flops, and sign-off slack on the bank paths
    * - DR-15
      - The stage budgets left out the 5% derates, overstating the two lane
        stages by about 140 ps.

@@ -634,9 +634,9 @@ queue macros of 6.08 × 16.8 µm). At 53% utilization the core needs
 
 The flow sizes the core in the same way from the synthesized netlist, with
 flops counted as their scan twins and one well tap per 25 µm of row, and
-rounds it to whole rows and sites. The trial netlist gives 8,404 µm² of cells
-after the scan swap, hence a core of 204.1 × 136.1 µm. The outline is fixed at
-RTL freeze.
+rounds it to whole rows and sites. The trial netlists have given cores within
+a few µm of the estimate, and the run records give each figure. The outline
+is fixed at RTL freeze.
 
 Regions
 -------
@@ -834,9 +834,9 @@ hundred cuts. The total stays under 2.0% at the worst alignment, within the
 The straps are 1.6 µm wide, the width that is known to pass the kit's rules
 on M8 and M9. Above 1.0 µm of width, parallel straps must stand 1.0 µm apart,
 so VDD and VSS alternate with 1.0 µm gaps, and each net covers 31% of each
-layer. The grid-only estimate of the flow on the trial floorplan, with straps
-at a 5.0 µm pitch, the macros at their workload power and the logic spread
-over the well taps, reads 0.97% on VDD and 0.78% on VSS, which agrees with the
+layer. The grid-only estimate of the flow on the trial floorplans, with
+straps at a 5.0 µm pitch, the macros at their workload power and the logic
+spread over the well taps, reads about 1% on either rail, in line with the
 mesh model. All these figures are estimates, since the macro power is given
 and the logic's placement is not yet known. Sign-off's drop on the routed
 block is to be measured.
