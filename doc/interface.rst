@@ -671,15 +671,16 @@ FORMAT_ENABLE and requests in flight
   either value.
 
 Counter clear and error events
-  A counter clear acts in the first ``clk`` cycle of its command. An error
-  event in that same cycle counts after the clear, and the counter then holds 1. An event in flight that enters the response FIFO later is counted
-  normally.
+  A counter clear acts in the first ``clk`` cycle of its command. An error event in that same cycle counts after the clear, and the
+  counter then holds 1. An event in flight that enters the response FIFO later
+  is counted normally.
 
 Flush and traffic
   Requests accepted before the flush began, parked ones included, complete
   before the flush walks the store, and their misses are filled and may evict
-  lines as usual. No request is accepted while FLUSH_BUSY is set. After the flush every line is invalid, every dirty line has been
-  written back and acknowledged, and the first request to any line misses.
+  lines as usual. No request is accepted while FLUSH_BUSY is set.
+  After the flush every line is invalid, every dirty line has been written back
+  and acknowledged, and the first request to any line misses.
 
 MBIST and traffic
   MBIST_START stops admission like a flush. Accepted and parked requests
@@ -712,16 +713,19 @@ Core reset and requests in flight
   the counters.
 
 Core reset and L2 transfers
-  A read not yet taken is withdrawn. The beats of a read taken before the
-  reset are dropped when they arrive, even if a new read of the same line is
-  outstanding, because the unit issues no read before it has seen
-  ``l2_idle``. A write-back cut by the reset leaves the L2 with the beats it
-  took, each a correct copy of its four words. The L2 may keep or discard
-  them, and the unit ignores any ``l2_wb_done`` that follows.
+  A read not yet taken is withdrawn. The beats of a read taken before
+  the reset arrive before the unit can issue a new read, since it issues none
+  before it has seen ``l2_idle``, and they are dropped. A write-back cut by the
+  reset leaves the L2 with the beats it took, each a correct copy of its four
+  words. The L2 may keep or discard them, so each word of that line then holds
+  either its old or its new value. The unit ignores any ``l2_wb_done`` that
+  follows.
 
 Reset timing
   A port of a domain in reset accepts nothing: ``req_ready``,
   ``l2_fill_ready`` and the AXI ready outputs are low, and the valid outputs
   are low. The first request can be taken at the first slot after the sweep
-  and the wait for ``l2_idle``, and the first AXI transfer in the first
-  ``axi_clk`` cycle after the AXI reset has been released.
+  and the wait for ``l2_idle``. The AXI ready outputs rise at the third or
+  fourth ``axi_clk`` edge after ``axi_rst_n`` rises, depending on how the
+  synchronizer resolves the first, and the first transfer can be taken at the
+  edge after that.
