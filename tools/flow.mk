@@ -69,7 +69,13 @@ $(RESULTS_DIR)/3_groute.odb: $(STAMPS)/groute.sha
 	  $(REPORTS_DIR)/3_groute_congestion.png 1200
 
 $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
-	$(PNR_CMD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
+	$(PNR_CMD) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_1_cts.log; exit 1; }
+	grep -E '^cts:|CTS-0901|RSZ-0032|^wns|^tns|^worst' $(LOG_DIR)/4_1_cts.log
+	for mode in $(TIMING_MODES); do \
+	  TIMING_STAGE=4_cts TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
+	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/4_2_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/4_2_timing_$$mode.log; exit 1; }; \
+	  grep -A4 '^timing' $(LOG_DIR)/4_2_timing_$$mode.log; \
+	done
 
 $(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(PNR_CMD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
@@ -116,3 +122,6 @@ eqcheck-synth: $(RESULTS_DIR)/1_synth.v $(EQUIV_DIR)/ref/ref.v
 
 eqcheck-place: $(RESULTS_DIR)/3_place.odb $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,place,$(RESULTS_DIR)/3_place.v)
+
+eqcheck-cts: $(RESULTS_DIR)/4_cts.odb $(EQUIV_DIR)/ref/ref.v
+	$(call equivalence_job,cts,$(RESULTS_DIR)/4_cts.v)
