@@ -51,7 +51,8 @@ SCAN_INPUTS := $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl \
   flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
 GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl flow/congestion_map.py
-CTS_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl
+CTS_INPUTS := $(RESULTS_DIR)/3_place.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/cts.tcl \
+  flow/timing.tcl
 ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb flow/setup.tcl flow/route.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb flow/setup.tcl flow/final.tcl
 
@@ -85,7 +86,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 scan: $(RESULTS_DIR)/3_scan.odb
 place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
 groute: $(RESULTS_DIR)/3_groute.odb
-cts: $(RESULTS_DIR)/4_cts.odb
+cts: $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.png
 route: $(RESULTS_DIR)/5_route.odb
 final: $(RESULTS_DIR)/6_final.odb
 
@@ -116,4 +117,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan scan place groute cts route final eqcheck eqcheck-synth eqcheck-place signoff model ci clean FORCE
+.PHONY: synth floorplan scan place groute cts route final eqcheck eqcheck-synth eqcheck-place eqcheck-cts signoff model ci clean FORCE

@@ -37,12 +37,18 @@ proc read_timing_views {} {
 }
 
 # Load a saved stage with its timing views, wire values and constraints
+# Behind the clock tree the constraints take port budgets from the built tree, so they
+# are read with clock_tree_built set and the clocks propagated.
 proc load_stage {odb sdc} {
   global platform
   read_physical
   read_timing_views
   read_db $odb
+  set ::clock_tree_built [regexp {/[4-6]_[^/]*$} $odb]
   read_sdc $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
 }
 

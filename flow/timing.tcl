@@ -27,7 +27,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.e
 check_setup -verbose > $prefix.check_setup.txt
 
 # Stop on an unclocked register or an unconstrained endpoint
-if {[file size $prefix.check_setup.txt] > 0} {
+# Input ports that nothing reads count as endpoints once their buffers are gone; they
+# are left out here.
+set block [ord::get_db_block]
+set findings {}
+set file [open $prefix.check_setup.txt]
+foreach line [split [read $file] \n] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {[string match {  *} $line] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+      && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+    continue
+  }
+  lappend findings $line
+}
+close $file
+if {[llength [lsearch -all -inline -not $findings {Warning:*}]] > 0} {
   error "check_setup finds unclocked or unconstrained parts in $mode, see $prefix.check_setup.txt"
 }
 

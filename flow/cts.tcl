@@ -1,0 +1,192 @@
+# ATU clock trees
+
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage $results/3_place.odb $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires on M5, where the trees are routed, not at the platform's mean
+set_wire_rc -clock -layer M5
+
+# Take the macros' clock pins off their nets
+# The tree builder puts macros on a tree of their own and clocks them far from their
+# flops; the pins go back on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off"
+
+# Build the trees from LVT buffers
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+
+# Port that a clock net comes from through buffers and inverters alone, or nothing
+# behind a clock gate
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Give each macro clock pin a strong buffer of its own beside it, fed from the net above the
+# leaf buffer of its nearest flop on an ungated branch, so that it arrives with that leaf
+proc nearest_leaf_driver {iterm root_name} {
+  global block
+  set box [[$iterm getInst] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach pin [$clock_net getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]
+          && [ungated_root $clock_net] eq $root_name} {
+        set best [$pin getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+set macro_buffer_count 0
+set macro_leaves {}
+foreach item $macro_clocks {
+  lassign $item iterm net_name
+  set leaf [nearest_leaf_driver $iterm [clock_root [$block findNet $net_name]]]
+  if {$leaf eq ""} {
+    error "no register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name "macro_clock_buffer_$macro_buffer_count"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend macro_leaves [list $iterm $leaf]
+
+  # Place it just east of the macro, level with the pin
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  $buffer setLocation [expr {[$macro_box xMax] + [dbu 2.5]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr macro_buffer_count
+}
+puts "cts: $macro_buffer_count macro clock buffers beside the leaves of their nearest flops"
+detailed_placement
+
+# Read the constraints again, so that the port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the axi_clk tree until its registers' mean arrival, divider included, meets clk's
+# The core and AXI registers exchange data without synchronizers, so the two trees are
+# balanced by buffers at the root of the shorter one.
+set core_arrival [mean_clock_arrival clk]
+set axi_port_net [[$block findBTerm axi_clk] getNet]
+set delay_count 0
+while {[mean_clock_arrival axi_clk] < $core_arrival - 10.0 && $delay_count < 40} {
+  insert_buffer -net [$axi_port_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name axi_clock_delay -net_name axi_clock_delay
+  estimate_parasitics -placement
+  incr delay_count
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d delay buffers on axi_clk; mean arrival clk %.1f ps, axi_clk %.1f ps" \
+  $delay_count $core_arrival [mean_clock_arrival axi_clk]]
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Repair setup, then hold with a margin for routing
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_cells_by_unit $reports/cts_cells_by_unit.txt
+
+# Report each macro clock pin's arrival against the flops on the leaf it follows
+proc clock_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin_name]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+set out [open $reports/cts_macro_clocks.txt w]
+puts $out [format "%-44s %10s %10s %8s" pin arrival flops difference]
+set worst 0.0
+foreach item $macro_leaves {
+  lassign $item iterm leaf
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set macro_time [clock_arrival $pin_name]
+  set times {}
+  foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set time [clock_arrival "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  if {$macro_time eq "" || [llength $times] == 0} {
+    puts $out [format "%-44s %10s" $pin_name "not timed"]
+    continue
+  }
+  set flop_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set difference [expr {$macro_time - $flop_time}]
+  set worst [expr {max($worst, abs($difference))}]
+  puts $out [format "%-44s %10.1f %10.1f %8.1f" [string map {\\ ""} $pin_name] $macro_time $flop_time $difference]
+}
+close $out
+puts [format "cts: macro clock pins within %.1f ps of their flops" $worst]
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+write_verilog $results/4_cts.v
