@@ -78,6 +78,8 @@ module atu
   logic core_rst;
   logic axi_rst;
   logic test_mode;
+  logic core_quiet;
+  logic axi_quiet;
 
   // AXI registers
   logic [7:0]  format_enable;
@@ -800,17 +802,21 @@ module atu
     );
   end
 
-  // Hold every valid and ready output low in test mode
-  assign req_ready = req_ready_slot && !test_mode;
-  assign rsp_valid = rsp_valid_core && !test_mode;
-  assign l2_rd_valid = l2_rd_valid_core && !test_mode;
-  assign l2_fill_ready = l2_fill_ready_core && !test_mode;
-  assign l2_wb_valid = l2_wb_valid_core && !test_mode;
-  assign s_axi_awready = s_axi_awready_core && !test_mode;
-  assign s_axi_wready = s_axi_wready_core && !test_mode;
-  assign s_axi_bvalid = s_axi_bvalid_core && !test_mode;
-  assign s_axi_arready = s_axi_arready_core && !test_mode;
-  assign s_axi_rvalid = s_axi_rvalid_core && !test_mode;
+  // Hold every valid and ready output low in test mode and in reset
+  // The resets can rise without a clock edge (test mode exit), so the registers alone are not enough.
+  assign core_quiet = test_mode || core_rst;
+  assign axi_quiet = test_mode || axi_rst;
+
+  assign req_ready = req_ready_slot && !core_quiet;
+  assign rsp_valid = rsp_valid_core && !core_quiet;
+  assign l2_rd_valid = l2_rd_valid_core && !core_quiet;
+  assign l2_fill_ready = l2_fill_ready_core && !core_quiet;
+  assign l2_wb_valid = l2_wb_valid_core && !core_quiet;
+  assign s_axi_awready = s_axi_awready_core && !axi_quiet;
+  assign s_axi_wready = s_axi_wready_core && !axi_quiet;
+  assign s_axi_bvalid = s_axi_bvalid_core && !axi_quiet;
+  assign s_axi_arready = s_axi_arready_core && !axi_quiet;
+  assign s_axi_rvalid = s_axi_rvalid_core && !axi_quiet;
 
   assign scan_out = '0;
 
