@@ -13,11 +13,12 @@ if {[info exists ::SIGNOFF_ROLE]} {
 create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
 
 # AXI clock, clk divided by two
-# The partition divides clk outside this block and feeds the result to the axi_clk port. Time it as a clock
-# generated from the clk port, so that AXI and core registers exchange data without synchronizers, and give
-# it the divider's clock-to-output delay (37 ps at the fast corner to 89 ps at the slow one) as source
-# latency.
-create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+# The partition divides clk outside this block and feeds the result to the axi_clk port. Define axi_clk on
+# that port at half the frequency, rising with every other clk edge, so that AXI and core registers are timed
+# together and exchange data without synchronizers. Its source latency is the divider's clock-to-output
+# delay (37 ps at the fast corner to 89 ps at the slow one). The divider lies outside the block, so the
+# clock is created on its port rather than generated from clk, and carries that delay as source latency.
+create_clock -name axi_clk -period 2222 -waveform {0 1111} [get_ports axi_clk]
 switch $corner_role {
     fast    { set divider_delay {37 48} }
     typical { set divider_delay {48 66} }
