@@ -1,17 +1,46 @@
 # Topminnow-ATU sign-off configuration
 
-include = "signoff/atu.limits.toml"
+include = ["signoff/atu.limits.toml", "signoff/atu.power.toml"]
 design = "design.json"
 patience = 2
 
 # Clocks timed together
-# The tester drives clk and axi_clk in phase during shift, where both are primary clocks of the SDC.
+# axi_clk is clk divided by two outside the block, and the tester drives both in phase during shift.
 related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+layout = "build/atu/6_final.def"
 
 [files]
 synth = "build/atu/1_synth.v"
-def = "build/atu/6_final.def"
+def = "$layout"
 gds = "build/atu/6_final.gds"
+
+# Port drive and load, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan ports: half the core period in the functional modes, 3 ns of the 10 ns cycle in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Functional ports while shifting: half the shift period
+[[timing.port]]
+name = ["req_*", "rsp_*", "l2_*", "s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # Modes
 [[mode]]
@@ -55,25 +84,32 @@ reason = "the flow swaps the registers for scan flops after the floorplan and st
 # Crossings between tck and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_go"]
+from = ["u_tap.mbist_go$*"]
 reason = "MBIST start flag of the TAP, taken into clk by the two-flop synchronizer of the MBIST controller"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.mbist_done"]
+from = ["u_mbist_ctrl.mbist_done$*"]
 reason = "MBIST done flag, taken into tck by the two-flop synchronizer of the TAP"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.mbist_pass", "*mbist_fail*"]
+from = ["u_mbist_ctrl.mbist_pass$*", "*.mbist_fail$*", "*.mbist_fail_addr*"]
 reason = "MBIST result fields, static once done is set; the TAP captures them only while its synchronized done flag is high"
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap.test_mode"]
+from = ["u_tap.test_mode$*"]
 reason = "test mode changes only when the tester loads or leaves the SCAN_MODE instruction, before and after scan; each mode holds it by case analysis"
 
 # Resets
+[[crossing]]
+scheme = "qualified"
+from = ["rst_n", "axi_rst_n"]
+to = ["u_reset_ctrl.core_hold$*", "u_reset_ctrl.axi_hold$*"]
+modes = ["func", "mbist"]
+reason = "the registers that hold a domain in reset after test mode clear only while the synchronized reset is asserted, when the pin has been low for two cycles of its minimum of four"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
