@@ -123,9 +123,9 @@ the plan.
        to 89 ps, which the constraints ignored, and separate trees could
        differ by about 200 ps on every path between AXI and core registers.
      - serious
-     - ``axi_clk`` generated from the ``clk`` port with a source latency for
-       each corner, and its tree balanced to that of ``clk``, with both
-       insertion delays published
+     - ``axi_clk`` timed with ``clk`` at half its frequency, with the
+       divider's delay as source latency for each corner, and its tree
+       balanced to that of ``clk``, with both insertion delays published
      - sign-off timing in ``func`` and ``mbist`` at both corners
    * - DR-14
      - The tree builder clocked SRAMs 150 ps before their flops, which the

@@ -722,9 +722,10 @@ Core reset and L2 transfers
   follows.
 
 Reset timing
-  A port of a domain in reset accepts nothing: ``req_ready``,
-  ``l2_fill_ready`` and the AXI ready outputs are low, and the valid outputs
-  are low. The first request can be taken at the first slot after the sweep
+  A port of a domain in reset accepts nothing. ``req_ready``,
+  ``l2_fill_ready``, the AXI ready outputs and every valid output of the domain
+  are forced low from the moment its synchronized reset is high, without
+  waiting for a clock edge, and stay low while it is high. The first request can be taken at the first slot after the sweep
   and the wait for ``l2_idle``. The AXI ready outputs rise at the third or
   fourth ``axi_clk`` edge after ``axi_rst_n`` rises, depending on how the
   synchronizer resolves the first, and the first transfer can be taken at the

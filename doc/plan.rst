@@ -514,10 +514,12 @@ Clocks and modes
      - 25 MHz
      - TAP clock, asynchronous to both
 
-``axi_clk`` enters on its own port, but it is timed as a clock generated from
-the ``clk`` port and divided by two. Its source latency covers the divider's
-clock-to-output delay outside the block, 37 ps at the fast corner to 89 ps at
-the slow one. Both clocks are therefore timed together, and AXI and core
+``axi_clk`` enters on its own port. The constraints define it on that port with
+twice the period of ``clk`` and its rising edges on every other ``clk`` rising
+edge, and give it a source latency that covers the clock-to-output delay of
+the partition's divider, 37 ps at the fast corner to 89 ps at the slow one.
+The divider lies outside the block, so the clock is defined on the port and
+not generated from ``clk``. Both clocks are timed together, and AXI and core
 registers exchange data without synchronizers. The block balances the
 ``axi_clk`` tree to the insertion delay of the ``clk`` tree, and the
 integration notes publish both insertion delays from the routed block. The
