@@ -63,7 +63,7 @@ module atu_bank_ctrl
     assign bank_wdata[bank] = engine_fill ? fill_data[64*LANE+:64] : lane_out_data[LANE];
   end
 
-  // Row {way, set, sector / 2}; only the way bit waits for the tag compare
+  // Form the row {way, set, sector / 2}, where only the way bit waits for the tag compare
   assign read_addr = engine_read ? {engine_way, engine_set, engine_read_half}
                                  : {hit1, s1_set, s1_sector[1]};
   assign write_addr = engine_fill ? {engine_way, engine_set, engine_fill_beat[1]}

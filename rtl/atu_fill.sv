@@ -27,7 +27,7 @@ module atu_fill (
   logic        take;
   logic        read_outstanding;
 
-  // Take a beat for checking only while a read is outstanding; drop all others
+  // Take a beat for checking only while a read is outstanding, and drop all others
   assign take = l2_fill_ready && l2_fill_valid && read_outstanding;
   assign match = check && beat_line == target_line && !received[fill_beat];
 

@@ -299,7 +299,7 @@ module atu_line_engine (
   end
 
   // Hold the line, victim and walk position
-  // An idle engine takes the line and victim of every cycle, whether or not it starts; the
+  // An idle engine takes the line and victim of every cycle, whether or not it starts. The
   // values of the S1 that starts it are the last ones taken.
   always_ff @(posedge clk) begin
     if (state == IDLE && walk_start) begin

@@ -61,7 +61,7 @@ module atu_mode_ctrl (
     end
   end
 
-  // Take a flush on the first cycle of the AXI pulse; ignore it while busy
+  // Take a flush on the first cycle of the AXI pulse, and ignore it while busy
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_start_seen <= 1'b0;

@@ -61,7 +61,7 @@ module atu_overlap
   // Compare with the request one slot ahead, which writes after this one reads
   assign ahead_match = s2_request && s2_line == s_line && s2_sector == s_sector && |(s2_mask & s_mask);
 
-  // A retry heads the queue; it only waits for an older request ahead that still writes
+  // Let a retry, which heads the queue, wait only for an older request ahead that still writes
   assign ahead_conflict = st_retry ? ahead_match && !s2_park : ahead_match;
   assign overlap_next = (st_new && queue_match) || ((st_new || st_retry) && ahead_conflict);
 

@@ -208,7 +208,7 @@ module atu_request_stage
   assign s1_mask_any = |s1_mask;
   assign s1_miss = !(hit0 || hit1);
 
-  // Park on an overlap or a miss; a request without words never parks
+  // Park on an overlap or a miss, but never a request without words
   assign s1_park = st_request && s1_mask_any && (overlap || s1_miss);
 
   // Mark the line dirty when the request will write it

@@ -43,7 +43,7 @@ module atu_writeback (
   assign last_beat = beat_done && l2_wb_beat == 2'd3;
 
   // Collect the victim's 16 words, eight per read slot, and shift one beat per handshake
-  // Each half is gated; the buffer loads only for write-backs.
+  // Each half is gated, because the buffer loads only for write-backs.
   logic low_clk;
   logic high_clk;
 
