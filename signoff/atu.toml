@@ -104,11 +104,11 @@ reason = "test mode changes only when the tester loads or leaves the SCAN_MODE i
 
 # Resets
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 to = ["u_reset_ctrl.core_hold$*", "u_reset_ctrl.axi_hold$*"]
 modes = ["func", "mbist"]
-reason = "the registers that hold a domain in reset after test mode clear only while the synchronized reset is asserted, when the pin has been low for two cycles of its minimum of four"
+reason = "the registers that hold a domain in reset after test mode clear only while the synchronized reset is also asserted, which is two cycles into the pin's minimum low time of four, so the pin is stable when they sample it"
 
 [[crossing]]
 scheme = "reset"
@@ -137,11 +137,6 @@ reason = "lockup latches between clk and axi_clk flops in the scan chains"
 what = "unread_input"
 names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "the writable register fields are FORMAT_ENABLE[7:0] and CONTROL[0], so only the low data byte and its strobe are read"
-
-[[allow]]
-what = "constant_output"
-names = ["rsp_status[2]", "rsp_status[3]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the status codes are 0 to 2, and the slave answers only OKAY (00) or SLVERR (10)"
 
 # Power
 [power]
