@@ -78,10 +78,20 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	done
 
 $(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha
-	$(PNR_CMD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
+	$(PNR_CMD) flow/route.tcl > $(LOG_DIR)/5_1_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_route.log; exit 1; }
+	grep -E 'DRT-0199|DRT-9910|^wns|^tns|^worst' $(LOG_DIR)/5_1_route.log | tail -6
+	for mode in $(TIMING_MODES); do \
+	  TIMING_STAGE=5_route TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
+	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/5_2_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/5_2_timing_$$mode.log; exit 1; }; \
+	  grep -A4 '^timing' $(LOG_DIR)/5_2_timing_$$mode.log; \
+	done
 
 $(RESULTS_DIR)/6_final.odb: $(STAMPS)/final.sha
-	$(PNR_CMD) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
+	$(PNR_CMD) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_final.log; exit 1; }
+	grep -E '^wns|^tns|^worst' $(LOG_DIR)/6_1_final.log
+	$(PYTHON_EXE) flow/gds.py $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds atu \
+	  > $(LOG_DIR)/6_2_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_2_gds.log; exit 1; }
+	grep '^gds:' $(LOG_DIR)/6_2_gds.log
 
 # Equivalence of a netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so each job
@@ -106,7 +116,7 @@ define equivalence_job
 	  echo "reset_cycles: 6"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R', $(subst $(space),$(comma) ,$(foreach vt,L R SL,'FILLER_ASAP7_75t_$(vt)' 'FILLERxp5_ASAP7_75t_$(vt)'))]"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
@@ -125,3 +135,6 @@ eqcheck-place: $(RESULTS_DIR)/3_place.odb $(EQUIV_DIR)/ref/ref.v
 
 eqcheck-cts: $(RESULTS_DIR)/4_cts.odb $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,cts,$(RESULTS_DIR)/4_cts.v)
+
+eqcheck-final: $(RESULTS_DIR)/6_final.odb $(EQUIV_DIR)/ref/ref.v
+	$(call equivalence_job,final,$(RESULTS_DIR)/6_final.v)
