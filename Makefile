@@ -30,6 +30,7 @@ CORE_ASPECT_RATIO ?= 1.5
 PLACE_DENSITY ?= 0.62
 EQUIV_THREADS ?= 6
 EQUIV_WALL_S ?= 1800
+PYTHON_EXE ?= python3
 
 export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
@@ -53,8 +54,9 @@ PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc 
 GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl flow/congestion_map.py
 CTS_INPUTS := $(RESULTS_DIR)/3_place.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/cts.tcl \
   flow/timing.tcl
-ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb flow/setup.tcl flow/route.tcl
-FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb flow/setup.tcl flow/final.tcl
+ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/route.tcl \
+  flow/timing.tcl
+FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb $(FUNC_SDC) flow/setup.tcl flow/final.tcl flow/gds.py
 
 $(STAMPS)/floorplan.sha: $(FLOOR_INPUTS) FORCE
 	@$(call update_stamp,$(FLOOR_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(NUM_CORES))
@@ -87,8 +89,8 @@ scan: $(RESULTS_DIR)/3_scan.odb
 place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
 groute: $(RESULTS_DIR)/3_groute.odb
 cts: $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.png
-route: $(RESULTS_DIR)/5_route.odb
-final: $(RESULTS_DIR)/6_final.odb
+route: $(RESULTS_DIR)/5_route.odb $(REPORTS_DIR)/5_route.png
+final: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final.png
 
 # Equivalence of the placed, scan-stitched netlist; eqcheck-synth checks the synthesized one
 eqcheck: eqcheck-place
@@ -117,4 +119,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan scan place groute cts route final eqcheck eqcheck-synth eqcheck-place eqcheck-cts signoff model ci clean FORCE
+.PHONY: synth floorplan scan place groute cts route final eqcheck eqcheck-synth eqcheck-place eqcheck-cts eqcheck-final signoff model ci clean FORCE

@@ -187,6 +187,7 @@ foreach item $macro_leaves {
 close $out
 puts [format "cts: macro clock pins within %.1f ps of their flops" $worst]
 
+connect_supplies
 write_db $results/4_cts.odb
 write_def $results/4_cts.def
 write_verilog $results/4_cts.v

@@ -15,22 +15,21 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 
 # Connect every supply pin
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: rails, M5 to M7 straps and the M8 and M9 mesh
 # M6 straps keep the stock 5.4 um pitch, so that every 6 um tag macro has both nets above it;
-# M8 and M9 carry no signals and take wide, dense straps for the bump current.
+# M8 and M9 carry no signals and take wide, dense straps for the bump current; straps
+# of 1 um and wider need 1 um of space where they run side by side.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 puts [format "place: utilization %.1f%% of a %.1f x %.1f um core" [expr {100 * $used / $core_area}] [um [$core dx]] [um [$core dy]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
+connect_supplies
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v

@@ -52,6 +52,13 @@ proc load_stage {odb sdc} {
   source $platform/setRC.tcl
 }
 
+# Connect every supply pin, also of cells added since the grid was built
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 # Cells that repair and placement must not pick
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DHL* DLL*}

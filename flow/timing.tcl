@@ -7,8 +7,10 @@ set mode $::env(TIMING_MODE)
 load_stage $results/$stage.odb $::env(TIMING_SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Estimate wires from placement, or from global routes where the stage has them
-if {[string match *groute* $stage]} {
+# Extract routed wires, or estimate them from global routes or from placement
+if {[regexp {^[56]_} $stage]} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {[string match *groute* $stage]} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
