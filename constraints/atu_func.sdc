@@ -13,12 +13,14 @@ if {[info exists ::SIGNOFF_ROLE]} {
 create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
 
 # AXI clock, clk divided by two
-# The partition divides clk outside this block and feeds the result to the axi_clk port. Define axi_clk on
-# that port at half the frequency, rising with every other clk edge, so that AXI and core registers are timed
-# together and exchange data without synchronizers. Its source latency is the divider's clock-to-output
-# delay (37 ps at the fast corner to 89 ps at the slow one). The divider lies outside the block, so the
-# clock is created on its port rather than generated from clk, and carries that delay as source latency.
+# The partition divides clk outside this block and feeds the result to the axi_clk port. The clock is
+# created on that port at half the frequency, rising with every other clk edge, so that AXI and core
+# registers are timed together and exchange data without synchronizers. The divider has no cells here to
+# generate the clock through, so its clock-to-output delay (37 ps at the fast corner to 89 ps at the slow
+# one) is given as source latency.
 create_clock -name axi_clk -period 2222 -waveform {0 1111} [get_ports axi_clk]
+
+# Split that range by corner; the flow, which loads slow and fast together, takes all of it
 switch $corner_role {
     fast    { set divider_delay {37 48} }
     typical { set divider_delay {48 66} }

@@ -15,6 +15,8 @@ create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
 # The tester drives axi_clk in phase with clk through the partition's clock path, which lags clk by as much
 # as the divider does in functional operation (37 ps at the fast corner to 89 ps at the slow one).
 create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
+
+# Split that range by corner; the flow, which loads slow and fast together, takes all of it
 switch $corner_role {
     fast    { set divider_delay {37 48} }
     typical { set divider_delay {48 66} }
