@@ -693,9 +693,10 @@ Wires over the bank columns
 ---------------------------
 
 A column of two banks with the 2.16 µm gap between them is 86.2 µm high,
-which gives about 1,350 M6 tracks at the 64 nm pitch. The M6 power straps take
-about 7% of them, and with a third kept as the router's margin about 850
-remain for signals. Data flows west to east, and the wires that cross column *k* on M6 are these:
+which gives 1,346 M6 tracks at the 64 nm pitch. The M6 power straps take
+about 13% of them, and with a third kept as the router's margin about 780
+remain for signals. Data flows west to east, and the wires that cross column
+*k* on M6 are these:
 
 * the lane inputs of every lane *j* ≥ *k* (operand 64, compare 64, op 3,
   format 3, half mask 2, valid and write), 138 wires a lane, since lane *j*
@@ -708,7 +709,7 @@ remain for signals. Data flows west to east, and the wires that cross column *k*
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 12 16 12 12
+   :widths: 10 13 13 10 11 11 12 20
 
    * - Column
      - Lane inputs
@@ -716,39 +717,47 @@ remain for signals. Data flows west to east, and the wires that cross column *k*
      - MBIST
      - Old words
      - Total
-     - Share of 850
+     - Share of 780
+     - Trial global route
    * - 0
      - 552
      - 48
      - 22
      - 0
      - 622
-     - 73%
+     - 80%
+     - 414
    * - 1
      - 414
      - 36
      - 22
      - 64
      - 536
-     - 63%
+     - 69%
+     - 321
    * - 2
      - 276
      - 24
      - 22
      - 128
      - 450
-     - 53%
+     - 58%
+     - 306
    * - 3
      - 138
      - 12
      - 22
      - 192
      - 364
-     - 43%
+     - 47%
+     - 188
 
 Column 0 is the most loaded. The MBIST fail flags and first failing addresses
 run south to the controller inside the lane strips, and the fill and
-write-back words run north, on the vertical layers. Neither crosses a column. The congestion map of the first global route checks this count.
+write-back words run north, on the vertical layers. Neither crosses a column.
+The congestion map of each global route counts the M6 wires level with each
+column. A trial route counted fewer than the estimate, since some wires pass
+north or south of the stacks.
 
 Power grid
 ==========
@@ -780,7 +789,7 @@ it.
    * - M6
      - horizontal
      - 0.288 µm
-     - 10.8 µm
+     - 5.4 µm
      - sparse straps, since M6 is the only signal layer across the banks
    * - M7
      - vertical
