@@ -33,7 +33,7 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off"
 # Build the trees from LVT buffers
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Port that a clock net comes from through buffers and inverters alone, or nothing
 # behind a clock gate
@@ -122,10 +122,10 @@ estimate_parasitics -placement
 # Delay the axi_clk tree until its registers' mean arrival, divider included, meets clk's
 # The core and AXI registers exchange data without synchronizers, so the two trees are
 # balanced by buffers at the root of the shorter one.
-set core_arrival [mean_clock_arrival clk]
+set core_arrival [mean_clock_arrival clk slow]
 set axi_port_net [[$block findBTerm axi_clk] getNet]
 set delay_count 0
-while {[mean_clock_arrival axi_clk] < $core_arrival - 10.0 && $delay_count < 40} {
+while {[mean_clock_arrival axi_clk slow] < $core_arrival - 10.0 && $delay_count < 40} {
   insert_buffer -net [$axi_port_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name axi_clock_delay -net_name axi_clock_delay
   estimate_parasitics -placement
@@ -134,7 +134,7 @@ while {[mean_clock_arrival axi_clk] < $core_arrival - 10.0 && $delay_count < 40}
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: %d delay buffers on axi_clk; mean arrival clk %.1f ps, axi_clk %.1f ps" \
-  $delay_count $core_arrival [mean_clock_arrival axi_clk]]
+  $delay_count $core_arrival [mean_clock_arrival axi_clk slow]]
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1
@@ -151,9 +151,9 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_cells_by_unit $reports/cts_cells_by_unit.txt
 
-# Report each macro clock pin's arrival against the flops on the leaf it follows
+# Report each macro clock pin's arrival at the slow corner against the flops on its leaf
 proc clock_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin_name]
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin_name]
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }

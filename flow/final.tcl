@@ -7,8 +7,9 @@ connect_supplies
 check_placement -verbose
 
 # Extract the routed wires for timing and the parasitics view
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1

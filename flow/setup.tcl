@@ -21,18 +21,23 @@ proc read_physical {} {
   }
 }
 
-# Read the slow corner's timing views
+# Read the timing views of the slow and the fast corner
+# Setup binds at the slow corner and hold at the fast one, so repairs see both. The
+# memories have a typical view only, which serves both corners.
 proc read_timing_views {} {
   global lib_dir macro_masters
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  }
-  foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
   }
 }
 

@@ -9,7 +9,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Extract routed wires, or estimate them from global routes or from placement
 if {[regexp {^[56]_} $stage]} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$stage.spef
+  read_spef $results/$stage.spef
 } elseif {[string match *groute* $stage]} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
