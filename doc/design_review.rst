@@ -35,8 +35,9 @@ the plan.
      - serious
      - slot owner and admission chosen before the slot from registered state,
        with ``req_ready`` driven from that register
-     - latency asserted for every uncontended hit in every bench run, and
-       goals on the maximum latency and its spread
+     - latency asserted for every uncontended hit in every bench run,
+       stressed in ``random`` and ``conflicts``, and goals on the maximum
+       latency and its spread
    * - DR-3
      - The overlap check looked at the write-back stage instead of the request
        one slot ahead. Two adds to one word accepted two cycles apart behind
@@ -59,7 +60,8 @@ the plan.
      - serious
      - tag sweep of all 128 rows after every core reset and after MBIST, with
        ``req_ready`` low
-     - start-up of every bench run, bench ``min_resets`` and the four-state
+     - access in the first cycle after every core reset in benches
+       ``core_reset``, ``min_resets``, ``axi`` and ``tap``, and the four-state
        simulation after reset
    * - DR-6
      - After a core reset during a fill, the L2's beats of the old line were
@@ -117,7 +119,7 @@ the plan.
      - serious (estimate)
      - wide, dense M8 and M9 straps, derived in the specification
      - grid-only IR estimate of the floorplan stage and the sign-off drop
-       check
+       check, with the activity of bench ``workload``
    * - DR-13
      - ``axi_clk`` enters on its own port. The partition's divider lags by 37
        to 89 ps, which the constraints ignored, and separate trees could
@@ -126,7 +128,10 @@ the plan.
      - ``axi_clk`` timed with ``clk`` at half its frequency, with the
        divider's delay as source latency for each corner, and its tree
        balanced to that of ``clk``, with both insertion delays published
-     - sign-off timing in ``func`` and ``mbist`` at both corners
+     - sign-off timing in ``func`` and ``mbist`` at both corners, and benches
+       ``axi`` and ``min_resets`` for every register path between the two
+       clocks
+
    * - DR-14
      - The tree builder clocked SRAMs 150 ps before their flops, which the
        bank write path cannot afford.
