@@ -845,10 +845,9 @@ hundred cuts. The total stays under 2.0% at the worst alignment, within the
 The straps are 1.6 µm wide, the width that is known to pass the kit's rules
 on M8 and M9. Above 1.0 µm of width, parallel straps must stand 1.0 µm apart,
 so VDD and VSS alternate with 1.0 µm gaps, and each net covers 31% of each
-layer. The grid-only estimate of the flow on the trial floorplans, with
-straps at a 5.0 µm pitch, the macros at their workload power and the logic
-spread over the well taps, reads about 1% on either rail, in line with the
-mesh model. All these figures are estimates, since the macro power is given
+layer. The grid-only estimate of the flow on the trial floorplans,
+with the macros at their workload power and the logic spread over the well
+taps, reads about 1% on either rail, in line with the mesh model. All these figures are estimates, since the macro power is given
 and the logic's placement is not yet known. Sign-off's drop on the routed
 block is to be measured.
 
