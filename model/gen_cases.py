@@ -181,12 +181,48 @@ def corner_sweep(stream, rng, per_combination):
                                half_mask, operand, compare)
 
 
+def cancellation_pairs(rng, layout, per_exponent):
+    """Sums of nearly opposite values at every exponent, down into subnormal results."""
+    ebits, mbits = layout
+    pairs = []
+    for exponent in range(1, (1 << ebits) - 1):
+        for _ in range(per_exponent):
+            stored = (rng.getrandbits(1) << (ebits + mbits)) | (exponent << mbits) | rng.getrandbits(mbits)
+            distance = rng.randint(1, 3) << rng.randint(0, mbits)
+            opposite = (stored ^ (1 << (ebits + mbits))) + rng.choice([distance, -distance])
+            if (opposite >> mbits) & ((1 << ebits) - 1) in (0, (1 << ebits) - 1):
+                opposite = stored ^ (1 << (ebits + mbits))
+            pairs.append((stored, opposite & ((1 << (ebits + mbits + 1)) - 1)))
+    rng.shuffle(pairs)
+    return pairs
+
+
+def cancellation_sweep(stream, rng):
+    """Float adds whose sums lose many leading bits, in every lane and channel."""
+    lines = [(0x2A6 << 6) | s for s in range(4)]
+    for fmt, layout, per_exponent in ((m.FMT_R32F, m.FP32, 2), (m.FMT_RGBA16F, m.FP16, 8),
+                                      (m.FMT_RG16F, m.FP16, 4)):
+        bits = 32 if fmt == m.FMT_R32F else 16
+        per_word = 64 // bits
+        pairs = cancellation_pairs(rng, layout, per_exponent)
+        for start in range(0, len(pairs), 4 * per_word):
+            chunk = pairs[start:start + 4 * per_word]
+            chunk += [(0, 0)] * (4 * per_word - len(chunk))
+            stored = [sum(chunk[j * per_word + c][0] << (bits * c) for c in range(per_word)) for j in range(4)]
+            operand = [sum(chunk[j * per_word + c][1] << (bits * c) for c in range(per_word)) for j in range(4)]
+            addr = rng.choice(lines)
+            sector = rng.randrange(4)
+            stream.request(addr, sector, m.OP_XCHG, m.FMT_R64UI, 0xF, 0xFF, stored, [0] * 4)
+            stream.request(addr, sector, m.OP_ADD, fmt, 0xF, 0xFF, operand, [0] * 4)
+
+
 def make_random(seed, count):
     rng = random.Random(seed * 7919 + 1)
     stream = Stream(f"random_{seed}", seed)
     stream.control(KIND_PROFILE, PROFILE_CALM)
     stream.control(KIND_PHASE, 1)
     corner_sweep(stream, rng, 10 if seed == 1 else 4)
+    cancellation_sweep(stream, rng)
     stream.control(KIND_WAIT_IDLE)
 
     # lines spread over a few sets so that ways are evicted
