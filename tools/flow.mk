@@ -29,7 +29,7 @@ $(EQUIV_DIR)/ref/ref.v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	$(SYNTH_CMD) ref --top atu $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --threads $(SYNTH_THREADS) --findings $(EQUIV_DIR)/ref/ref.findings -o $@ $(RTL_FILES) \
-	  > $(LOG_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1; }
+	  > $(LOG_DIR)/equiv_ref.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
 
 # Layout stages
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -127,14 +127,14 @@ define equivalence_job
 	  if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$status"; exit 1; fi
 endef
 
-eqcheck-synth: $(RESULTS_DIR)/1_synth.v $(EQUIV_DIR)/ref/ref.v
+equiv-synth: $(RESULTS_DIR)/1_synth.v $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,synth,$(RESULTS_DIR)/1_synth.v)
 
-eqcheck-place: $(RESULTS_DIR)/3_place.odb $(EQUIV_DIR)/ref/ref.v
+equiv-place: $(RESULTS_DIR)/3_place.odb $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,place,$(RESULTS_DIR)/3_place.v)
 
-eqcheck-cts: $(RESULTS_DIR)/4_cts.odb $(EQUIV_DIR)/ref/ref.v
+equiv-cts: $(RESULTS_DIR)/4_cts.odb $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,cts,$(RESULTS_DIR)/4_cts.v)
 
-eqcheck-final: $(RESULTS_DIR)/6_final.odb $(EQUIV_DIR)/ref/ref.v
+equiv-final: $(RESULTS_DIR)/6_final.odb $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,final,$(RESULTS_DIR)/6_final.v)
