@@ -19,7 +19,7 @@ REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
 BUILD_REAL := $(shell mkdir -p $(CURDIR)/build && cd $(CURDIR)/build && pwd -P)
-EQUIV_DIR := $(BUILD_REAL)/$(DESIGN)/eqcheck
+EQUIV_DIR := $(BUILD_REAL)/$(DESIGN)/equiv
 FLOW_DIR := $(CURDIR)/flow
 
 # Settings by stage
@@ -92,8 +92,8 @@ cts: $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.png
 route: $(RESULTS_DIR)/5_route.odb $(REPORTS_DIR)/5_route.png
 final: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final.png
 
-# Equivalence of the placed, scan-stitched netlist; eqcheck-synth checks the synthesized one
-eqcheck: eqcheck-place
+# Equivalence of the placed, scan-stitched netlist; equiv-synth checks the synthesized one
+equiv: equiv-place
 
 # Layout picture of a stage's DEF
 $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
@@ -112,11 +112,11 @@ model:
 # CI sequence: the flow through placement, the equivalence check and the project's checks
 # scripts/checks.mk may name its own targets in CI_CHECKS.
 CI_CHECKS ?= signoff-early floorplan-check
-ci: place eqcheck $(CI_CHECKS)
+ci: place equiv $(CI_CHECKS)
 
 clean:
 	rm -rf $(RESULTS_DIR)
 
 FORCE:
 
-.PHONY: synth floorplan scan place groute cts route final eqcheck eqcheck-synth eqcheck-place eqcheck-cts eqcheck-final signoff model ci clean FORCE
+.PHONY: synth floorplan scan place groute cts route final equiv equiv-synth equiv-place equiv-cts equiv-final signoff model ci clean FORCE
