@@ -20,6 +20,7 @@
     "rtl/atu_queue.sv",
     "rtl/atu_queue_ram.sv",
     "rtl/atu_request_stage.sv",
+    "rtl/atu_reset_bypass.sv",
     "rtl/atu_reset_ctrl.sv",
     "rtl/atu_response.sv",
     "rtl/atu_slot_ctrl.sv",

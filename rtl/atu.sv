@@ -263,13 +263,15 @@ module atu
   logic s_axi_rvalid_core;
 
   atu_reset_ctrl u_reset_ctrl (
-    .clk       (clk),
-    .axi_clk   (axi_clk),
-    .rst_n     (rst_n),
-    .axi_rst_n (axi_rst_n),
-    .test_mode (test_mode),
-    .core_rst  (core_rst),
-    .axi_rst   (axi_rst)
+    .clk        (clk),
+    .axi_clk    (axi_clk),
+    .rst_n      (rst_n),
+    .axi_rst_n  (axi_rst_n),
+    .test_mode  (test_mode),
+    .core_rst   (core_rst),
+    .axi_rst    (axi_rst),
+    .core_quiet (core_quiet),
+    .axi_quiet  (axi_quiet)
   );
 
   atu_tap u_tap (
@@ -804,9 +806,6 @@ module atu
 
   // Hold every valid and ready output low in test mode and in reset
   // The resets can rise without a clock edge (test mode exit), so the registers alone are not enough.
-  assign core_quiet = test_mode || core_rst;
-  assign axi_quiet = test_mode || axi_rst;
-
   assign req_ready = req_ready_slot && !core_quiet;
   assign rsp_valid = rsp_valid_core && !core_quiet;
   assign l2_rd_valid = l2_rd_valid_core && !core_quiet;
