@@ -200,7 +200,7 @@ def cancellation_pairs(rng, layout, per_exponent):
 def cancellation_sweep(stream, rng):
     """Float adds whose sums lose many leading bits, in every lane and channel."""
     lines = [(0x2A6 << 6) | s for s in range(4)]
-    for fmt, layout, per_exponent in ((m.FMT_R32F, m.FP32, 2), (m.FMT_RGBA16F, m.FP16, 8),
+    for fmt, layout, per_exponent in ((m.FMT_R32F, m.FP32, 6), (m.FMT_RGBA16F, m.FP16, 8),
                                       (m.FMT_RG16F, m.FP16, 4)):
         bits = 32 if fmt == m.FMT_R32F else 16
         per_word = 64 // bits
