@@ -186,7 +186,9 @@ def cancellation_pairs(rng, layout, per_exponent):
     ebits, mbits = layout
     pairs = []
     for exponent in range(1, (1 << ebits) - 1):
-        for _ in range(per_exponent):
+        # small exponents limit the normalization shift, so they get four times the pairs
+        repeats = per_exponent * (4 if exponent <= mbits + 3 else 1)
+        for _ in range(repeats):
             stored = (rng.getrandbits(1) << (ebits + mbits)) | (exponent << mbits) | rng.getrandbits(mbits)
             distance = rng.randint(1, 3) << rng.randint(0, mbits)
             opposite = (stored ^ (1 << (ebits + mbits))) + rng.choice([distance, -distance])
