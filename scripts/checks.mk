@@ -18,8 +18,6 @@ signoff-early: place
 	@mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-early
 
-check-early: signoff-early
-
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	@mkdir -p $(CHECK_DIR)
@@ -46,6 +44,7 @@ check-power-sources: floorplan
 	  && echo "power sources: $(POWER_SOURCES) matches the flow's bumps" \
 	  || { echo "power sources: $(POWER_SOURCES) differs from $(BUMP_SOURCES); run make power-sources"; exit 1; }
 
-ci: signoff-bench check-floorplan-selftest
+# Checks that CI runs after the flow and the equivalence check
+CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftest
 
-.PHONY: signoff-bench signoff-early check-early check-floorplan check-floorplan-selftest power-sources check-power-sources
+.PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources
