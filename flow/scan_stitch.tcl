@@ -5,8 +5,6 @@
 set chain_count 16
 set band_height 5.4
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-set enable_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set enable_tile 30.0
 
 proc inst_center {inst} {
   set box [$inst getBBox]
@@ -289,10 +287,21 @@ if {$hop_total > 0} {
   error "$hop_total chain links cross a bank column beside the banks"
 }
 
-# Build the scan enable tree: one buffer for the flops of each tile, at their centre
-# Placement may have buffered scan_en already; those buffers go, and every scan flop
-# hangs on the new tree.
+# Build the scan enable tree: root, region, tile and leaf buffers
+# The constraints hold scan_en constant, so repair skips these nets and the tree alone
+# must keep the slew at every SE pin under the slow corner's limit. A leaf drives at
+# most 24 SE pins, a tile buffer the leaves of a 30 um tile, a region buffer the tiles
+# of a third of the width and half the height, and the root the regions.
 set enable_root [$block findNet scan_en]
+set enable_leaf_loads 24
+set enable_tile 30.0
+set enable_region_columns 3
+set enable_region_rows 2
+set enable_leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set enable_tile_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set enable_region_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+
+# Take every SE pin off its net, and remove the buffers that placement may have added
 array set tile_loads {}
 set old_nets {}
 foreach item $flops {
@@ -304,7 +313,7 @@ foreach item $flops {
   }
   $iterm disconnect
   lassign [inst_center $inst] x y
-  lappend tile_loads([expr {int($x / $enable_tile)}],[expr {int($y / $enable_tile)}]) $iterm
+  lappend tile_loads([expr {int($x / $enable_tile)}],[expr {int($y / $enable_tile)}]) [list $iterm $x $y]
 }
 foreach name $old_nets {
   set net [$block findNet $name]
@@ -312,23 +321,61 @@ foreach name $old_nets {
     remove_dead_net $net
   }
 }
-set buffer_count 0
-foreach tile [lsort [array names tile_loads]] {
-  set name "scan_enable_buffer_$buffer_count"
-  set buffer [odb::dbInst_create $block $enable_buffer_master $name]
+
+# Buffer placed at the centre of its loads, each load a list of pin, x and y
+proc enable_buffer {master name loads} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_out]
-  [$buffer findITerm A] connect $enable_root
   [$buffer findITerm Y] connect $net
   set sum_x 0.0
   set sum_y 0.0
-  foreach iterm $tile_loads($tile) {
-    lassign [inst_center [$iterm getInst]] x y
+  foreach load $loads {
+    lassign $load iterm x y
+    $iterm connect $net
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    $iterm connect $net
   }
-  set count [llength $tile_loads($tile)]
-  place_at $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  incr buffer_count
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  place_at $buffer $x $y
+  return [list [$buffer findITerm A] $x $y]
 }
-puts "scan stitch: scan enable tree of $buffer_count buffers, [llength $old_nets] nets of placement buffers removed"
+
+# Split each tile into strips of equal counts across its rows, one leaf a strip
+set core [$block getCoreArea]
+set region_width [expr {[um [$core xMax]] / $enable_region_columns}]
+set region_height [expr {[um [$core yMax]] / $enable_region_rows}]
+array set region_tiles {}
+set leaf_count 0
+set tile_count 0
+set worst_leaf 0
+foreach tile [lsort [array names tile_loads]] {
+  set loads [lsort -real -index 2 $tile_loads($tile)]
+  set strips [expr {([llength $loads] + $enable_leaf_loads - 1) / $enable_leaf_loads}]
+  set size [expr {([llength $loads] + $strips - 1) / $strips}]
+  set leaves {}
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set strip [lrange $loads $first [expr {$first + $size - 1}]]
+    set worst_leaf [expr {max($worst_leaf, [llength $strip])}]
+    lappend leaves [enable_buffer $enable_leaf_master scan_enable_leaf_$leaf_count $strip]
+    incr leaf_count
+  }
+  set tile_input [enable_buffer $enable_tile_master scan_enable_tile_$tile_count $leaves]
+  incr tile_count
+  lassign $tile_input pin x y
+  set column [expr {min($enable_region_columns - 1, int($x / $region_width))}]
+  set row [expr {min($enable_region_rows - 1, int($y / $region_height))}]
+  lappend region_tiles($column,$row) $tile_input
+}
+
+# Feed the tiles from one buffer a region, and the regions from the root at their centre
+set regions {}
+set region_count 0
+foreach region [lsort [array names region_tiles]] {
+  lappend regions [enable_buffer $enable_region_master scan_enable_region_$region_count $region_tiles($region)]
+  incr region_count
+}
+set root_input [enable_buffer $enable_region_master scan_enable_root $regions]
+[lindex $root_input 0] connect $enable_root
+puts "scan stitch: scan enable tree of 1 root, $region_count region, $tile_count tile and $leaf_count leaf buffers, at most $worst_leaf SE pins a leaf, [llength $old_nets] nets of placement buffers removed"

@@ -59,3 +59,22 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Report the slew at the scan enable pins with scan_en free
+# Every mode holds scan_en constant, which hides its tree from the slew check above.
+unset_case_analysis [get_ports scan_en]
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical */SE] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+report_check_types -max_slew -violators -digits 1 > $prefix.scan_enable.txt
+set summary [format "scan enable: worst SE slew %.1f ps at %s" $worst_slew $worst_pin]
+set file [open $prefix.scan_enable.txt a]
+puts $file $summary
+close $file
+puts $summary
