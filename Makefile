@@ -25,14 +25,15 @@ FLOW_DIR := $(CURDIR)/flow
 # Settings by stage
 SYNTH_THREADS ?= 6
 NUM_CORES ?= 6
-CORE_UTILIZATION ?= 53
-CORE_ASPECT_RATIO ?= 1.5
+# Frozen core outline in um, 53% utilization at RTL freeze
+CORE_WIDTH := 198.504
+CORE_HEIGHT := 132.300
 PLACE_DENSITY ?= 0.62
 EQUIV_THREADS ?= 6
 EQUIV_WALL_S ?= 1800
 PYTHON_EXE ?= python3
 
-export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY
+export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
 
 comma := ,
@@ -59,7 +60,7 @@ ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb $(FUNC_SDC) constraints/atu_mbist.sdc f
 FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb $(FUNC_SDC) flow/setup.tcl flow/final.tcl flow/gds.py
 
 $(STAMPS)/floorplan.sha: $(FLOOR_INPUTS) FORCE
-	@$(call update_stamp,$(FLOOR_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(NUM_CORES))
+	@$(call update_stamp,$(FLOOR_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(NUM_CORES))
 
 $(STAMPS)/scan.sha: $(SCAN_INPUTS) FORCE
 	@$(call update_stamp,$(SCAN_INPUTS),)

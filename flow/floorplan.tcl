@@ -11,8 +11,6 @@ read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 report_cells_by_unit $reports/synth_cells_by_unit.txt
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
 set row_height 0.27
 set site_width 0.054
 
@@ -35,18 +33,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for the utilization, then add one tap per 25 um of row
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set tap_area [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
-set height [expr {sqrt($core_area / $aspect)}]
-set width [expr {$aspect * $height}]
-set taps [expr {($height / $row_height) * ($width / 25.0 + 2)}]
-set core_area [expr {$core_area + $taps * $tap_area / $utilization}]
-set height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set width [expr {$site_width * ceil($aspect * $height / $site_width)}]
+# Take the frozen core outline, snapped to the site and to row pairs
+set width [expr {$site_width * round($::env(CORE_WIDTH) / $site_width)}]
+set height [expr {2 * $row_height * round($::env(CORE_HEIGHT) / (2 * $row_height))}]
 puts [format "floorplan: %d flops, cells %.0f um2 after scan, macros %.0f um2" $flop_count $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um for %.0f%% utilization" $width $height [expr {100 * $utilization}]]
+puts [format "floorplan: core %.3f x %.3f um, %.1f%% utilization before taps" $width $height \
+  [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # Leave a margin between core and die for the pins
 set margin 1.08
