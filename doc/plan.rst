@@ -594,8 +594,12 @@ A run has these phases:
 #. MBIST takes the macros and runs. It destroys the contents of every macro.
 #. The tag sweep runs, and admission resumes after it.
 
-The results stay until the next start or core reset. March C- makes 10
-operations at each of 256 addresses, and a run takes a little over 2,560 cycles. The exact count is to be measured. The macro numbering of the status
+The results stay until the next start or core reset. A start that arrives
+while a run is in progress, from the stop request to the end of the run, is
+dropped, and you must load MBIST_START again after the run has ended. March C-
+makes 10 operations at each of 256 addresses, 2,560 in all, and the controller
+holds the macros for 2,567 ``clk`` cycles, as measured in the controller's own
+simulation. The drain, the flush and the tag sweep add to that. The macro numbering of the status
 register is given in the interface specification. The proof runs MBIST on the
 final netlist once clean, when every macro must pass, and then once for each
 macro with a stuck bit injected into its model, when exactly that macro must
