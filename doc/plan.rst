@@ -597,9 +597,9 @@ A run has these phases:
 The results stay until the next start or core reset. A start that arrives
 while a run is in progress, from the stop request to the end of the run, is
 dropped, and you must load MBIST_START again after the run has ended. March C-
-makes 10 operations at each of 256 addresses, 2,560 in all, and the controller
-holds the macros for 2,567 ``clk`` cycles, as measured in the controller's own
-simulation. The drain, the flush and the tag sweep add to that. The macro numbering of the status
+makes 10 operations at each of 256 addresses, 2,560 in all, plus a few cycles
+to start and end, and the drain, the flush and the tag sweep add to that. The
+bench's ``mbist`` run holds MBIST_ACTIVE high for at most 3,840 cycles of a run. The macro numbering of the status
 register is given in the interface specification. The proof runs MBIST on the
 final netlist once clean, when every macro must pass, and then once for each
 macro with a stuck bit injected into its model, when exactly that macro must
