@@ -2,7 +2,12 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage $results/5_route.odb $::env(FLOW_SDC)
+# Start from the routed layout, or from its ECO where one was made
+set source_stage 5_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source_stage $::env(FINAL_SOURCE)
+}
+load_stage $results/$source_stage.odb $::env(FLOW_SDC)
 connect_supplies
 check_placement -verbose
 

@@ -1,0 +1,101 @@
+# ATU timing and electrical ECO on the routed layout
+
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage $results/5_route.odb $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Count what is left to mend on the extracted wires
+# The parasitics are read back from SPEF, which gives them to both corners of the session.
+proc violations {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/5_eco.spef
+  read_spef $::results/5_eco.spef
+  return [dict create \
+    setup [sta::worst_slack -max] \
+    hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+set before [violations]
+puts [format "eco: before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  {*}[dict values $before]]
+
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+  puts "eco: no change, the routed layout meets timing and the electrical limits"
+  exit
+}
+
+# Count the cells other than fill
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Repair on the global routes
+set cells_before [cell_count]
+array set master_before {}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# Legalize only the new and resized cells, and clear the wires of their nets
+set locked {}
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed_nets $net] < 0} {
+      lappend changed_nets $net
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed_nets] nets of new or resized cells to route again"
+
+# Route the changed nets in detail, then fill again
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/5_eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+connect_supplies
+check_placement -verbose
+
+set after [violations]
+puts [format "eco: after: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d cells added" \
+  {*}[dict values $after] [expr {[cell_count] - $cells_before}]]
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+write_verilog $results/5_eco.v
