@@ -50,6 +50,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	  TIMING_STAGE=3_place TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
 	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/3_3_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/3_3_timing_$$mode.log; exit 1; }; \
 	  grep -A4 '^timing' $(LOG_DIR)/3_3_timing_$$mode.log; \
+	  grep '^scan enable' $(LOG_DIR)/3_3_timing_$$mode.log; \
 	  if grep -E 'STA-036[0-9]|STA-0471' $(LOG_DIR)/3_3_timing_$$mode.log; then \
 	    echo "constraints of $$mode name objects that do not exist"; exit 1; \
 	  fi; \
@@ -75,6 +76,7 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	  TIMING_STAGE=4_cts TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
 	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/4_2_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/4_2_timing_$$mode.log; exit 1; }; \
 	  grep -A4 '^timing' $(LOG_DIR)/4_2_timing_$$mode.log; \
+	  grep '^scan enable' $(LOG_DIR)/4_2_timing_$$mode.log; \
 	done
 
 $(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha
@@ -84,14 +86,52 @@ $(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha
 	  TIMING_STAGE=5_route TIMING_MODE=$$mode TIMING_SDC=constraints/atu_$$mode.sdc \
 	    $(PNR_CMD) flow/timing.tcl > $(LOG_DIR)/5_2_timing_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/5_2_timing_$$mode.log; exit 1; }; \
 	  grep -A4 '^timing' $(LOG_DIR)/5_2_timing_$$mode.log; \
+	  grep '^scan enable' $(LOG_DIR)/5_2_timing_$$mode.log; \
 	done
 
-$(RESULTS_DIR)/6_final.odb: $(STAMPS)/final.sha
+define final_views
 	$(PNR_CMD) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_final.log; exit 1; }
 	grep -E '^wns|^tns|^worst' $(LOG_DIR)/6_1_final.log
 	$(PYTHON_EXE) flow/gds.py $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds atu \
 	  > $(LOG_DIR)/6_2_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_2_gds.log; exit 1; }
 	grep '^gds:' $(LOG_DIR)/6_2_gds.log
+endef
+
+$(RESULTS_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(final_views)
+
+# ECO on the routed layout; the final views are written again only from a changed layout
+eco: $(RESULTS_DIR)/6_final.odb
+	rm -f $(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_eco.spef
+	$(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
+	grep '^eco:' $(LOG_DIR)/5_3_eco.log
+	if [ -f $(RESULTS_DIR)/5_eco.odb ]; then FINAL_SOURCE=5_eco $(MAKE) --no-print-directory final-views; fi
+
+final-views:
+	$(final_views)
+
+# Hand-off views: timing models and parasitics of each corner in a session of its own
+HANDOFF_DIR := $(RESULTS_DIR)/handoff
+MODEL_SDC := $(RESULTS_DIR)/6_final_model.sdc
+
+handoff: $(RESULTS_DIR)/6_final.odb
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	{ echo "# Derived from $(FUNC_SDC) by make handoff: the same constraints without set_driving_cell, for the timing models"; \
+	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $(MODEL_SDC)
+	test $$(grep -c 'set_driving_cell' $(MODEL_SDC)) -eq 0
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(MODEL_SDC) $(PNR_CMD) flow/handoff.tcl \
+	    > $(LOG_DIR)/7_handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_$$corner.log; exit 1; }; \
+	  grep -E '^handoff:|^worst' $(LOG_DIR)/7_handoff_$$corner.log; \
+	done
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/atu.gds
+	cp $(RESULTS_DIR)/6_final.lef $(HANDOFF_DIR)/atu.lef
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/atu.v
+	cp constraints/atu_func.sdc constraints/atu_shift.sdc constraints/atu_mbist.sdc $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/3_scan_chains.tsv $(HANDOFF_DIR)/atu_scan_chains.tsv
+	$(PYTHON_EXE) flow/tap_instructions.py rtl/atu_tap.sv $(HANDOFF_DIR)/atu_tap_instructions.tsv
+	cat $(REPORTS_DIR)/6_final_clock_ss.txt $(REPORTS_DIR)/6_final_clock_ff.txt > $(HANDOFF_DIR)/atu_clock_insertion.txt
+	ls -l $(HANDOFF_DIR)
 
 # Equivalence of a netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so each job
