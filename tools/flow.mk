@@ -118,7 +118,7 @@ handoff: $(RESULTS_DIR)/6_final.odb
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	{ echo "# Derived from $(FUNC_SDC) by make handoff: the same constraints without set_driving_cell, for the timing models"; \
 	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $(MODEL_SDC)
-	test $$(grep -c 'set_driving_cell' $(MODEL_SDC)) -eq 0
+	! grep -q '^ *set_driving_cell' $(MODEL_SDC)
 	for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(MODEL_SDC) $(PNR_CMD) flow/handoff.tcl \
 	    > $(LOG_DIR)/7_handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_$$corner.log; exit 1; }; \
