@@ -82,6 +82,9 @@ $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 
 include tools/flow.mk
 -include scripts/checks.mk
+ifeq ($(filter scripts/sim_checks.mk,$(MAKEFILE_LIST)),)
+-include scripts/sim_checks.mk
+endif
 
 # Stages
 synth: $(RESULTS_DIR)/1_synth.v
@@ -102,9 +105,20 @@ $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOG_DIR)/$*_image.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/$*_image.log; exit 1; }
 
-# Whole sign-off run on the final layout, outside CI
-signoff: final
-	signoff run signoff/atu.toml
+# Whole sign-off from the sources: layout to GDS, ECO, hand-off views, the sign-off
+# command and the project's own checks on the final netlist
+# Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff:
+	status=0; \
+	$(MAKE) final && $(MAKE) eco && $(MAKE) handoff || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  signoff run signoff/atu.toml --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) signoff-own || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
+	exit $$status
 
 # Protocol models
 model:
@@ -113,6 +127,7 @@ model:
 # CI sequence: the flow through placement, the equivalence check and the project's checks
 # scripts/checks.mk may name its own targets in CI_CHECKS.
 CI_CHECKS ?= signoff-early floorplan-check
+CI_CHECKS += check-power-sources
 ci: place equiv $(CI_CHECKS)
 
 clean:
@@ -120,4 +135,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan scan place groute cts route final equiv equiv-synth equiv-place equiv-cts equiv-final signoff model ci clean FORCE
+.PHONY: synth floorplan scan place groute cts route final eco final-views handoff equiv equiv-synth equiv-place equiv-cts equiv-final signoff model ci clean FORCE
