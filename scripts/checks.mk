@@ -44,7 +44,62 @@ check-power-sources: floorplan
 	  && echo "power sources: $(POWER_SOURCES) matches the flow's bumps" \
 	  || { echo "power sources: $(POWER_SOURCES) differs from $(BUMP_SOURCES); run make power-sources"; exit 1; }
 
+# Own checks of the final layout and netlist, run by make signoff
+FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
+SCAN_CHAIN_FILE ?= $(RESULTS_DIR)/3_scan_chains.tsv
+OWN_FIGURES_LINES := '^(PASS|MISS|INFO|own figures)'
+
+# SLVT share, utilization, chains, macro clock arrival, clock-path slew and the IR estimate
+own-figures:
+	@mkdir -p $(CHECK_DIR)
+	openroad -no_init -threads 2 -exit scripts/own_figures.tcl 2>&1 | tee $(CHECK_DIR)/own_figures.log \
+	  | grep -E $(OWN_FIGURES_LINES); exit $${PIPESTATUS[0]}
+
+# The figures must miss on a damaged chain file and tightened limits, and stop on a missing log
+own-figures-selftest:
+	scripts/own_figures_selftest.sh $(SCAN_CHAIN_FILE) $(CHECK_DIR)/own-figures-selftest
+
+# Unknown control outputs after reset, on the RTL and the final netlist
+xcheck-final:
+	$(MAKE) -f scripts/sim_checks.mk xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
+
+xcheck-final-selftest:
+	$(MAKE) -f scripts/sim_checks.mk xcheck-selftest
+
+# Shift through every chain of the final netlist
+scan-shift-final:
+	$(MAKE) -f scripts/sim_checks.mk scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAIN_FILE)
+
+scan-shift-final-selftest:
+	$(MAKE) -f scripts/sim_checks.mk scan-shift-selftest SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAIN_FILE)
+
+# MBIST on the final netlist: a clean run, then a stuck bit in each macro, which must flag that macro alone
+# The proof's cell models have no tap, fill or decap cells, so it reads a copy without those
+# unconnected instances.
+MBIST_NETLIST := $(CHECK_DIR)/6_final_logic.v
+
+mbist-final:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(FINAL_NETLIST) || { echo "mbist-final: $(FINAL_NETLIST) not found"; exit 1; }
+	grep -Ev '^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$' $(FINAL_NETLIST) > $(MBIST_NETLIST)
+	@echo "mbist-final: $$(grep -cE '^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$' $(FINAL_NETLIST)) unconnected tap, fill and decap instances left out"
+	scripts/mbist_proof.sh --netlist $(MBIST_NETLIST) --work build/mbist_proof/final
+
+OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
+  scan-shift-final-selftest mbist-final
+
+# Run every own check, and fail at the end if any failed
+signoff-own:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff-own: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own: every own check passed"
+
 # Checks that CI runs after the flow and the equivalence check
 CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftest
 
-.PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources
+.PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
+  signoff-own $(OWN_CHECKS)
