@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+Each row is a run of the flow on the full design that decided something. Slacks are
+in picoseconds at the slow corner (SS, 0.63 V, 100 °C) with 5% OCV and 33 ps of setup
+uncertainty, in the ``func`` mode unless a column says otherwise. Before the clock
+tree the clocks are ideal. Area is the standard-cell area after placement. The
+record of each run says what it decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 9 9 9 9 8 10 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area µm²
+     - Record
+   * - trial placement
+     - 5ca7cf7
+     - placement
+     - −33.6
+     - −170
+     - −16.5 (ideal)
+     - not run
+     - not run
+     - 15,137
+     - `Trial placement <trial_placement.rst>`_
+   * - first route
+     - 67ad4a8
+     - GDS
+     - −1.1 (flow)
+     - 
+     - +5.5 (flow)
+     - 0
+     - 0
+     - 
+     - `First route <first_route.rst>`_
+   * - first whole sign-off
+     - a7c2285
+     - sign-off
+     - +25 (sign-off, SS)
+     - 0
+     - see record
+     - 1 track
+     - 0
+     - 
+     - `First whole sign-off <first_signoff.rst>`_
+
+The layout picture of the first whole sign-off run is ``atu_layout.png``. It shows the
+four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
+the west band, and the M8 and M9 mesh over everything.
