@@ -30,27 +30,27 @@ record of each run says what it decided.
      - −16.5 (ideal)
      - not run
      - not run
-     - 15,137
+     - 15,137 with macros
      - `Trial placement <trial_placement.rst>`_
    * - first route
      - 67ad4a8
      - GDS
      - −1.1 (flow)
-     - 
+     - not recorded
      - +5.5 (flow)
      - 0
      - 0
-     - 
+     - not recorded
      - `First route <first_route.rst>`_
    * - first whole sign-off
      - a7c2285
      - sign-off
-     - +25 (sign-off, SS)
+     - +25.3 (sign-off, every mode and corner)
      - 0
-     - see record
+     - +7.0
      - 1 track
      - 0
-     - 
+     - 8,919.5
      - `First whole sign-off <first_signoff.rst>`_
 
 The layout picture of the first whole sign-off run is ``atu_layout.png``. It shows the
