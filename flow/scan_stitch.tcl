@@ -378,4 +378,13 @@ foreach region [lsort [array names region_tiles]] {
 }
 set root_input [enable_buffer $enable_region_master scan_enable_root $regions]
 [lindex $root_input 0] connect $enable_root
+
+# Keep repair off the tree below the root
+# Timing repair removed small leaves and hung their pins on the tile nets. The root stays
+# free, since port buffering moves its input.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_(region|tile|leaf)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "scan stitch: scan enable tree of 1 root, $region_count region, $tile_count tile and $leaf_count leaf buffers, at most $worst_leaf SE pins a leaf, [llength $old_nets] nets of placement buffers removed"
