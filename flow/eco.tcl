@@ -23,9 +23,13 @@ set before [violations]
 puts [format "eco: before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   {*}[dict values $before]]
 
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+# Act on hold below a margin
+# Sign-off times each corner in a session of its own and read the fast corner's hold
+# up to 7 ps worse than this session with both corners.
+set hold_margin 10.0
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
-  puts "eco: no change, the routed layout meets timing and the electrical limits"
+  puts "eco: no change, the routed layout meets setup, hold with its margin and the electrical limits"
   exit
 }
 
@@ -51,7 +55,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [expr {$hold_margin + 5.0}]
 
 # Legalize only the new and resized cells, and clear the wires of their nets
 set locked {}
