@@ -53,7 +53,7 @@ OWN_FIGURES_LINES := '^(PASS|MISS|INFO|own figures)'
 own-figures:
 	@mkdir -p $(CHECK_DIR)
 	openroad -no_init -threads 2 -exit scripts/own_figures.tcl 2>&1 | tee $(CHECK_DIR)/own_figures.log \
-	  | grep -E $(OWN_FIGURES_LINES); exit $${PIPESTATUS[0]}
+	  | grep --line-buffered -E $(OWN_FIGURES_LINES); exit $${PIPESTATUS[0]}
 
 # The figures must miss on a damaged chain file and tightened limits, and stop on a missing log
 own-figures-selftest:

@@ -90,7 +90,7 @@ foreach file [list $def_file $chain_file $pdn_log $func_sdc] {
     unreadable input "$file is missing"
   }
 }
-info_line layout "$def_file ([clock format [file mtime $def_file] -format {%Y-%m-%d %H:%M}])"
+info_line layout "$def_file ([clock format [file mtime $def_file] -format {%Y-%m-%d %H:%M:%S}])"
 
 # Pick the parasitics: sign-off's when they are newer than the layout, else the flow's
 set spef(slow) ""
@@ -117,6 +117,26 @@ if {$spef(slow) eq ""} {
 }
 info_line parasitics [format "slow %s, fast %s (%s)" $spef(slow) $spef(fast) \
   [clock format [file mtime $spef(slow)] -format {%Y-%m-%d %H:%M}]]
+
+# Take copies, since the flow may rewrite the layout during the run
+set copy_dir [file rootname $report_file]_inputs
+file mkdir $copy_dir
+foreach name {def_file chain_file} {
+  set source [set $name]
+  set copy $copy_dir/[file tail $source]
+  set stamp [file mtime $source]
+  file copy -force $source $copy
+  if {[file mtime $source] != $stamp} {
+    unreadable input "$source changed while it was copied"
+  }
+  set $name $copy
+}
+foreach corner {slow fast} {
+  if {[string match [file rootname [setting OWN_DEF $results/6_final.def]]* $spef($corner)]} {
+    file copy -force $spef($corner) $copy_dir/[file tail $spef($corner)]
+    set spef($corner) $copy_dir/[file tail $spef($corner)]
+  }
+}
 
 # Load the layout with both corners
 set lib_dir $platform/lib/NLDM
@@ -599,8 +619,23 @@ if {[llength $slew_limits] == 0} {
   }
 }
 
-# Port registers are sign-off's own check
-info_line port-registers "held by sign-off's clocks check (registers on port paths near their mean arrival), not measured here"
+# Name sign-off's own figure for the port registers
+set port_skew "no sign-off report with a port_skew_ns figure"
+set newest 0
+foreach dir $signoff_dirs {
+  set file $dir/report.json
+  if {![file readable $file] || [file mtime $file] <= $newest} {
+    continue
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {[regexp {"port_skew_ns":\s*([-0-9.eE]+)} $text -> skew]} {
+    set port_skew [format "port_skew_ns %.4f (%s)" $skew $file]
+    set newest [file mtime $file]
+  }
+}
+info_line port-registers "held by sign-off's clocks check, not measured here: $port_skew"
 
 # Print the grid-only IR estimate of the floorplan beside sign-off's figure
 set handle [open $pdn_log]
