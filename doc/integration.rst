@@ -62,11 +62,11 @@ included. On the routed layout the mean arrival at the register clock pins is:
      - SS
      - FF
    * - ``clk``
-     - 234.4 ps
-     - 136.5 ps
+     - 234.5 ps
+     - 136.6 ps
    * - ``axi_clk``, with the divider's source latency
-     - 272.1 ps
-     - 152.6 ps
+     - 272.4 ps
+     - 152.9 ps
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers, so the partition's registers on these
