@@ -663,8 +663,11 @@ foreach dir $signoff_dirs {
   set text [read $handle]
   close $handle
   if {[regexp {"ir_drop_pct":\s*([-0-9.eE]+)} $text -> percent]} {
-    regexp {"ir_drop_mv":\s*([-0-9.eE]+)} $text -> millivolts
-    set signoff_ir "$percent% ([expr {[info exists millivolts] ? "$millivolts mV, " : ""}]$file)"
+    set signoff_ir [format "%.2f%%" $percent]
+    if {[regexp {"ir_drop_mv":\s*([-0-9.eE]+)} $text -> millivolts]} {
+      append signoff_ir [format " (%.1f mV)" $millivolts]
+    }
+    append signoff_ir " in $file"
     set newest [file mtime $file]
   } elseif {[regexp {"ir":\s*\{\s*"status":\s*"(\w+)"} $text -> status]} {
     set signoff_ir "no figure, check $status ($file)"
