@@ -73,6 +73,7 @@ file_list=$work/files.f
   echo "$root/sim/macros/fakeram_256x64.sv"
   echo "$root/sim/macros/fakeram7_64x28.sv"
   echo "$root/sim/macros/fakeregfile_32x46.sv"
+  echo "$root/sim/macros/atu_macro_array.sv"
   echo "$root/sim/mbist/tb_mbist_proof.sv"
 } > "$file_list"
 

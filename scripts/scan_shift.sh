@@ -34,7 +34,7 @@ fail() {
 
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -f "$chains" ] || fail "chain definition $chains not found"
-for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46; do
+for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
   [ -f "$root/sim/macros/$model.sv" ] || fail "macro model $model not found"
 done
 mkdir -p "$work"
@@ -132,7 +132,7 @@ run() {
     echo "+incdir+$dir"
     echo "$work/netlist.v"
     echo "-v $work/cells.v"
-    for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46; do
+    for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
       echo "$root/sim/macros/$model.sv"
     done
     echo "$root/sim/scan/tb_scan_shift.sv"

@@ -60,19 +60,19 @@ sdc = ["constraints/atu_mbist.sdc"]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["sim/macros/fakeram_256x64.sv"]
+model = ["sim/macros/fakeram_256x64.sv", "sim/macros/atu_macro_array.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
-model = ["sim/macros/fakeram7_64x28.sv"]
+model = ["sim/macros/fakeram7_64x28.sv", "sim/macros/atu_macro_array.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["sim/macros/fakeregfile_32x46.sv"]
+model = ["sim/macros/fakeregfile_32x46.sv", "sim/macros/atu_macro_array.sv"]
 
 # Scan
 [[inserted]]
