@@ -74,6 +74,7 @@ file_list=$work/files.f
   echo "$root/sim/macros/fakeram7_64x28.sv"
   echo "$root/sim/macros/fakeregfile_32x46.sv"
   echo "$root/sim/macros/atu_macro_array.sv"
+  echo "$root/sim/common/atu_harness.sv"
   echo "$root/sim/mbist/tb_mbist_proof.sv"
 } > "$file_list"
 

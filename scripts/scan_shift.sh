@@ -88,7 +88,7 @@ prepare() {
         if (lockup_open[chain] && lockup_clock[chain] == clock)
           problem("lockup latch between two flops on " clock)
         lockup_open[chain] = 0
-        lines[++line_count] = sprintf("    check_flop(%d, %d, \"%s\", dut.\\%s .QN);", chain, flops[chain], name, name)
+        lines[++line_count] = sprintf("    check_flop(%d, %d, \"%s\", harness.dut.\\%s .QN);", chain, flops[chain], name, name)
         flops[chain]++
         last_clock[chain] = clock
       } else if (kind == "lockup") {
@@ -96,7 +96,7 @@ prepare() {
         if (clock != last_clock[chain]) problem("lockup latch on " clock " after a flop on " last_clock[chain])
         lockup_open[chain] = 1
         lockup_clock[chain] = clock
-        lines[++line_count] = sprintf("    check_lockup(%d, %d, \"%s\", dut.\\%s .Q);", chain, flops[chain] - 1, name, name)
+        lines[++line_count] = sprintf("    check_lockup(%d, %d, \"%s\", harness.dut.\\%s .Q);", chain, flops[chain] - 1, name, name)
         lockups[chain]++
       } else {
         problem("unknown kind " kind)
@@ -135,6 +135,7 @@ run() {
     for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
       echo "$root/sim/macros/$model.sv"
     done
+    echo "$root/sim/common/atu_harness.sv"
     echo "$root/sim/scan/tb_scan_shift.sv"
   } > "$dir/files.f"
   say "run $name, seed $seed"

@@ -59,6 +59,7 @@ for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46; do
   echo "$root/sim/macros/$model.sv" >> "$file_list"
 done
 echo "$root/sim/macros/atu_macro_array.sv" >> "$file_list"
+echo "$root/sim/common/atu_harness.sv" >> "$file_list"
 echo "$root/sim/xcheck/tb_xcheck.sv" >> "$file_list"
 netlist_run=0
 [ -n "$netlist" ] && netlist_run=1

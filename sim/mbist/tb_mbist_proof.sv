@@ -13,176 +13,21 @@ module tb_mbist_proof;
   localparam int POLL_LIMIT = 40;
   localparam int ADMISSION_TIMEOUT = 20000;
 
-  logic clk;
-  logic axi_clk;
-  logic tck;
-  logic rst_n;
-  logic axi_rst_n;
-  logic trst_n;
-
-  logic         req_valid;
-  logic         req_ready;
-  logic [31:0]  req_addr;
-  logic [1:0]   req_sector;
-  logic [2:0]   req_op;
-  logic [2:0]   req_format;
-  logic [3:0]   req_word_mask;
-  logic [7:0]   req_half_mask;
-  logic [255:0] req_operand;
-  logic [255:0] req_compare;
-  logic [11:0]  req_tag;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [255:0] rsp_old;
-  logic [11:0]  rsp_tag;
-  logic [3:0]   rsp_status;
-  logic         l2_rd_valid;
-  logic         l2_rd_ready;
-  logic [31:0]  l2_rd_addr;
-  logic         l2_fill_valid;
-  logic         l2_fill_ready;
-  logic [31:0]  l2_fill_addr;
-  logic [1:0]   l2_fill_beat;
-  logic [255:0] l2_fill_data;
-  logic         l2_wb_valid;
-  logic         l2_wb_ready;
-  logic [31:0]  l2_wb_addr;
-  logic [1:0]   l2_wb_beat;
-  logic [255:0] l2_wb_data;
-  logic         l2_wb_done;
-  logic         l2_idle;
-  logic         s_axi_awvalid;
-  logic         s_axi_awready;
-  logic [11:0]  s_axi_awaddr;
-  logic         s_axi_wvalid;
-  logic         s_axi_wready;
-  logic [31:0]  s_axi_wdata;
-  logic [3:0]   s_axi_wstrb;
-  logic         s_axi_bvalid;
-  logic         s_axi_bready;
-  logic [1:0]   s_axi_bresp;
-  logic         s_axi_arvalid;
-  logic         s_axi_arready;
-  logic [11:0]  s_axi_araddr;
-  logic         s_axi_rvalid;
-  logic         s_axi_rready;
-  logic [31:0]  s_axi_rdata;
-  logic [1:0]   s_axi_rresp;
-  logic         tms;
-  logic         tdi;
-  logic         tdo;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  atu dut (.*);
-
-  // Run clk, and axi_clk rising with every other clk edge
-  initial begin
-    clk = 1'b0;
-    axi_clk = 1'b0;
-    forever begin
-      #(CLK_HALF);
-      clk = 1'b1;
-      axi_clk = !axi_clk;
-      #(CLK_HALF);
-      clk = 1'b0;
-    end
-  end
-
-  initial begin
-    tck = 1'b0;
-  end
-
-  // Hold every functional input quiet, with an idle L2 that takes everything
-  initial begin
-    req_valid = 1'b0;
-    req_addr = '0;
-    req_sector = '0;
-    req_op = '0;
-    req_format = '0;
-    req_word_mask = '0;
-    req_half_mask = '0;
-    req_operand = '0;
-    req_compare = '0;
-    req_tag = '0;
-    rsp_ready = 1'b1;
-    l2_rd_ready = 1'b1;
-    l2_fill_valid = 1'b0;
-    l2_fill_addr = '0;
-    l2_fill_beat = '0;
-    l2_fill_data = '0;
-    l2_wb_ready = 1'b1;
-    l2_wb_done = 1'b0;
-    l2_idle = 1'b1;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_bready = 1'b1;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_rready = 1'b1;
-    scan_en = 1'b0;
-    scan_in = '0;
-    tms = 1'b1;
-    tdi = 1'b0;
-  end
-
-  // Step the TAP once, sampling tdo before the rising edge
-  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    #(TCK_HALF);
-    tdo_value = tdo;
-    tck = 1'b1;
-    #(TCK_HALF);
-    tck = 1'b0;
-  endtask
-
-  task automatic tap_move(input logic tms_value);
-    logic ignored;
-    tap_step(tms_value, 1'b0, ignored);
-  endtask
-
-  // Load an instruction, from Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_instruction(input logic [2:0] code);
-    logic ignored;
-    tap_move(1'b1);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    for (int i = 0; i < 3; i++) begin
-      tap_step(i == 2, code[i], ignored);
-    end
-    tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
-
-  // Capture and shift a data register, LSB first
-  task automatic tap_data(input int length, output logic [STATUS_BITS-1:0] value);
-    logic bit_out;
-    value = '0;
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, 1'b0, bit_out);
-      value[i] = bit_out;
-    end
-    tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
+  atu_harness #(
+    .CLK_LOW(CLK_HALF),
+    .CLK_HIGH(CLK_HALF),
+    .TCK_HALF(TCK_HALF),
+    .TAP_DATA_BITS(STATUS_BITS)
+  ) harness ();
 
   task automatic wait_admission(input string when);
     int cycles;
     cycles = 0;
-    while (req_ready !== 1'b1 && cycles < ADMISSION_TIMEOUT) begin
-      @(posedge clk);
+    while (harness.req_ready !== 1'b1 && cycles < ADMISSION_TIMEOUT) begin
+      @(posedge harness.clk);
       cycles++;
     end
-    if (req_ready !== 1'b1) begin
+    if (harness.req_ready !== 1'b1) begin
       $error("admission did not start %s within %0d cycles", when, ADMISSION_TIMEOUT);
       $finish;
     end
@@ -207,24 +52,24 @@ module tb_mbist_proof;
     errors = 0;
 
     // Reset the TAP, then both domains
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    trst_n = 1'b1;
+    harness.rst_n = 1'b0;
+    harness.axi_rst_n = 1'b0;
+    harness.trst_n = 1'b1;
     #5;
-    trst_n = 1'b0;
+    harness.trst_n = 1'b0;
     #50;
-    trst_n = 1'b1;
-    repeat (20) @(posedge clk);
+    harness.trst_n = 1'b1;
+    repeat (20) @(posedge harness.clk);
     #(INPUT_DELAY);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
+    harness.rst_n = 1'b1;
+    harness.axi_rst_n = 1'b1;
     $display("resets released at %0t", $time);
     wait_admission("after reset");
 
     // Check the TAP with IDCODE
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_data(32, status);
+    harness.tap_move(1'b1);
+    harness.tap_move(1'b0);
+    harness.tap_data(32, status);
     if (status[31:0] !== IDCODE) begin
       $error("IDCODE %08h, expected %08h", status[31:0], IDCODE);
       errors++;
@@ -233,14 +78,14 @@ module tb_mbist_proof;
     end
 
     // Start MBIST and poll its status
-    tap_instruction(3'b010);
+    harness.tap_instruction(3'b010);
     $display("MBIST_START loaded at %0t", $time);
-    repeat (4) tap_move(1'b0);
-    tap_instruction(3'b011);
+    repeat (4) harness.tap_move(1'b0);
+    harness.tap_instruction(3'b011);
     polls = 0;
     status = '0;
     while (status[0] !== 1'b1 && polls < POLL_LIMIT) begin
-      tap_data(STATUS_BITS, status);
+      harness.tap_data(STATUS_BITS, status);
       polls++;
     end
     if (status[0] !== 1'b1) begin

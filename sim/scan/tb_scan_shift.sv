@@ -13,134 +13,10 @@ module tb_scan_shift;
   localparam int FLUSH_MARGIN = 16;
   localparam int REPORT_LIMIT = 20;
 
-  logic clk;
-  logic axi_clk;
-  logic tck;
-  logic rst_n;
-  logic axi_rst_n;
-  logic trst_n;
-
-  logic         req_valid;
-  logic         req_ready;
-  logic [31:0]  req_addr;
-  logic [1:0]   req_sector;
-  logic [2:0]   req_op;
-  logic [2:0]   req_format;
-  logic [3:0]   req_word_mask;
-  logic [7:0]   req_half_mask;
-  logic [255:0] req_operand;
-  logic [255:0] req_compare;
-  logic [11:0]  req_tag;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [255:0] rsp_old;
-  logic [11:0]  rsp_tag;
-  logic [3:0]   rsp_status;
-  logic         l2_rd_valid;
-  logic         l2_rd_ready;
-  logic [31:0]  l2_rd_addr;
-  logic         l2_fill_valid;
-  logic         l2_fill_ready;
-  logic [31:0]  l2_fill_addr;
-  logic [1:0]   l2_fill_beat;
-  logic [255:0] l2_fill_data;
-  logic         l2_wb_valid;
-  logic         l2_wb_ready;
-  logic [31:0]  l2_wb_addr;
-  logic [1:0]   l2_wb_beat;
-  logic [255:0] l2_wb_data;
-  logic         l2_wb_done;
-  logic         l2_idle;
-  logic         s_axi_awvalid;
-  logic         s_axi_awready;
-  logic [11:0]  s_axi_awaddr;
-  logic         s_axi_wvalid;
-  logic         s_axi_wready;
-  logic [31:0]  s_axi_wdata;
-  logic [3:0]   s_axi_wstrb;
-  logic         s_axi_bvalid;
-  logic         s_axi_bready;
-  logic [1:0]   s_axi_bresp;
-  logic         s_axi_arvalid;
-  logic         s_axi_arready;
-  logic [11:0]  s_axi_araddr;
-  logic         s_axi_rvalid;
-  logic         s_axi_rready;
-  logic [31:0]  s_axi_rdata;
-  logic [1:0]   s_axi_rresp;
-  logic         tms;
-  logic         tdi;
-  logic         tdo;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  atu dut (.*);
-
-  // Hold every functional input at its idle value, with all clocks stopped
-  initial begin
-    clk = 1'b0;
-    axi_clk = 1'b0;
-    tck = 1'b0;
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    trst_n = 1'b1;
-    req_valid = 1'b0;
-    req_addr = '0;
-    req_sector = '0;
-    req_op = '0;
-    req_format = '0;
-    req_word_mask = '0;
-    req_half_mask = '0;
-    req_operand = '0;
-    req_compare = '0;
-    req_tag = '0;
-    rsp_ready = 1'b1;
-    l2_rd_ready = 1'b1;
-    l2_fill_valid = 1'b0;
-    l2_fill_addr = '0;
-    l2_fill_beat = '0;
-    l2_fill_data = '0;
-    l2_wb_ready = 1'b1;
-    l2_wb_done = 1'b0;
-    l2_idle = 1'b1;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_bready = 1'b1;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_rready = 1'b1;
-    scan_en = 1'b0;
-    scan_in = '0;
-    tms = 1'b1;
-    tdi = 1'b0;
-  end
-
-  // Step the TAP once
-  task automatic tap_step(input logic tms_value, input logic tdi_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    #(TCK_HALF);
-    tck = 1'b1;
-    #(TCK_HALF);
-    tck = 1'b0;
-  endtask
-
-  // Load an instruction from Run-Test/Idle and return there
-  task automatic tap_instruction(input logic [2:0] code);
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b0, 1'b0);
-    for (int i = 0; i < 3; i++) begin
-      tap_step(i == 2, code[i]);
-    end
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
-  endtask
+  atu_harness #(
+    .RUN_CLOCKS(1'b0),
+    .TCK_HALF(TCK_HALF)
+  ) harness ();
 
   // Read the flop and lockup latch counts of each chain from the file given by +chains=
   int chain_flops [CHAINS];
@@ -212,7 +88,7 @@ module tb_scan_shift;
     random_state = next_random(random_state);
     for (int chain = 0; chain < CHAINS; chain++) begin
       applied[chain].push_back(random_state[chain]);
-      scan_in[chain] = random_state[chain];
+      harness.scan_in[chain] = random_state[chain];
     end
   endtask
 
@@ -266,15 +142,15 @@ module tb_scan_shift;
       expected = applied[chain][source] ^ chain_flops[chain][0];
       checked_bits++;
       chain_checked[chain]++;
-      if ($isunknown(scan_out[chain])) begin
+      if ($isunknown(harness.scan_out[chain])) begin
         unknowns++;
       end
-      if (scan_out[chain] !== expected) begin
+      if (harness.scan_out[chain] !== expected) begin
         mismatches++;
         chain_errors[chain]++;
         if (mismatches <= REPORT_LIMIT) begin
           $display("[%0t] scan_out[%0d] %b after shift %0d, expected %b (bit %0d of scan_in)", $time, chain,
-                   scan_out[chain], cycle + 1, expected, source);
+                   harness.scan_out[chain], cycle + 1, expected, source);
         end
       end
     end
@@ -283,6 +159,9 @@ module tb_scan_shift;
   int seed;
 
   initial begin
+    harness.rst_n = 1'b1;
+    harness.axi_rst_n = 1'b1;
+    harness.trst_n = 1'b1;
     read_chains();
     longest = 0;
     shortest = chain_flops[0];
@@ -312,34 +191,35 @@ module tb_scan_shift;
 
     // Clear the TAP and select SCAN_MODE
     #(TCK_HALF);
-    trst_n = 1'b0;
+    harness.trst_n = 1'b0;
     #(TAP_RESET_NS);
-    trst_n = 1'b1;
+    harness.trst_n = 1'b1;
     #(TCK_HALF);
-    tap_step(1'b0, 1'b0);
-    tap_instruction(IR_SCAN_MODE);
+    harness.tap_move(1'b0);
+    harness.tap_instruction(IR_SCAN_MODE);
     #(TCK_HALF);
     $display("[%0t] SCAN_MODE loaded through the TAP", $time);
 
     // Check that test mode holds the handshake outputs low while the core state is unknown
-    if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || l2_rd_valid !== 1'b0 || s_axi_arready !== 1'b0) begin
+    if (harness.req_ready !== 1'b0 || harness.rsp_valid !== 1'b0 || harness.l2_rd_valid !== 1'b0
+        || harness.s_axi_arready !== 1'b0) begin
       $display("SCAN FAIL: handshake outputs %b%b%b%b in test mode, expected 0000",
-               req_ready, rsp_valid, l2_rd_valid, s_axi_arready);
+               harness.req_ready, harness.rsp_valid, harness.l2_rd_valid, harness.s_axi_arready);
       $error("test mode not seen at the outputs");
       $finish;
     end
     $display("[%0t] test mode holds the handshake outputs low", $time);
 
     // Shift at 100 MHz with scan_en high and clk and axi_clk in phase, changing scan_in on the falling edge
-    scan_en = 1'b1;
+    harness.scan_en = 1'b1;
     apply_bits();
     #(SHIFT_HALF);
     for (cycle = 0; cycle < shift_cycles; cycle++) begin
-      clk = 1'b1;
-      axi_clk = 1'b1;
+      harness.clk = 1'b1;
+      harness.axi_clk = 1'b1;
       #(SHIFT_HALF);
-      clk = 1'b0;
-      axi_clk = 1'b0;
+      harness.clk = 1'b0;
+      harness.axi_clk = 1'b0;
       apply_bits();
       #(SHIFT_HALF - SAMPLE_BEFORE_EDGE);
       check_outputs();
@@ -354,7 +234,7 @@ module tb_scan_shift;
       end
       #(SAMPLE_BEFORE_EDGE);
     end
-    scan_en = 1'b0;
+    harness.scan_en = 1'b0;
 
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin

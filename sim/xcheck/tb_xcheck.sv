@@ -20,130 +20,13 @@ module tb_xcheck;
   localparam int DONE_LATENCY = 5;
   localparam int REPORT_LIMIT = 20;
 
-  logic clk;
-  logic axi_clk;
-  logic tck;
-  logic rst_n;
-  logic axi_rst_n;
-  logic trst_n;
-
-  logic         req_valid;
-  logic         req_ready;
-  logic [31:0]  req_addr;
-  logic [1:0]   req_sector;
-  logic [2:0]   req_op;
-  logic [2:0]   req_format;
-  logic [3:0]   req_word_mask;
-  logic [7:0]   req_half_mask;
-  logic [255:0] req_operand;
-  logic [255:0] req_compare;
-  logic [11:0]  req_tag;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [255:0] rsp_old;
-  logic [11:0]  rsp_tag;
-  logic [3:0]   rsp_status;
-  logic         l2_rd_valid;
-  logic         l2_rd_ready;
-  logic [31:0]  l2_rd_addr;
-  logic         l2_fill_valid;
-  logic         l2_fill_ready;
-  logic [31:0]  l2_fill_addr;
-  logic [1:0]   l2_fill_beat;
-  logic [255:0] l2_fill_data;
-  logic         l2_wb_valid;
-  logic         l2_wb_ready;
-  logic [31:0]  l2_wb_addr;
-  logic [1:0]   l2_wb_beat;
-  logic [255:0] l2_wb_data;
-  logic         l2_wb_done;
-  logic         l2_idle;
-  logic         s_axi_awvalid;
-  logic         s_axi_awready;
-  logic [11:0]  s_axi_awaddr;
-  logic         s_axi_wvalid;
-  logic         s_axi_wready;
-  logic [31:0]  s_axi_wdata;
-  logic [3:0]   s_axi_wstrb;
-  logic         s_axi_bvalid;
-  logic         s_axi_bready;
-  logic [1:0]   s_axi_bresp;
-  logic         s_axi_arvalid;
-  logic         s_axi_arready;
-  logic [11:0]  s_axi_araddr;
-  logic         s_axi_rvalid;
-  logic         s_axi_rready;
-  logic [31:0]  s_axi_rdata;
-  logic [1:0]   s_axi_rresp;
-  logic         tms;
-  logic         tdi;
-  logic         tdo;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  atu dut (.*);
-
-  // Run clk at 1.111 ns, and axi_clk rising with every other clk edge
-  initial begin
-    clk = 1'b0;
-    axi_clk = 1'b0;
-    forever begin
-      #(CLK_LOW);
-      clk = 1'b1;
-      axi_clk = !axi_clk;
-      #(CLK_HIGH);
-      clk = 1'b0;
-    end
-  end
-
-  // Run tck at 25 MHz, out of phase with clk
-  initial begin
-    tck = 1'b0;
-    #(TCK_OFFSET);
-    forever begin
-      #(TCK_HALF);
-      tck = !tck;
-    end
-  end
-
-  // Hold every input at its idle value, with the TAP in Test-Logic-Reset
-  initial begin
-    req_valid = 1'b0;
-    req_addr = '0;
-    req_sector = '0;
-    req_op = '0;
-    req_format = '0;
-    req_word_mask = '0;
-    req_half_mask = '0;
-    req_operand = '0;
-    req_compare = '0;
-    req_tag = '0;
-    rsp_ready = 1'b1;
-    l2_rd_ready = 1'b1;
-    l2_fill_valid = 1'b0;
-    l2_fill_addr = '0;
-    l2_fill_beat = '0;
-    l2_fill_data = '0;
-    l2_wb_ready = 1'b1;
-    l2_wb_done = 1'b0;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_bready = 1'b1;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_rready = 1'b1;
-    scan_en = 1'b0;
-    scan_in = '0;
-    tms = 1'b1;
-    tdi = 1'b0;
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    trst_n = 1'b1;
-  end
+  atu_harness #(
+    .CLK_LOW(CLK_LOW),
+    .CLK_HIGH(CLK_HIGH),
+    .RUN_TCK(1'b1),
+    .TCK_OFFSET(TCK_OFFSET),
+    .TCK_HALF(TCK_HALF)
+  ) harness ();
 
   // Model the L2, which fills each read after a few cycles and answers each line write-back with a done pulse
   logic [31:0] read_queue [$];
@@ -164,7 +47,7 @@ module tb_xcheck;
   endfunction
 
   initial begin
-    l2_idle = 1'b1;
+    harness.l2_idle = 1'b1;
     reads_taken = 0;
     fills_sent = 0;
     wb_beats = 0;
@@ -172,23 +55,23 @@ module tb_xcheck;
     fill_wait = 0;
     fill_beat_index = 0;
     forever begin
-      @(posedge clk);
+      @(posedge harness.clk);
 
       // Take reads and write-back beats
-      if (l2_rd_valid === 1'b1 && l2_rd_ready === 1'b1) begin
-        read_queue.push_back(l2_rd_addr);
+      if (harness.l2_rd_valid === 1'b1 && harness.l2_rd_ready === 1'b1) begin
+        read_queue.push_back(harness.l2_rd_addr);
         reads_taken++;
-        $display("[%0t] L2 read of line %08h", $time, l2_rd_addr);
+        $display("[%0t] L2 read of line %08h", $time, harness.l2_rd_addr);
       end
-      if (l2_wb_valid === 1'b1 && l2_wb_ready === 1'b1) begin
+      if (harness.l2_wb_valid === 1'b1 && harness.l2_wb_ready === 1'b1) begin
         wb_beats++;
         if (wb_beats % 4 == 0) begin
           wb_lines_pending++;
           done_wait.push_back(DONE_LATENCY);
-          $display("[%0t] L2 write-back of line %08h complete", $time, l2_wb_addr);
+          $display("[%0t] L2 write-back of line %08h complete", $time, harness.l2_wb_addr);
         end
       end
-      if (l2_fill_valid === 1'b1 && l2_fill_ready === 1'b1) begin
+      if (harness.l2_fill_valid === 1'b1 && harness.l2_fill_ready === 1'b1) begin
         fill_beat_index++;
         if (fill_beat_index == 4) begin
           fill_beat_index = 0;
@@ -202,24 +85,24 @@ module tb_xcheck;
 
       // Send the fill beats of the oldest read
       if (read_queue.size() > 0 && fill_wait == 0) begin
-        l2_fill_valid = 1'b1;
-        l2_fill_addr = read_queue[0];
-        l2_fill_beat = 2'(fill_beat_index);
-        l2_fill_data = fill_pattern(read_queue[0], fill_beat_index);
+        harness.l2_fill_valid = 1'b1;
+        harness.l2_fill_addr = read_queue[0];
+        harness.l2_fill_beat = 2'(fill_beat_index);
+        harness.l2_fill_data = fill_pattern(read_queue[0], fill_beat_index);
       end else begin
-        l2_fill_valid = 1'b0;
+        harness.l2_fill_valid = 1'b0;
         if (read_queue.size() > 0 && fill_wait > 0) begin
           fill_wait--;
         end
       end
 
       // Pulse done for each completed line write-back
-      l2_wb_done = 1'b0;
+      harness.l2_wb_done = 1'b0;
       if (done_wait.size() > 0) begin
         if (done_wait[0] == 0) begin
           void'(done_wait.pop_front());
           wb_lines_pending--;
-          l2_wb_done = 1'b1;
+          harness.l2_wb_done = 1'b1;
         end
         foreach (done_wait[i]) begin
           if (done_wait[i] > 0) begin
@@ -229,8 +112,8 @@ module tb_xcheck;
       end
 
       // Report idle only with nothing held or on its way
-      l2_idle = read_queue.size() == 0 && !l2_fill_valid && wb_beats % 4 == 0 && wb_lines_pending == 0
-                && !l2_wb_done;
+      harness.l2_idle = read_queue.size() == 0 && !harness.l2_fill_valid && wb_beats % 4 == 0
+                        && wb_lines_pending == 0 && !harness.l2_wb_done;
     end
   end
 
@@ -253,35 +136,35 @@ module tb_xcheck;
     checked_cycles = 0;
     unknown_count = 0;
     forever begin
-      @(negedge clk);
-      if (tap_checking && $isunknown(tdo)) flag("tdo", tdo, 1);
+      @(negedge harness.clk);
+      if (tap_checking && $isunknown(harness.tdo)) flag("tdo", harness.tdo, 1);
       if (checking) begin
         checked_cycles++;
-        if ($isunknown(req_ready)) flag("req_ready", req_ready, 1);
-        if ($isunknown(rsp_valid)) flag("rsp_valid", rsp_valid, 1);
-        if ($isunknown(l2_rd_valid)) flag("l2_rd_valid", l2_rd_valid, 1);
-        if ($isunknown(l2_fill_ready)) flag("l2_fill_ready", l2_fill_ready, 1);
-        if ($isunknown(l2_wb_valid)) flag("l2_wb_valid", l2_wb_valid, 1);
-        if ($isunknown(s_axi_awready)) flag("s_axi_awready", s_axi_awready, 1);
-        if ($isunknown(s_axi_wready)) flag("s_axi_wready", s_axi_wready, 1);
-        if ($isunknown(s_axi_bvalid)) flag("s_axi_bvalid", s_axi_bvalid, 1);
-        if ($isunknown(s_axi_arready)) flag("s_axi_arready", s_axi_arready, 1);
-        if ($isunknown(s_axi_rvalid)) flag("s_axi_rvalid", s_axi_rvalid, 1);
-        if (rsp_valid === 1'b1) begin
-          if ($isunknown(rsp_old)) flag("rsp_old", rsp_old, 256);
-          if ($isunknown(rsp_tag)) flag("rsp_tag", rsp_tag, 12);
-          if ($isunknown(rsp_status)) flag("rsp_status", rsp_status, 4);
+        if ($isunknown(harness.req_ready)) flag("req_ready", harness.req_ready, 1);
+        if ($isunknown(harness.rsp_valid)) flag("rsp_valid", harness.rsp_valid, 1);
+        if ($isunknown(harness.l2_rd_valid)) flag("l2_rd_valid", harness.l2_rd_valid, 1);
+        if ($isunknown(harness.l2_fill_ready)) flag("l2_fill_ready", harness.l2_fill_ready, 1);
+        if ($isunknown(harness.l2_wb_valid)) flag("l2_wb_valid", harness.l2_wb_valid, 1);
+        if ($isunknown(harness.s_axi_awready)) flag("s_axi_awready", harness.s_axi_awready, 1);
+        if ($isunknown(harness.s_axi_wready)) flag("s_axi_wready", harness.s_axi_wready, 1);
+        if ($isunknown(harness.s_axi_bvalid)) flag("s_axi_bvalid", harness.s_axi_bvalid, 1);
+        if ($isunknown(harness.s_axi_arready)) flag("s_axi_arready", harness.s_axi_arready, 1);
+        if ($isunknown(harness.s_axi_rvalid)) flag("s_axi_rvalid", harness.s_axi_rvalid, 1);
+        if (harness.rsp_valid === 1'b1) begin
+          if ($isunknown(harness.rsp_old)) flag("rsp_old", harness.rsp_old, 256);
+          if ($isunknown(harness.rsp_tag)) flag("rsp_tag", harness.rsp_tag, 12);
+          if ($isunknown(harness.rsp_status)) flag("rsp_status", harness.rsp_status, 4);
         end
-        if (l2_rd_valid === 1'b1 && $isunknown(l2_rd_addr)) flag("l2_rd_addr", l2_rd_addr, 32);
-        if (l2_wb_valid === 1'b1) begin
-          if ($isunknown(l2_wb_addr)) flag("l2_wb_addr", l2_wb_addr, 32);
-          if ($isunknown(l2_wb_beat)) flag("l2_wb_beat", l2_wb_beat, 2);
-          if ($isunknown(l2_wb_data)) flag("l2_wb_data", l2_wb_data, 256);
+        if (harness.l2_rd_valid === 1'b1 && $isunknown(harness.l2_rd_addr)) flag("l2_rd_addr", harness.l2_rd_addr, 32);
+        if (harness.l2_wb_valid === 1'b1) begin
+          if ($isunknown(harness.l2_wb_addr)) flag("l2_wb_addr", harness.l2_wb_addr, 32);
+          if ($isunknown(harness.l2_wb_beat)) flag("l2_wb_beat", harness.l2_wb_beat, 2);
+          if ($isunknown(harness.l2_wb_data)) flag("l2_wb_data", harness.l2_wb_data, 256);
         end
-        if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) flag("s_axi_bresp", s_axi_bresp, 2);
-        if (s_axi_rvalid === 1'b1) begin
-          if ($isunknown(s_axi_rdata)) flag("s_axi_rdata", s_axi_rdata, 32);
-          if ($isunknown(s_axi_rresp)) flag("s_axi_rresp", s_axi_rresp, 2);
+        if (harness.s_axi_bvalid === 1'b1 && $isunknown(harness.s_axi_bresp)) flag("s_axi_bresp", harness.s_axi_bresp, 2);
+        if (harness.s_axi_rvalid === 1'b1) begin
+          if ($isunknown(harness.s_axi_rdata)) flag("s_axi_rdata", harness.s_axi_rdata, 32);
+          if ($isunknown(harness.s_axi_rresp)) flag("s_axi_rresp", harness.s_axi_rresp, 2);
         end
       end
     end
@@ -312,10 +195,10 @@ module tb_xcheck;
     requests.push_back('{3'd0, 3'd0, 32'h0000_0000, 2'd0, 4'h0, 8'h00});
   end
 
-  always @(posedge clk) begin
-    if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
+  always @(posedge harness.clk) begin
+    if (harness.rsp_valid === 1'b1 && harness.rsp_ready === 1'b1) begin
       responses++;
-      $display("[%0t] response tag %0d status %0d", $time, rsp_tag, rsp_status);
+      $display("[%0t] response tag %0d status %0d", $time, harness.rsp_tag, harness.rsp_status);
     end
   end
 
@@ -326,8 +209,8 @@ module tb_xcheck;
     index = 0;
     waited = 0;
     while (index < requests.size()) begin
-      @(posedge clk);
-      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+      @(posedge harness.clk);
+      if (harness.req_valid === 1'b1 && harness.req_ready === 1'b1) begin
         index++;
         accepted++;
         waited = 0;
@@ -339,18 +222,18 @@ module tb_xcheck;
       end
       #(INPUT_DELAY);
       if (index < requests.size()) begin
-        req_valid = 1'b1;
-        req_op = requests[index].op;
-        req_format = requests[index].format;
-        req_addr = requests[index].addr;
-        req_sector = requests[index].sector;
-        req_word_mask = requests[index].word_mask;
-        req_half_mask = requests[index].half_mask;
-        req_operand = {4{32'h3F80_0000 + 32'(index), 32'(index * 3 + 1)}};
-        req_compare = {4{32'h0, 32'(index)}};
-        req_tag = 12'(index + 100);
+        harness.req_valid = 1'b1;
+        harness.req_op = requests[index].op;
+        harness.req_format = requests[index].format;
+        harness.req_addr = requests[index].addr;
+        harness.req_sector = requests[index].sector;
+        harness.req_word_mask = requests[index].word_mask;
+        harness.req_half_mask = requests[index].half_mask;
+        harness.req_operand = {4{32'h3F80_0000 + 32'(index), 32'(index * 3 + 1)}};
+        harness.req_compare = {4{32'h0, 32'(index)}};
+        harness.req_tag = 12'(index + 100);
       end else begin
-        req_valid = 1'b0;
+        harness.req_valid = 1'b0;
       end
     end
   endtask
@@ -360,60 +243,60 @@ module tb_xcheck;
     int cycles;
     bit aw_done;
     bit w_done;
-    @(posedge axi_clk);
+    @(posedge harness.axi_clk);
     #(INPUT_DELAY);
-    s_axi_awvalid = 1'b1;
-    s_axi_awaddr = addr;
-    s_axi_wvalid = 1'b1;
-    s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
+    harness.s_axi_awvalid = 1'b1;
+    harness.s_axi_awaddr = addr;
+    harness.s_axi_wvalid = 1'b1;
+    harness.s_axi_wdata = data;
+    harness.s_axi_wstrb = 4'hF;
     aw_done = 1'b0;
     w_done = 1'b0;
     cycles = 0;
     while (!(aw_done && w_done) && cycles < AXI_TIMEOUT) begin
-      @(posedge axi_clk);
-      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1'b1;
-      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1'b1;
+      @(posedge harness.axi_clk);
+      if (harness.s_axi_awvalid && harness.s_axi_awready === 1'b1) aw_done = 1'b1;
+      if (harness.s_axi_wvalid && harness.s_axi_wready === 1'b1) w_done = 1'b1;
       #(INPUT_DELAY);
-      if (aw_done) s_axi_awvalid = 1'b0;
-      if (w_done) s_axi_wvalid = 1'b0;
+      if (aw_done) harness.s_axi_awvalid = 1'b0;
+      if (w_done) harness.s_axi_wvalid = 1'b0;
       cycles++;
     end
-    while (s_axi_bvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
-      @(posedge axi_clk);
+    while (harness.s_axi_bvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
+      @(posedge harness.axi_clk);
       cycles++;
     end
     if (cycles >= AXI_TIMEOUT) begin
       $error("AXI write of %03h not answered within %0d cycles", addr, AXI_TIMEOUT);
       finish_run();
     end
-    $display("[%0t] AXI write %03h = %08h, bresp %0d", $time, addr, data, s_axi_bresp);
-    @(posedge axi_clk);
+    $display("[%0t] AXI write %03h = %08h, bresp %0d", $time, addr, data, harness.s_axi_bresp);
+    @(posedge harness.axi_clk);
   endtask
 
   task automatic axi_read(input logic [11:0] addr);
     int cycles;
-    @(posedge axi_clk);
+    @(posedge harness.axi_clk);
     #(INPUT_DELAY);
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = addr;
+    harness.s_axi_arvalid = 1'b1;
+    harness.s_axi_araddr = addr;
     cycles = 0;
     do begin
-      @(posedge axi_clk);
+      @(posedge harness.axi_clk);
       cycles++;
-    end while (s_axi_arready !== 1'b1 && cycles < AXI_TIMEOUT);
+    end while (harness.s_axi_arready !== 1'b1 && cycles < AXI_TIMEOUT);
     #(INPUT_DELAY);
-    s_axi_arvalid = 1'b0;
-    while (s_axi_rvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
-      @(posedge axi_clk);
+    harness.s_axi_arvalid = 1'b0;
+    while (harness.s_axi_rvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
+      @(posedge harness.axi_clk);
       cycles++;
     end
     if (cycles >= AXI_TIMEOUT) begin
       $error("AXI read of %03h not answered within %0d cycles", addr, AXI_TIMEOUT);
       finish_run();
     end
-    $display("[%0t] AXI read %03h = %08h, rresp %0d", $time, addr, s_axi_rdata, s_axi_rresp);
-    @(posedge axi_clk);
+    $display("[%0t] AXI read %03h = %08h, rresp %0d", $time, addr, harness.s_axi_rdata, harness.s_axi_rresp);
+    @(posedge harness.axi_clk);
   endtask
 
   task automatic finish_run();
@@ -431,48 +314,51 @@ module tb_xcheck;
   int cycles;
 
   initial begin
+    harness.rst_n = 1'b1;
+    harness.axi_rst_n = 1'b1;
+    harness.trst_n = 1'b1;
     responses = 0;
     accepted = 0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(posedge harness.clk);
 
     // Clear the TAP for its minimum time
     #(INPUT_DELAY);
-    trst_n = 1'b0;
+    harness.trst_n = 1'b0;
     #(TAP_RESET_NS);
-    trst_n = 1'b1;
+    harness.trst_n = 1'b1;
     tap_checking = 1'b1;
     $display("[%0t] trst_n pulsed for %0.1f ns", $time, TAP_RESET_NS);
 
     // Hold each domain in reset for its minimum time, unless the self-test skips it
-    @(posedge axi_clk);
+    @(posedge harness.axi_clk);
     #(INPUT_DELAY);
     if ($test$plusargs("skip_core_reset")) begin
       $display("[%0t] core reset skipped", $time);
     end else begin
-      rst_n = 1'b0;
+      harness.rst_n = 1'b0;
     end
     if ($test$plusargs("skip_axi_reset")) begin
       $display("[%0t] AXI reset skipped", $time);
     end else begin
-      axi_rst_n = 1'b0;
+      harness.axi_rst_n = 1'b0;
     end
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    repeat (CORE_RESET_CYCLES) @(posedge harness.clk);
     #(INPUT_DELAY);
-    rst_n = 1'b1;
+    harness.rst_n = 1'b1;
     $display("[%0t] rst_n high after %0d clk cycles", $time, CORE_RESET_CYCLES);
-    repeat (AXI_RESET_CYCLES - CORE_RESET_CYCLES / 2) @(posedge axi_clk);
+    repeat (AXI_RESET_CYCLES - CORE_RESET_CYCLES / 2) @(posedge harness.axi_clk);
     #(INPUT_DELAY);
-    axi_rst_n = 1'b1;
+    harness.axi_rst_n = 1'b1;
     $display("[%0t] axi_rst_n high after %0d axi_clk cycles", $time, AXI_RESET_CYCLES);
     checking = 1'b1;
 
     // Wait for the tag sweep
     cycles = 0;
-    while (req_ready !== 1'b1 && cycles < SWEEP_TIMEOUT) begin
-      @(posedge clk);
+    while (harness.req_ready !== 1'b1 && cycles < SWEEP_TIMEOUT) begin
+      @(posedge harness.clk);
       cycles++;
     end
-    if (req_ready !== 1'b1) begin
+    if (harness.req_ready !== 1'b1) begin
       $error("admission did not start within %0d clk cycles", SWEEP_TIMEOUT);
       finish_run();
     end
@@ -483,7 +369,7 @@ module tb_xcheck;
     $display("[%0t] %0d requests accepted", $time, accepted);
     cycles = 0;
     while (responses < requests.size() && cycles < RESPONSE_TIMEOUT) begin
-      @(posedge clk);
+      @(posedge harness.clk);
       cycles++;
     end
     if (responses < requests.size()) begin
@@ -499,7 +385,7 @@ module tb_xcheck;
 
     // Keep checking the idle unit
     while (checked_cycles < CHECK_CYCLES) begin
-      @(posedge clk);
+      @(posedge harness.clk);
     end
     finish_run();
   end
