@@ -34,7 +34,7 @@ fail() {
 
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -f "$chains" ] || fail "chain definition $chains not found"
-for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46; do
+for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
   [ -f "$root/sim/macros/$model.sv" ] || fail "macro model $model not found"
 done
 mkdir -p "$work"
@@ -88,7 +88,7 @@ prepare() {
         if (lockup_open[chain] && lockup_clock[chain] == clock)
           problem("lockup latch between two flops on " clock)
         lockup_open[chain] = 0
-        lines[++line_count] = sprintf("    check_flop(%d, %d, \"%s\", dut.\\%s .QN);", chain, flops[chain], name, name)
+        lines[++line_count] = sprintf("    check_flop(%d, %d, \"%s\", harness.dut.\\%s .QN);", chain, flops[chain], name, name)
         flops[chain]++
         last_clock[chain] = clock
       } else if (kind == "lockup") {
@@ -96,7 +96,7 @@ prepare() {
         if (clock != last_clock[chain]) problem("lockup latch on " clock " after a flop on " last_clock[chain])
         lockup_open[chain] = 1
         lockup_clock[chain] = clock
-        lines[++line_count] = sprintf("    check_lockup(%d, %d, \"%s\", dut.\\%s .Q);", chain, flops[chain] - 1, name, name)
+        lines[++line_count] = sprintf("    check_lockup(%d, %d, \"%s\", harness.dut.\\%s .Q);", chain, flops[chain] - 1, name, name)
         lockups[chain]++
       } else {
         problem("unknown kind " kind)
@@ -132,9 +132,10 @@ run() {
     echo "+incdir+$dir"
     echo "$work/netlist.v"
     echo "-v $work/cells.v"
-    for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46; do
+    for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
       echo "$root/sim/macros/$model.sv"
     done
+    echo "$root/sim/common/atu_harness.sv"
     echo "$root/sim/scan/tb_scan_shift.sv"
   } > "$dir/files.f"
   say "run $name, seed $seed"
