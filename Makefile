@@ -25,9 +25,9 @@ FLOW_DIR := $(CURDIR)/flow
 # Settings by stage
 SYNTH_THREADS ?= 6
 NUM_CORES ?= 6
-# Frozen core outline in um, 53% utilization at RTL freeze
-CORE_WIDTH := 198.504
-CORE_HEIGHT := 132.300
+# Frozen core outline in um: (7,668 um2 of cells after scan + 17% for repair and clock trees + 130 of taps + 6,100 of macros) / 53%, at 1.5:1
+CORE_WIDTH := 207.414
+CORE_HEIGHT := 138.240
 PLACE_DENSITY ?= 0.62
 EQUIV_THREADS ?= 6
 EQUIV_WALL_S ?= 1800
