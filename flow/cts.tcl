@@ -101,7 +101,7 @@ foreach item $macro_clocks {
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend macro_leaves [list $iterm $leaf]
+  lappend macro_leaves [list $iterm $leaf $buffer]
 
   # Place it just east of the macro, level with the pin
   set pin_box [$iterm getBBox]
@@ -136,6 +136,152 @@ estimate_parasitics -placement
 puts [format "cts: %d delay buffers on axi_clk; mean arrival clk %.1f ps, axi_clk %.1f ps" \
   $delay_count $core_arrival [mean_clock_arrival axi_clk slow]]
 
+# Clock arrival of a pin at the slow corner, the mean of its early and late arrival
+proc clock_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin_name]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Mean clock arrival of the registers on data paths into and out of a macro
+proc partner_arrival {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND CLOCK} || [$iterm getNet] eq "NULL"
+        || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    }
+  }
+  set ends {}
+  if {[llength $inputs] > 0} {
+    set ends [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled]
+  }
+  if {[llength $outputs] > 0} {
+    lappend ends {*}[get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled]
+  }
+  set registers {}
+  foreach pin $ends {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set times {}
+  dict for {name unused} $registers {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {$clock_pin ne ""} {
+      set time [clock_arrival [get_full_name $clock_pin]]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Tune each macro clock buffer to the registers it exchanges data with
+# Fed from above the leaf of its nearest flop, the buffer clocked the banks 15 to 60 ps
+# after their data registers, which sit on earlier leaves in the lane strips. Feeding it one
+# or two levels further up gains a buffer stage each, and a smaller buffer gives back 5 to
+# 15 ps, so every pair of the three nets and four sizes is tried with estimated wires, all
+# pins in one round each, and the closest kept.
+set sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+proc driver_input_net {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      return [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+set macro_targets {}
+foreach item $macro_leaves {
+  lassign $item iterm leaf buffer
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set target [partner_arrival [$iterm getInst]]
+  if {$target eq ""} {
+    puts "cts: $pin_name keeps its buffer, its data registers are not timed"
+    continue
+  }
+  set nets [list [[$buffer findITerm A] getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set above [driver_input_net [lindex $nets end]]
+    if {$above eq "" || $above eq "NULL"} {
+      break
+    }
+    lappend nets $above
+  }
+  set candidates {}
+  foreach net $nets {
+    foreach size $sizes {
+      lappend candidates [list $net $size]
+    }
+  }
+  lappend macro_targets [list $iterm $buffer $target $candidates]
+}
+
+proc hang_buffer {buffer candidate} {
+  lassign $candidate net size
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+}
+set best_of {}
+for {set round 0} {$round < 12} {incr round} {
+  set tried 0
+  foreach item $macro_targets {
+    lassign $item iterm buffer target candidates
+    if {$round < [llength $candidates]} {
+      hang_buffer $buffer [lindex $candidates $round]
+      incr tried
+    }
+  }
+  if {$tried == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach item $macro_targets {
+    lassign $item iterm buffer target candidates
+    if {$round >= [llength $candidates]} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set difference [expr {[clock_arrival $pin_name] - $target}]
+    if {![dict exists $best_of $pin_name] || abs($difference) < abs([lindex [dict get $best_of $pin_name] 1])} {
+      dict set best_of $pin_name [list [lindex $candidates $round] $difference $round]
+    }
+  }
+}
+
+# Keep each pin's closest choice
+foreach item $macro_targets {
+  lassign $item iterm buffer target candidates
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [dict get $best_of $pin_name] candidate difference round
+  hang_buffer $buffer $candidate
+  puts [format "cts: %s by %s from %d levels above its leaf, %+.1f ps from its data registers" \
+    [string map {\\ ""} $pin_name] [lindex $candidate 1] [expr {$round / [llength $sizes]}] $difference]
+}
+estimate_parasitics -placement
+
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
@@ -151,41 +297,26 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_cells_by_unit $reports/cts_cells_by_unit.txt
 
-# Report each macro clock pin's arrival at the slow corner against the flops on its leaf
-proc clock_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin_name]
-  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
-}
+# Report each macro clock pin's arrival at the slow corner against the registers it
+# exchanges data with
 set out [open $reports/cts_macro_clocks.txt w]
-puts $out [format "%-44s %10s %10s %8s" pin arrival flops difference]
+puts $out [format "%-44s %10s %10s %8s" pin arrival registers difference]
 set worst 0.0
 foreach item $macro_leaves {
   lassign $item iterm leaf
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set macro_time [clock_arrival $pin_name]
-  set times {}
-  foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$sink isInputSignal]} {
-      set time [clock_arrival "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-      if {$time ne ""} {
-        lappend times $time
-      }
-    }
-  }
-  if {$macro_time eq "" || [llength $times] == 0} {
+  set register_time [partner_arrival [$iterm getInst]]
+  if {$macro_time eq "" || $register_time eq ""} {
     puts $out [format "%-44s %10s" $pin_name "not timed"]
     continue
   }
-  set flop_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set difference [expr {$macro_time - $flop_time}]
+  set difference [expr {$macro_time - $register_time}]
   set worst [expr {max($worst, abs($difference))}]
-  puts $out [format "%-44s %10.1f %10.1f %8.1f" [string map {\\ ""} $pin_name] $macro_time $flop_time $difference]
+  puts $out [format "%-44s %10.1f %10.1f %8.1f" [string map {\\ ""} $pin_name] $macro_time $register_time $difference]
 }
 close $out
-puts [format "cts: macro clock pins within %.1f ps of their flops" $worst]
+puts [format "cts: macro clock pins within %.1f ps of their data registers" $worst]
 
 connect_supplies
 write_db $results/4_cts.odb
