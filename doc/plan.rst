@@ -638,11 +638,18 @@ queue macros of 6.08 × 16.8 µm). At 53% utilization the core needs
 (7,880 + 6,100) / 0.53 = 26,380 µm². At 1.5:1 this is a core of about
 199 × 133 µm, long in the west-east direction.
 
-The flow sizes the core in the same way from the synthesized netlist, with
-flops counted as their scan twins and one well tap per 25 µm of row, and
-rounds it to whole rows and sites. The trial netlists have given cores within
-a few µm of the estimate, and the run records give each figure. The outline
-is fixed at RTL freeze.
+The synthesized netlist of RTL freeze has 7,668 µm² of cells once its flops
+are counted as their scan twins. On the first routed layouts, repair, the
+clock trees and the hold fixes grew that by 17%, not 15%, and a core sized by
+the plan's figure came out at 57.8% on the final layout. The outline is
+therefore frozen at
+
+(7,668 × 1.17 + 130 µm² of well taps + 6,100) / 0.53 ≈ 28,670 µm²,
+
+a core of 207.414 × 138.240 µm at 1.5:1, rounded to whole sites and row
+pairs. The die adds a 1.08 µm margin for the pins on each side and measures
+209.574 × 140.400 µm. The run records give the utilization that each layout
+reaches.
 
 Regions
 -------
@@ -767,9 +774,11 @@ Power grid
 ==========
 
 The grid feeds both rails from bumps at a 50 µm pitch over the block, with
-VDD and VSS alternating in a checkerboard. The sign-off analysis feeds each
-bump at the points where its net's M9 straps cross a 16 µm square centred on
-it.
+VDD and VSS alternating in a checkerboard. The first column of bumps stands
+over the west band, its pads flush with the west edge of the core, and the
+first row 28 µm above the south edge, so that a VDD bump sits over the tag and
+queue macros. The sign-off analysis feeds each bump at the points where its
+net's M9 straps cross a 16 µm square centred on it.
 
 .. list-table::
    :header-rows: 1
@@ -789,17 +798,19 @@ it.
      - vertical
      - 0.12 µm
      - 5.4 µm
-     - straps, at 1.08 µm over the macros to reach their M4 supply pins
+     - straps, at 1.08 µm over the banks and 0.54 µm over the tag and queue
+       macros to reach their M4 supply pins
    * - M6
      - horizontal
      - 0.288 µm
      - 5.4 µm
-     - sparse straps, since M6 is the only signal layer across the banks
+     - sparse straps, since M6 is the only signal layer across the banks;
+       1.08 µm over the tag and queue macros
    * - M7
      - vertical
      - 0.544 µm
      - 10.8 µm
-     - straps
+     - straps; 2.16 µm over the tag and queue macros
    * - M8
      - horizontal
      - 1.6 µm
@@ -846,6 +857,19 @@ between the layers add little, since each M8 and M9 crossing holds over a
 hundred cuts. The total stays under 2.0% at the worst alignment, within the
 2.4% limit.
 
+Sign-off computes more power than this. Its workload power on the first
+routed layouts was 82 mW, of which 74 mW was in the macros, because it adds
+each macro's Liberty power at the workload's activity to the specification's
+figure. The tag and queue macros then draw about a third of the power from a
+sixth of the core. Through the core grid alone their current met only two or
+three M6 straps and one M7 strap of each net, and the first layout dropped
+3.47% on VDD and 2.45% on VSS at the west edge. The tag and queue macros
+therefore have dense M5 to M7 straps of their own up to the mesh, and the
+bump array is placed with a column over them. With both changes the flow's
+grid-only estimate, at sign-off's macro power and the kit's sheet
+resistances, reads 1.52% on VDD and 1.59% on VSS, and the run records give
+sign-off's figure.
+
 The straps are 1.6 µm wide, the width that is known to pass the kit's rules
 on M8 and M9. Above 1.0 µm of width, parallel straps must stand 1.0 µm apart,
 so VDD and VSS alternate with 1.0 µm gaps, and each net covers 31% of each
@@ -853,7 +877,7 @@ layer. The grid-only estimate of the flow on the trial floorplans,
 with the macros at their workload power and the logic spread over the well
 taps, reads about 1% on either rail, in line with the mesh model. All these figures are estimates, since the macro power is given
 and the logic's placement is not yet known. Sign-off's drop on the routed
-block is to be measured.
+block is given in the run records.
 
 Timing budgets
 ==============
