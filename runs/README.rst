@@ -52,6 +52,16 @@ record of each run says what it decided.
      - 0
      - 8,919.5
      - `First whole sign-off <first_signoff.rst>`_
+   * - second whole sign-off
+     - 04ba6d2
+     - sign-off
+     - +26.2 (sign-off, every mode and corner)
+     - 0
+     - +7.7
+     - not recorded
+     - 0
+     - 8,942.9
+     - `Second whole sign-off <second_signoff.rst>`_
 
 The layout picture of the first whole sign-off run is ``atu_layout.png``. It shows the
 four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
