@@ -30,7 +30,8 @@ grep -q '^MISS input .*no_such.log is missing' "$work/missing_log.log" ||
   fail "the run with a missing floorplan log failed without naming it, see $work/missing_log.log"
 say "the missing floorplan log stopped the run, as it must"
 
-# Damage the chain file: drop a flop from chain 5 and the lockup latch of chain 8
+# Damage the chain file: drop a flop from chain 5 and the lockup latch of the first chain that has one
+# The chain that holds the lockup latch moves with the placement, so it is looked up here.
 damaged=$work/chains_damaged.tsv
 awk -F'\t' -v OFS='\t' '
   /^#/ || NF == 0 { print; next }
@@ -39,10 +40,10 @@ awk -F'\t' -v OFS='\t' '
     flop_gone = 1
     next
   }
-  $(column["chain"]) == 8 && $(column["kind"]) == "lockup" { lockup_gone = 1; next }
+  $(column["kind"]) == "lockup" && !lockup_gone { lockup_gone = 1; next }
   { print }
   END { if (!flop_gone || !lockup_gone) exit 1 }' "$chains" > "$damaged" ||
-  fail "cannot damage $chains: no flop of chain 5 or no lockup latch of chain 8"
+  fail "cannot damage $chains: no flop of chain 5 or no lockup latch"
 say "damaged chain file $damaged"
 
 # Run with the damaged chains, tightened limits and a clock-path slew limit of 1 ps
