@@ -63,6 +63,6 @@ record of each run says what it decided.
      - 8,942.9
      - `Second whole sign-off <second_signoff.rst>`_
 
-The layout picture of the first whole sign-off run is ``atu_layout.png``. It shows the
+The layout picture of the third whole sign-off run is ``atu_layout.png``. It shows the
 four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
 the west band, and the M8 and M9 mesh over everything.
