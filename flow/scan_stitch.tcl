@@ -252,7 +252,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm Q] connect $latch_net
       lassign [inst_center $previous_inst] x0 y0
       lassign [inst_center $inst] x1 y1
-      place_at $latch [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      set latch_x [expr {($x0 + $x1) / 2}]
+      set latch_y [expr {($y0 + $y1) / 2}]
+
+      # Put a latch whose ends lie on both sides of a bank column in the south strip, under
+      # the first end, so that neither of its links passes over the banks.
+      if {[slab_of $x0] != [slab_of $x1]} {
+        set latch_x $x0
+        set latch_y [expr {min($y1, $bank_y0 - 3.0)}]
+      }
+      place_at $latch $latch_x $latch_y
       puts $chain_file "$chain\t$position\tlockup\t$name\t$clock_of($previous_inst)\t$scan_in\t$scan_out"
       set previous_net $latch_net
       incr position
