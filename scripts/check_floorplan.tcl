@@ -4,7 +4,11 @@
 # Inputs from the environment: FLOORPLAN_DEF (placed and stitched DEF), FLOORPLAN_SETTINGS (the flow's
 # settings files, separated by spaces) and PLATFORM_DIR (default: the ASAP7 platform of the flow).
 
+# The specification's 53% is the utilization of the final layout, clock trees and hold repair
+# included. The placed design stands before them, and on the layouts so far they added about
+# 3 points, so it is held to 53% from 6 points below to 3 points above.
 set target_utilization 53.0
+set utilization_below 6.0
 set utilization_tolerance 3.0
 set keepout_um 1.0
 set chain_count 16
@@ -126,9 +130,10 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 pass_or_fail [expr {$unplaced == 0}] placement "$unplaced unplaced instances"
-pass_or_fail [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% of a %.0f um2 core (cells and taps %.0f um2, macros %.0f um2), target %.0f%% +/- %.0f" \
-    $utilization $core_area $cell_area $macro_area $target_utilization $utilization_tolerance]
+pass_or_fail [expr {$utilization >= $target_utilization - $utilization_below && \
+    $utilization <= $target_utilization + $utilization_tolerance}] utilization \
+  [format "%.1f%% of a %.0f um2 core (cells and taps %.0f um2, macros %.0f um2), target %.0f%% -%.0f/+%.0f before the clock trees" \
+    $utilization $core_area $cell_area $macro_area $target_utilization $utilization_below $utilization_tolerance]
 
 # Find the macros by master, and the banks by the number in their name
 set banks {}
