@@ -62,7 +62,30 @@ record of each run says what it decided.
      - 0
      - 8,942.9
      - `Second whole sign-off <second_signoff.rst>`_
+   * - third whole sign-off
+     - 1db69fc
+     - sign-off, PASS
+     - +20.8 (sign-off, every mode and corner)
+     - 0
+     - +8.5
+     - not recorded
+     - 0
+     - 8,907.6
+     - `Third whole sign-off <third_signoff.rst>`_
+   * - fourth whole sign-off
+     - 9bfc467
+     - sign-off, PASS
+     - +27.9 (sign-off, every mode and corner)
+     - 0
+     - +12.8
+     - not recorded
+     - 0
+     - 8,894.6
+     - `Fourth whole sign-off <fourth_signoff.rst>`_
 
-The layout picture of the third whole sign-off run is ``atu_layout.png``. It shows the
+The layout picture of the third whole sign-off run, whose floorplan the fourth shares, is ``atu_layout.png``. It shows the
 four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
 the west band, and the M8 and M9 mesh over everything.
+
+``signoff.csv`` holds the main figures of the fourth whole run, written by the sign-off
+command's ``--record`` option, and later whole runs are held within 2% of it.

@@ -1,0 +1,94 @@
+# Topminnow-ATU
+
+Topminnow-ATU is the typed atomic compare-exchange unit that sits beside one L2 slice of a GPU
+memory partition. It executes 64-bit and packed-format image atomics (compare-exchange,
+exchange, add, min, max, and, or, xor on R64UI, R32UI/SI/F, RG16F/RGBA16F and RGBA8
+UNORM/SNORM) at the memory side, from a 16 KB two-way line store, in four lanes, with a fixed
+hit latency of 7 cycles and one request every two cycles. It is one flat block, `atu`, in
+ASAP7 at 900 MHz, with about 50,000 cells, 13 SRAM macros, full scan, MBIST and an IEEE 1149.1
+TAP.
+
+<img src="runs/atu_layout.png" width="480" alt="Routed layout of atu: four bank columns, tag and queue macros in the west band">
+
+## Targets and results
+
+Figures from the fourth whole sign-off run, on the layout of commit 9bfc467, and from `make signoff-own`
+on the same layout, unless a row names another source.
+Limits are the specification's.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Clock | 900 MHz (1.111 ns) in `func` and `mbist`, 100 MHz in `shift` | met | sign-off timing |
+| Setup, every mode, SS 0.63 V 100 °C and FF | ≥ 0 with 5% OCV, 33 ps uncertainty | +27.9 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | ≥ 0 with 8 ps uncertainty | +12.8 ps | sign-off `slack` |
+| Port budgets | request 555 ps, response 500 ps, L2 445 ps, AXI 1,000 of 2,222 ps, TAP 16 ns | constrained as stated, met | sign-off `sdc`, `slack` |
+| Hit latency | ≤ 11 cycles, fixed | 7 cycles in every run, spread 0 | testbench, all runs |
+| Throughput on hits | ≤ 2.0 cycles per request | 2.0 | testbench `workload` run |
+| Cells | about 50,000 | 49,845 after synthesis | sign-off `size` |
+| SLVT share | ≤ 28% of instances | 2.77% | `make signoff-own` |
+| Utilization | 53% | 52.8% of the final layout | `make signoff-own` |
+| Static IR drop | ≤ 3% at 1.25 × workload power, so 2.4% at the workload | 1.78% on VDD, 1.80% on VSS | sign-off `ir` |
+| Scan | 16 chains within 2%, a lockup latch at every clock change | 16 chains of 600 flops, 1 lockup latch at the one change | `make signoff-own` |
+| Macro clock arrival (design review DR-14) | within 30 ps of their flops | within 22.3 ps at SS and FF | `make signoff-own` |
+| MBIST proof on the final netlist | every macro passes clean; each stuck bit flags its macro | clean run passes all 13 macros; each of 13 stuck bits flagged alone at its address | `make signoff-own` |
+| DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 98.9%, 99.3% | sign-off `coverage` on commit 708018c; passed again in the fourth run |
+| Workload power | none | 82.0 mW, macros at the specification's figures plus their Liberty power | sign-off `power` |
+
+## Status
+
+RTL freeze is declared at commit a7c2285: no RTL file has changed since, and later RTL changes
+need a reason from a report, a review or a failing test. The outline is frozen with it, a core
+of 207.414 × 138.240 µm in a die of 209.574 × 140.400 µm, which puts the final layout at 53%
+(derived in the specification, section Core size).
+
+Sign-off: the fourth whole run (`signoff run signoff/atu.toml`) on the layout of commit 9bfc467
+gave **SIGNOFF PASS**, with 28 checks passed in all three modes at both corners, and every
+project check of `make signoff-own` passed on the same layout. The design is signed off at that
+commit. `make ci` passed on a fresh clone of commit 5d3ae18, which differs from it only in a run
+record, in 18 minutes with three sign-off jobs.
+
+The pending list (`signoff/pending`) is empty. These are not judged, each with its reason:
+
+- Flat timing across a hierarchy: `atu` is the only level.
+- Antennas: the kit has no antenna rules. Levels: there is no hardened block. Faults: no
+  project-specific fault is listed yet.
+- The SRAM macros have typical-only timing views and no layout in the kit, so every path that
+  touches them, their power and the IR drop are estimates, and DRC and LVS take them as their
+  LEF abstracts. The DRC deck runs on a sample of the die's windows.
+- Four mutants survive. Three were traced as changing no output from reset, and one shows only
+  through the scan chains; doc/verification.rst gives the reasoning.
+- Scan capture is not simulated, and no ATPG is run. A reset edge inside a flop's setup window
+  is covered by timing only.
+
+Run records are in [runs/](runs/README.rst).
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed design, and the floorplan and scan checks with their self-tests |
+| `make final` | synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS, each stage redone only when its inputs change |
+| `make handoff` | the hand-off views in `build/atu/handoff/` |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make model` | the Murphi models of the L2 protocol and the pipeline (needs the Debian package `rumur`) |
+| `tb/run.sh` | the testbench's ten runs on the RTL |
+
+`build/` holds every result. Make it a link to a folder with room (a whole run needs a few
+gigabytes) before the first build.
+
+The project needs the installed sign-off command `signoff`, which is the project's sign-off
+and is configured in `signoff/`. The implementation tools, their versions and the step each
+one runs are listed in [tools/README.rst](tools/README.rst); nothing outside `tools/` names
+them. OpenROAD draws the layout pictures and KLayout merges the GDS.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | the specification: function, pipeline, resets, clocks and modes, test, floorplan, power grid, timing budgets |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, protocols and the outcome wherever requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and the test or run that covers each |
+| [doc/verification.rst](doc/verification.rst) | model, protocol models, testbench, mutants, coverage and the project's own checks |
+| [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something |
