@@ -2,13 +2,13 @@
 
 SIGNOFF_CONFIG := signoff/atu.toml
 SIGNOFF_JOBS ?= 2
-SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CHECK_DIR := build/checks
 RESULTS_DIR ?= $(CURDIR)/build/atu
 PLACED_DEF := $(RESULTS_DIR)/3_place.def
 FLOORPLAN_SETTINGS := Makefile $(wildcard flow/*.tcl)
 
-# Lock, design, bench and mutant checks of the sign-off command
+# Lock, design, bench, coverage and mutant checks of the sign-off command
 signoff-bench:
 	@mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-bench
