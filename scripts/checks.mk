@@ -73,6 +73,16 @@ scan-shift-final:
 scan-shift-final-selftest:
 	$(MAKE) -f scripts/sim_checks.mk scan-shift-selftest SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAIN_FILE)
 
+# Capture through every chain of the final netlist, against the next state of the synthesized netlist
+SYNTH_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+CAPTURE_FILES = CAPTURE_NETLIST=$(FINAL_NETLIST) CAPTURE_PRESCAN=$(SYNTH_NETLIST) CAPTURE_CHAINS=$(SCAN_CHAIN_FILE)
+
+scan-capture-final:
+	$(MAKE) -f scripts/sim_checks.mk scan-capture $(CAPTURE_FILES)
+
+scan-capture-final-selftest:
+	$(MAKE) -f scripts/sim_checks.mk scan-capture-selftest $(CAPTURE_FILES)
+
 # MBIST on the final netlist: a clean run, then a stuck bit in each macro, which must flag that macro alone
 # The proof's cell models have no tap, fill or decap cells, so it reads a copy without those
 # unconnected instances.
@@ -86,7 +96,7 @@ mbist-final:
 	scripts/mbist_proof.sh --netlist $(MBIST_NETLIST) --work build/mbist_proof/final
 
 OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
-  scan-shift-final-selftest mbist-final
+  scan-shift-final-selftest scan-capture-final scan-capture-final-selftest mbist-final
 
 # Run every own check, and fail at the end if any failed
 signoff-own:

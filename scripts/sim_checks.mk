@@ -26,4 +26,17 @@ scan-shift:
 scan-shift-selftest:
 	scripts/scan_shift.sh --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/selftest
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-shift scan-shift-selftest
+# Capture one edge per pattern through every chain of the final netlist, against the pre-scan netlist's next state
+CAPTURE_NETLIST ?= $(CURDIR)/build/atu/6_final.v
+CAPTURE_PRESCAN ?= $(CURDIR)/build/atu/1_synth.v
+CAPTURE_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
+CAPTURE_INPUTS = --netlist $(CAPTURE_NETLIST) --prescan $(CAPTURE_PRESCAN) --chains $(CAPTURE_CHAINS)
+
+scan-capture:
+	scripts/scan_capture.sh $(CAPTURE_INPUTS) --work build/scan_capture/check
+
+# Show that the capture fails against a pre-scan netlist with one gate changed and a definition with two flops swapped
+scan-capture-selftest:
+	scripts/scan_capture.sh --selftest $(CAPTURE_INPUTS) --work build/scan_capture/selftest
+
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-shift scan-shift-selftest scan-capture scan-capture-selftest
