@@ -111,6 +111,22 @@ the chain file gives the order for pattern translation. MBIST is started and
 read through the TAP instructions MBIST_START and MBIST_STATUS, and the
 interface specification gives the status register layout.
 
+In a capture cycle ``scan_en`` is low and ``clk``, ``axi_clk`` or both are
+pulsed once. When both are pulsed they must rise together, as every
+``axi_clk`` rising edge coincides with a ``clk`` rising edge in functional
+operation. The TAP and the two reset hold flops are not in the chains, and the
+TAP must keep SCAN_MODE through the test.
+
+``make scan-capture-final`` simulates such cycles on the final netlist. It
+shows that, for random loaded states and inputs, the capture paths of the
+scan-inserted netlist compute the next state of the synthesized netlist, on
+each clock alone and on both together across the lockup latch. It does not
+measure fault coverage, it runs at zero delay with a slow capture edge, and
+the testbench sets the macros' read data, so the macros and their inputs are
+not observed. No ATPG is run, because none of the project's tools can run ATPG
+on a netlist of this size. You must generate the production patterns from the
+hand-off netlist and chain file.
+
 Floorplan and power
 ===================
 

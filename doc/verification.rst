@@ -150,6 +150,13 @@ self-test that feeds it a bad input and expects it to fail.
    * - ``scan-shift``
      - a pattern shifted through all 16 chains of the stitched netlist and
        checked bit by bit against the chain definition
+   * - ``scan-capture``
+     - 12 random states shifted into all 16 chains of the final netlist,
+       each followed by one capture edge on ``clk``, on ``axi_clk`` or on
+       both (four patterns each) and shifted out. The synthesized netlist
+       runs beside it, its registers set by name to the same state, with the
+       same inputs and macro read data. Every unloaded bit must equal its
+       next state, and at least 114,000 bits must be compared
    * - MBIST proof
      - MBIST through the TAP on a netlist, once clean and once for each macro
        with a stuck bit in its model; exactly that macro must fail, at the
@@ -161,12 +168,22 @@ self-test that feeds it a bad input and expects it to fail.
      - all of the above on the final layout, with SLVT share, utilization,
        chain balance and the clock arrival of macros and port registers
 
+On the final netlist of the fourth sign-off run (commit 9bfc467),
+``make scan-capture-final`` compared 115,200 bits with none wrong or unknown
+in 12 s. About 22% of the clocked ``clk`` registers and 13% of the clocked
+``axi_clk`` registers changed at each capture, and no register of the
+unpulsed clock changed. Its self-test failed, as it must, on a copy of the
+synthesized netlist with one inverter in front of a register made a buffer,
+and on a chain file with two flops swapped.
+
 Not covered
 ===========
 
 * Zero-delay simulation cannot show a reset edge inside a flop's setup
   window. The synchronized assertion of every reset is covered by timing.
 * The 32-bit error counters are not run to saturation.
-* Scan capture is not simulated, and no ATPG is run.
+* No ATPG is run, so the fault coverage of the chains is unknown (see the
+  integration notes, section Test). The capture simulation runs at zero
+  delay with one slow capture edge, so capture at speed rests on timing.
 * The SRAM models and timing views are the project's own and typical only,
   so macro timing and power are estimates.

@@ -59,8 +59,9 @@ The pending list (`signoff/pending`) is empty. These are not judged, each with i
   LEF abstracts. The DRC deck runs on a sample of the die's windows.
 - Four mutants survive. Three were traced as changing no output from reset, and one shows only
   through the scan chains; doc/verification.rst gives the reasoning.
-- Scan capture is not simulated, and no ATPG is run. A reset edge inside a flop's setup window
-  is covered by timing only.
+- No ATPG is run, so fault coverage is unknown. The scan capture simulation checks the capture
+  paths for random states only. A reset edge inside a flop's setup window is covered by timing
+  only.
 
 Run records are in [runs/](runs/README.rst).
 
