@@ -54,9 +54,9 @@ PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc 
   flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
 GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl flow/congestion_map.py
 CTS_INPUTS := $(RESULTS_DIR)/3_place.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/cts.tcl \
-  flow/timing.tcl
+  flow/timing.tcl flow/hold_classes.tcl
 ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/route.tcl \
-  flow/timing.tcl
+  flow/timing.tcl flow/hold_classes.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb $(FUNC_SDC) flow/setup.tcl flow/final.tcl flow/gds.py
 
 $(STAMPS)/floorplan.sha: $(FLOOR_INPUTS) FORCE

@@ -287,7 +287,7 @@ report_clock_skew -digits 1
 
 # Repair setup, then hold with a margin for routing
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold_by_class "clock tree" 4 $reports/4_cts_hold_classes.txt
 detailed_placement
 check_placement -verbose
 

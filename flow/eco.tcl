@@ -24,9 +24,9 @@ puts [format "eco: before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitan
   {*}[dict values $before]]
 
 # Act on hold below a margin
-# Sign-off times each corner in a session of its own and read the fast corner's hold
-# up to 7 ps worse than this session with both corners.
-set hold_margin 10.0
+# This session's fast-corner hold agreed with sign-off's to 0.2 ps on the fourth layout. The
+# repair aims 2 ps past the margin, since routing the new cells moves their neighbours' hold.
+set hold_margin 4.0
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
   puts "eco: no change, the routed layout meets setup, hold with its margin and the electrical limits"
@@ -45,6 +45,8 @@ proc cell_count {} {
 }
 
 # Repair on the global routes
+# Each repair runs only where the routed layout misses its limit. Setup repair on a layout that
+# meets setup resized cells all over it for area, and routing their nets again cost 3 ps of setup.
 set cells_before [cell_count]
 array set master_before {}
 foreach inst [$block getInsts] {
@@ -53,9 +55,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin [expr {$hold_margin + 5.0}]
+if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+  repair_design
+}
+if {[dict get $before setup] < 0} {
+  repair_timing -setup
+}
+repair_hold_by_class ECO [expr {$hold_margin + 2.0}] $reports/5_eco_hold_classes.txt
 
 # Legalize only the new and resized cells, and clear the wires of their nets
 set locked {}
@@ -97,6 +103,7 @@ connect_supplies
 check_placement -verbose
 
 set after [violations]
+report_hold_endpoints "routed ECO layout" $hold_margin $reports/5_eco_hold_classes.txt
 puts [format "eco: after: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d cells added" \
   {*}[dict values $after] [expr {[cell_count] - $cells_before}]]
 

@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold_by_class "global route" 4 $reports/5_route_hold_classes.txt
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -65,8 +65,32 @@ proc connect_supplies {} {
 }
 
 # Cells that repair and placement must not pick
+# The platform bars every cell with xp in its name, which takes the HB delay cells too, so hold
+# repair strung two or three buffers where one delay cell serves. They are allowed again.
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DHL* DLL*}
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+}
+
+# Hold repair of one stage, with its endpoints and new hold cells counted by class
+# Only the ends below the margin are padded. The flow's hold at the fast corner agreed with
+# sign-off's to 0.2 ps on the fourth layout, so the margin covers the change that the next
+# stage brings, not a difference between the two.
+source $::env(FLOW_DIR)/hold_classes.tcl
+
+proc repair_hold_by_class {stage margin file} {
+  file delete $file
+  report_hold_endpoints "$stage, before hold repair" $margin $file
+  set before [lsort [hold_buffer_names]]
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set added {}
+  foreach name [hold_buffer_names] {
+    if {[lsearch -exact -sorted $before $name] < 0} {
+      lappend added $name
+    }
+  }
+  report_hold_buffers "$stage, hold repair" $added $file
+  report_hold_buffers "$stage, every hold cell" [hold_buffer_names] $file
 }
 
 # Macros of the design, found by master name
