@@ -138,6 +138,71 @@ set keyed [lsort -real -index 2 $keyed]
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 
+# Keep the flops behind one clock gate together along the path
+# A link between two gates' branches carries the skew between them, which the tree builder
+# balances only coarsely: on the first layout of this outline nearly every scan link that
+# needed a hold cell joined two gates. Inside a band, the next flop is the first one behind
+# the same gate within the next 12 on the path, else the next one.
+foreach item $flops {
+  set inst [lindex $item 0]
+  lassign [source_through_buffers [[$inst findITerm CLK] getNet]] kind source
+  set gate_of($inst) [expr {$kind eq "cell" ? [$source getName] : "free"}]
+}
+
+proc order_by_gate {items gate} {
+  global gate_of
+  set result {}
+  while {[llength $items] > 0} {
+    set pick 0
+    set limit [expr {min(12, [llength $items])}]
+    for {set index 0} {$index < $limit} {incr index} {
+      if {$gate_of([lindex $items $index 3]) eq $gate} {
+        set pick $index
+        break
+      }
+    }
+    set item [lindex $items $pick]
+    set items [lreplace $items $pick $pick]
+    lappend result $item
+    set gate $gate_of([lindex $item 3])
+  }
+  return $result
+}
+
+proc gate_changes {items} {
+  global gate_of
+  set changes 0
+  for {set index 1} {$index < [llength $items]} {incr index} {
+    if {$gate_of([lindex $items $index 3]) ne $gate_of([lindex $items [expr {$index - 1}] 3])} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set changes_before [gate_changes $keyed]
+set grouped {}
+set band_items {}
+set band_key ""
+set gate ""
+foreach item [concat $keyed [list {end end 0 ""}]] {
+  set key [lrange $item 0 1]
+  if {$key ne $band_key && [llength $band_items] > 0} {
+    set band_items [order_by_gate $band_items $gate]
+    lappend grouped {*}$band_items
+    set gate $gate_of([lindex $band_items end 3])
+    set band_items {}
+  }
+  set band_key $key
+  lappend band_items $item
+}
+set keyed $grouped
+set gates {}
+foreach {inst gate} [array get gate_of] {
+  dict set gates $gate 1
+}
+puts "scan stitch: [dict size $gates] clock gates; $changes_before gate changes along the path by place alone, [gate_changes $keyed] after grouping"
+
 # Cut the path into chains whose lengths differ by one flop at most
 set chains {}
 set start 0
