@@ -20,12 +20,15 @@ create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
 # one) is given as source latency.
 create_clock -name axi_clk -period 2222 -waveform {0 1111} [get_ports axi_clk]
 
-# Split that range by corner; the flow, which loads slow and fast together, takes all of it
+# Split that range by corner
+# The flow loads slow and fast together and repairs hold at the fast corner, so it takes the fast
+# corner's range. The span of both padded AXI hold by 41 ps that no corner has, and the paths that
+# the slow range would shorten had 189 ps of setup slack at the slow corner on the fourth layout.
 switch $corner_role {
     fast    { set divider_delay {37 48} }
     typical { set divider_delay {48 66} }
     slow    { set divider_delay {66 89} }
-    default { set divider_delay {37 89} }
+    default { set divider_delay {37 48} }
 }
 set_clock_latency -source -early [lindex $divider_delay 0] [get_clocks axi_clk]
 set_clock_latency -source -late [lindex $divider_delay 1] [get_clocks axi_clk]
