@@ -167,6 +167,12 @@ self-test that feeds it a bad input and expects it to fail.
    * - ``signoff-own``
      - all of the above on the final layout, with SLVT share, utilization,
        chain balance and the clock arrival of macros and port registers
+   * - ``handoff-check``
+     - the hand-off views: LEF against GDS and pin edges, the timing models
+       against the flat block at SS and FF, the chain file against the
+       netlist, and the TAP list against the RTL, the testbench and the
+       interface specification (see the integration notes, section Hand-off
+       views)
 
 On the final netlist of the fourth sign-off run (commit 9bfc467),
 ``make scan-capture-final`` compared 115,200 bits with none wrong or unknown

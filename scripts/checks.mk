@@ -113,3 +113,52 @@ CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftes
 
 .PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
   signoff-own $(OWN_CHECKS)
+
+# Hand-off views: abstract against layout, timing models against the flat block, chain file against
+# the netlist, and TAP list against the RTL, bench and specification
+HANDOFF_VIEWS ?= $(RESULTS_DIR)/handoff
+HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
+HANDOFF_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+HANDOFF_BENCH := $(wildcard tb/*.sv sim/*/*.sv)
+HANDOFF_CHECKS := handoff-check-pins handoff-check-chains handoff-check-tap handoff-check-timing
+
+handoff-check-pins:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(PYTHON_EXE) scripts/handoff_pins.py $(HANDOFF_VIEWS)/atu.lef $(HANDOFF_VIEWS)/atu.gds $(HANDOFF_LAYER_MAP) \
+	  2>&1 | tee $(HANDOFF_CHECK_DIR)/pins.log; exit $${PIPESTATUS[0]}
+
+handoff-check-chains:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/handoff_chains.py $(HANDOFF_VIEWS)/atu.v $(HANDOFF_VIEWS)/atu_scan_chains.tsv \
+	  2>&1 | tee $(HANDOFF_CHECK_DIR)/chains.log; exit $${PIPESTATUS[0]}
+
+handoff-check-tap:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/handoff_tap.py $(HANDOFF_VIEWS)/atu_tap_instructions.tsv rtl/atu_tap.sv doc/interface.rst \
+	  $(HANDOFF_BENCH) 2>&1 | tee $(HANDOFF_CHECK_DIR)/tap.log; exit $${PIPESTATUS[0]}
+
+handoff-check-timing:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	scripts/handoff_timing.sh $(HANDOFF_VIEWS) $(HANDOFF_CHECK_DIR)/timing 2>&1 | tee $(HANDOFF_CHECK_DIR)/timing.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Run every hand-off check, and fail at the end if any failed
+handoff-check:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	  echo "handoff-check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every hand-off check passed"
+
+# Each check must fail on a damaged copy of its view; the timing self-test reuses the flat
+# block's timing from the last handoff-check of the same views
+handoff-check-selftest:
+	scripts/handoff_selftest.sh $(HANDOFF_VIEWS) $(HANDOFF_CHECK_DIR)/selftest $(HANDOFF_CHECK_DIR)/timing \
+	  $(HANDOFF_LAYER_MAP)
+
+.PHONY: handoff-check handoff-check-selftest $(HANDOFF_CHECKS)
+
+# The final sign-off runs the hand-off self-test with the project's own checks
+OWN_CHECKS += handoff-check-selftest

@@ -71,7 +71,7 @@ Run records are in [runs/](runs/README.rst).
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed design, and the floorplan and scan checks with their self-tests |
 | `make final` | synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS, each stage redone only when its inputs change |
-| `make handoff` | the hand-off views in `build/atu/handoff/` |
+| `make handoff` | the hand-off views in `build/atu/handoff/`, then `make handoff-check`, which holds them to each other, the netlist, the RTL and the specification |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the L2 protocol and the pipeline (needs the Debian package `rumur`) |
 | `tb/run.sh` | the testbench's ten runs on the RTL |
