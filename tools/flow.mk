@@ -132,6 +132,7 @@ handoff: $(RESULTS_DIR)/6_final.odb
 	$(PYTHON_EXE) flow/tap_instructions.py rtl/atu_tap.sv $(HANDOFF_DIR)/atu_tap_instructions.tsv
 	cat $(REPORTS_DIR)/6_final_clock_ss.txt $(REPORTS_DIR)/6_final_clock_ff.txt > $(HANDOFF_DIR)/atu_clock_insertion.txt
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(HANDOFF_DIR)
 
 # Equivalence of a netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so each job
