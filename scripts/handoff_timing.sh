@@ -25,7 +25,7 @@ export HANDOFF_VIEWS=$views HANDOFF_WORK=$work PLATFORM_DIR
 
 # Write the wrapper that holds the model as a black box
 python3 "$root/scripts/handoff_timing.py" wrapper "$views/atu.v" "$work/atu_wrapper.v" \
-  "$views/atu_ss.lib" "$views/atu_ff.lib" || fail "the models' ports do not match the netlist"
+  "$views/atu_ss.lib" "$views/atu_ff.lib" || fail "the ports of the models and the netlist could not be matched"
 
 # Time the wrapper at each corner
 for corner in ss ff; do
