@@ -64,7 +64,7 @@ proc report_hold_endpoints {label threshold_ps file} {
     if {$class in {input_port output_port}} {
       set port [expr {$class eq "input_port" ? [get_full_name [get_property $path_end startpoint]] \
         : [get_full_name [get_property $path_end endpoint]]}]
-      regexp {^([a-z]+_?[a-z]*)} $port -> prefix
+      regexp {^([a-z0-9]+_?[a-z]*)} $port -> prefix
       dict incr interfaces "$class $prefix"
     }
     lappend examples($class) [list $slack [get_full_name [get_property $path_end startpoint]] \

@@ -75,14 +75,16 @@ proc set_flow_dont_use {} {
 # Hold repair of one stage, with its endpoints and new hold cells counted by class
 # Only the ends below the margin are padded. The flow's hold at the fast corner agreed with
 # sign-off's to 0.2 ps on the fourth layout, so the margin covers the change that the next
-# stage brings, not a difference between the two.
+# stage brings, not a difference between the two. The repair keeps 30 ps of setup on the
+# paths that it pads: without that, delay cells at bank write-data pins, which the fill
+# registers reach by a short path and the lanes by a long one, cut setup at sign-off to 19 ps.
 source $::env(FLOW_DIR)/hold_classes.tcl
 
 proc repair_hold_by_class {stage margin file} {
   file delete $file
   report_hold_endpoints "$stage, before hold repair" $margin $file
   set before [lsort [hold_buffer_names]]
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin 30
   set added {}
   foreach name [hold_buffer_names] {
     if {[lsearch -exact -sorted $before $name] < 0} {
