@@ -108,13 +108,15 @@ $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
 # Whole sign-off from the sources: layout to GDS, ECO, hand-off views, the sign-off
 # command and the project's own checks on the final netlist
 # Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS passes options to the sign-off command, such as --release or -j 4.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
 	$(MAKE) final && $(MAKE) eco && $(MAKE) handoff || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  signoff run signoff/atu.toml --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) signoff-own || status=1; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
