@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+from handoff_report import Report
+
 # Cells that pass a signal from A to Y, and those of them that invert it
 BUFFER = re.compile(r"(BUF|HB\d|INV|CKINV)\w*")
 INVERTER = re.compile(r"(INV|CKINV)\w*")
@@ -14,18 +16,10 @@ CLOCK_GATE = re.compile(r"ICG\w*")
 CLOCK_PORTS = ("clk", "axi_clk", "tck")
 SEARCH_LIMIT = 10000
 
-failures = []
-
-
-def fail(text):
-    failures.append(text)
-    print(f"FAIL {text}")
-
-
-def stop(text):
-    print(f"FAIL {text}")
-    print("handoff chains: could not run")
-    sys.exit(1)
+report = Report("handoff chains")
+failures = report.failures
+fail = report.fail
+stop = report.stop
 
 
 def plain(name):
@@ -35,10 +29,7 @@ def plain(name):
 
 def read_netlist(path):
     """Return {instance: (cell, {pin: net})} and {net: [(instance, pin)]} of module atu."""
-    if not os.path.isfile(path):
-        stop(f"{path} not found")
-    with open(path) as source:
-        text = source.read()
+    text = report.read_text(path)
     body = re.search(r"^module atu\b.*?^endmodule", text, re.S | re.M)
     if not body:
         stop(f"no module atu in {path}")
@@ -206,11 +197,9 @@ def main():
     for name in loose[:10]:
         fail(f"scan flop {name} is on no chain")
 
-    if failures:
-        print(f"handoff chains: {len(failures)} failures")
-        sys.exit(1)
-    print(f"PASS {len(traced_flops)} chain elements in the netlist's order, clocks and ports")
-    print("handoff chains: passed")
+    if not failures:
+        print(f"PASS {len(traced_flops)} chain elements in the netlist's order, clocks and ports")
+    report.finish()
 
 
 if __name__ == "__main__":

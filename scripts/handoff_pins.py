@@ -6,28 +6,22 @@ import sys
 
 import klayout.db as db
 
+from handoff_report import Report
+
 # Pin edge of each interface, with every other port on the south edge
 EDGE_BY_PREFIX = {"req_": "west", "rsp_": "east", "l2_": "north"}
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_NETS = ("VDD", "VSS")
 
-failures = []
+report = Report("handoff pins")
+failures = report.failures
+fail = report.fail
+stop = report.stop
 database_unit = 0.001
-
-
-def fail(text):
-    failures.append(text)
-    print(f"FAIL {text}")
 
 
 def micron(shape):
     return str(shape.to_dtype(database_unit))
-
-
-def stop(text):
-    print(f"FAIL {text}")
-    print("handoff pins: could not run")
-    sys.exit(1)
 
 
 def read_layer_map(technology_file):
@@ -206,10 +200,7 @@ def main():
     supply_rects = sum(len(pins[net]["rects"]) for net in SUPPLY_NETS if net in pins)
     print(f"handoff pins: {supply_rects} supply pin shapes compared with the layout metal")
 
-    if failures:
-        print(f"handoff pins: {len(failures)} failures")
-        sys.exit(1)
-    print("handoff pins: passed")
+    report.finish()
 
 
 if __name__ == "__main__":

@@ -5,25 +5,13 @@ import os
 import re
 import sys
 
-failures = []
+from handoff_report import Report
 
-
-def fail(text):
-    failures.append(text)
-    print(f"FAIL {text}")
-
-
-def stop(text):
-    print(f"FAIL {text}")
-    print("handoff tap: could not run")
-    sys.exit(1)
-
-
-def read_text(path):
-    if not os.path.isfile(path):
-        stop(f"{path} not found")
-    with open(path) as source:
-        return source.read()
+report = Report("handoff tap")
+failures = report.failures
+fail = report.fail
+stop = report.stop
+read_text = report.read_text
 
 
 def read_list(path):
@@ -216,10 +204,7 @@ def main():
     if len(failures) == count:
         print("PASS specification: every code, instruction and register length agrees with the list")
 
-    if failures:
-        print(f"handoff tap: {len(failures)} failures")
-        sys.exit(1)
-    print("handoff tap: passed")
+    report.finish()
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from handoff_report import Report
+
 # Port slack of the model against the flat block, in ps, at equal external times
 # The model's arcs are rounded to 0.01 ps and read at the flat run's slews, so the model may
 # be at most 2 ps more optimistic than the flat block, where 0.2 ps is seen. It is written by
@@ -37,25 +39,11 @@ RESET_CLOCKS = {"rst_n": "clk", "axi_rst_n": "axi_clk", "trst_n": "tck"}
 # scan_en is held low in functional mode.
 NOT_COMPARED = {"rst_n", "axi_rst_n", "trst_n", "scan_en"}
 
-failures = []
-
-
-def fail(text):
-    failures.append(text)
-    print(f"FAIL {text}")
-
-
-def stop(text):
-    print(f"FAIL {text}")
-    print("handoff timing: could not run")
-    sys.exit(1)
-
-
-def read_text(path):
-    if not os.path.isfile(path):
-        stop(f"{path} not found")
-    with open(path) as source:
-        return source.read()
+report = Report("handoff timing")
+failures = report.failures
+fail = report.fail
+stop = report.stop
+read_text = report.read_text
 
 
 def group_of(port):
@@ -432,10 +420,7 @@ def main():
         output.write("\n".join(rows) + "\n")
     print(f"handoff timing: {len(rows)} port slacks written to {port_file}")
 
-    if failures:
-        print(f"handoff timing: {len(failures)} failures")
-        sys.exit(1)
-    print("handoff timing: passed")
+    report.finish()
 
 
 if __name__ == "__main__":
