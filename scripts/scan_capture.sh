@@ -14,7 +14,6 @@ time_limit=600
 chain_count=16
 # Compare at least 12 patterns of 9,500 flops
 min_bits=114000
-macro_models="fakeram_256x64 fakeram7_64x28 fakeregfile_32x46"
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -29,31 +28,20 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-say() {
-  echo "scan_capture: $*"
-}
-
-fail() {
-  echo "scan_capture: FAIL: $*" >&2
-  exit 1
-}
+check=scan_capture
+. "$root/scripts/scan_common.sh"
 
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -f "$prescan" ] || fail "pre-scan netlist $prescan not found"
 [ -f "$chains" ] || fail "chain definition $chains not found"
-for model in $macro_models atu_macro_array; do
-  [ -f "$root/sim/macros/$model.sv" ] || fail "macro model $model not found"
-done
+require_macro_models
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
 # Take copies, since the flow may rewrite them during the run
-cp "$netlist" "$work/netlist.v"
-cp "$prescan" "$work/prescan.v"
-cp "$chains" "$work/chains.tsv"
-say "netlist $netlist ($(date -r "$netlist" '+%F %T'))"
-say "pre-scan netlist $prescan ($(date -r "$prescan" '+%F %T'))"
-say "chains $chains ($(date -r "$chains" '+%F %T'))"
+copy_input netlist "$netlist" "$work/netlist.v"
+copy_input "pre-scan netlist" "$prescan" "$work/prescan.v"
+copy_input chains "$chains" "$work/chains.tsv"
 "$root/scripts/cell_models.sh" "$work/cells.v" || fail "no cell models"
 
 # Turn a pre-scan netlist into the reference: its top renamed, so that it can sit beside the final
@@ -182,39 +170,24 @@ outside_chains() {
 }
 
 # Simulate one reference and chain definition against the final netlist, and return 0 only on a clean pass
+simulator=$root/tools/capture_sim.sh
+log_lines='^\[|^[0-9]+ flops|^read data|^pattern|registers|^scan_out|^CAPTURE'
+log_limit=80
+verdict=CAPTURE
+
 run() {
   local name=$1
   local reference=$2
   local definition=$3
   local dir=$work/$name
-  local log=$dir/sim.log
-  local start status
+  local start
   start=$(date +%s)
-  rm -f "$log"
+  rm -f "$dir/sim.log"
   prepare "$definition" "$reference" "$dir" | sed 's/^/  /'
   [ "${PIPESTATUS[0]}" = 0 ] || { say "$name: chain definition rejected"; return 1; }
-  {
-    echo "+incdir+$dir"
-    echo "$work/netlist.v"
-    echo "$reference"
-    echo "-v $work/cells.v"
-    for model in $macro_models atu_macro_array; do
-      echo "$root/sim/macros/$model.sv"
-    done
-    echo "$root/sim/scan/prescan_register.sv"
-    echo "$root/sim/common/atu_harness.sv"
-    echo "$root/sim/scan/tb_scan_capture.sv"
-  } > "$dir/files.f"
-  say "run $name, seed $seed"
-  status=0
-  timeout "$time_limit" "$root/tools/capture_sim.sh" "$dir/files.f" "$seed" "$log" +min_bits="$min_bits" || status=$?
-  grep -E '^\[|^[0-9]+ flops|^read data|^pattern|registers|^scan_out|^CAPTURE' "$log" | sed 's/^/  /' | head -80
-  say "$name ended with exit $status after $(( $(date +%s) - start )) s, log $log"
-  if [ "$status" = 124 ]; then
-    say "$name timed out after $time_limit s"
-    return 1
-  fi
-  [ "$status" = 0 ] && grep -q '^CAPTURE PASS' "$log" && ! grep -q '^CAPTURE FAIL' "$log"
+  write_file_list "$dir" "$work/netlist.v" "$reference" -- "$root/sim/scan/prescan_register.sv" \
+    "$root/sim/common/atu_harness.sv" "$root/sim/scan/tb_scan_capture.sv" > "$dir/files.f"
+  simulate "$name" "$start" +min_bits="$min_bits"
 }
 
 make_reference "$work/prescan.v" "$work/reference.v" || fail "pre-scan netlist rejected"

@@ -23,28 +23,18 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-say() {
-  echo "scan_shift: $*"
-}
-
-fail() {
-  echo "scan_shift: FAIL: $*" >&2
-  exit 1
-}
+check=scan_shift
+. "$root/scripts/scan_common.sh"
 
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -f "$chains" ] || fail "chain definition $chains not found"
-for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
-  [ -f "$root/sim/macros/$model.sv" ] || fail "macro model $model not found"
-done
+require_macro_models
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
 # Take copies, since the flow may rewrite both during the run
-cp "$netlist" "$work/netlist.v"
-cp "$chains" "$work/chains.tsv"
-say "netlist $netlist ($(date -r "$netlist" '+%F %T'))"
-say "chains $chains ($(date -r "$chains" '+%F %T'))"
+copy_input netlist "$netlist" "$work/netlist.v"
+copy_input chains "$chains" "$work/chains.tsv"
 "$root/scripts/cell_models.sh" "$work/cells.v" || fail "no cell models"
 
 # Read a chain definition into counts by chain and a probe of every flop and lockup latch.
@@ -118,36 +108,23 @@ prepare() {
 }
 
 # Simulate one chain definition against the netlist, and return 0 only on a clean pass
+simulator=$root/tools/scan_sim.sh
+log_lines='^\[|^chains|^SCAN|flop [0-9]+ \(|lockup after'
+log_limit=60
+verdict=SCAN
+
 run() {
   local name=$1
   local definition=$2
   local dir=$work/$name
-  local log=$dir/sim.log
-  local start status
+  local start
   start=$(date +%s)
   prepare "$definition" "$dir" || { say "$name: chain definition rejected"; return 1; }
   awk '{ flops += $2; lockups += $3; printf "  chain %2d: %d flops, %d lockup\n", $1, $2, $3 }
     END { printf "  %d flops, %d lockup latches\n", flops, lockups }' "$dir/chains.txt"
-  {
-    echo "+incdir+$dir"
-    echo "$work/netlist.v"
-    echo "-v $work/cells.v"
-    for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46 atu_macro_array; do
-      echo "$root/sim/macros/$model.sv"
-    done
-    echo "$root/sim/common/atu_harness.sv"
-    echo "$root/sim/scan/tb_scan_shift.sv"
-  } > "$dir/files.f"
-  say "run $name, seed $seed"
-  status=0
-  timeout "$time_limit" "$root/tools/scan_sim.sh" "$dir/files.f" "$seed" "$log" +chains="$dir/chains.txt" || status=$?
-  grep -E '^\[|^chains|^SCAN|flop [0-9]+ \(|lockup after' "$log" | sed 's/^/  /' | head -60
-  say "$name ended with exit $status after $(( $(date +%s) - start )) s, log $log"
-  if [ "$status" = 124 ]; then
-    say "$name timed out after $time_limit s"
-    return 1
-  fi
-  [ "$status" = 0 ] && grep -q '^SCAN PASS' "$log" && ! grep -q '^SCAN FAIL' "$log"
+  write_file_list "$dir" "$work/netlist.v" -- "$root/sim/common/atu_harness.sv" "$root/sim/scan/tb_scan_shift.sv" \
+    > "$dir/files.f"
+  simulate "$name" "$start" +chains="$dir/chains.txt"
 }
 
 # Check that a definition with one flop taken out of a chain is caught
