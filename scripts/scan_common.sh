@@ -33,6 +33,7 @@ write_file_list() {
   local model
   shift
   echo "+incdir+$dir"
+  echo "+incdir+$root/sim/scan"
   while [ "$1" != -- ]; do
     echo "$1"
     shift

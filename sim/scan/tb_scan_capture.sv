@@ -4,13 +4,9 @@
 
 module tb_scan_capture;
 
-  localparam int CHAINS = 16;
-  localparam real SHIFT_HALF = 5.0;
-  localparam real SAMPLE_BEFORE_EDGE = 1.0;
-  localparam real TCK_HALF = 20.0;
-  localparam real TAP_RESET_NS = 10.0;
+`include "scan_bench.svh"
+
   localparam logic [2:0] IR_SCAN_MODE = 3'b100;
-  localparam int REPORT_LIMIT = 20;
 
   // Capture clocks of each pattern: bit 0 pulses clk, bit 1 pulses axi_clk
   localparam int PATTERNS = 12;
@@ -21,11 +17,6 @@ module tb_scan_capture;
   localparam int DOMAIN_AXI = 1;
 
 `include "capture_sizes.svh"
-
-  atu_harness #(
-    .RUN_CLOCKS(1'b0),
-    .TCK_HALF(TCK_HALF)
-  ) harness ();
 
   // Pre-scan netlist on its own core clocks, sharing the TAP pins and every other input
   logic reference_clk;

@@ -4,19 +4,10 @@
 
 module tb_scan_shift;
 
-  localparam int CHAINS = 16;
-  localparam real SHIFT_HALF = 5.0;
-  localparam real SAMPLE_BEFORE_EDGE = 1.0;
-  localparam real TCK_HALF = 20.0;
-  localparam real TAP_RESET_NS = 10.0;
+`include "scan_bench.svh"
+
   localparam logic [2:0] IR_SCAN_MODE = 3'b100;
   localparam int FLUSH_MARGIN = 16;
-  localparam int REPORT_LIMIT = 20;
-
-  atu_harness #(
-    .RUN_CLOCKS(1'b0),
-    .TCK_HALF(TCK_HALF)
-  ) harness ();
 
   // Read the flop and lockup latch counts of each chain from the file given by +chains=
   int chain_flops [CHAINS];
