@@ -46,6 +46,7 @@ check-power-sources: floorplan
 
 # Own checks of the final layout and netlist, run by make signoff
 FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
+FINAL_DEF ?= $(RESULTS_DIR)/6_final.def
 SCAN_CHAIN_FILE ?= $(RESULTS_DIR)/3_scan_chains.tsv
 OWN_FIGURES_LINES := '^(PASS|MISS|INFO|own figures)'
 
@@ -95,6 +96,21 @@ mbist-final:
 	@echo "mbist-final: $$(grep -cE '^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$' $(FINAL_NETLIST)) unconnected tap, fill and decap instances left out"
 	scripts/mbist_proof.sh --netlist $(MBIST_NETLIST) --work build/mbist_proof/final
 
+# Pictures of the final layout and of the flow's congestion map for the run records, which also need
+# the global route (-o groute on a saved build folder)
+LARGE_PICTURE := runs/atu_layout_large.png
+CONGESTION_PICTURE := runs/atu_congestion.png
+
+layout-pictures: groute
+	@mkdir -p $(CHECK_DIR)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CHECK_DIR)/atu_layout_large_full.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -gui -threads 1 scripts/layout_picture.tcl > $(CHECK_DIR)/layout_picture.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/layout_picture.log; exit 1; }
+	grep '^layout picture' $(CHECK_DIR)/layout_picture.log
+	$(PYTHON_EXE) scripts/png_palette.py $(CHECK_DIR)/atu_layout_large_full.png $(LARGE_PICTURE)
+	install -m 644 $(REPORTS_DIR)/3_groute_congestion.png $(CONGESTION_PICTURE)
+	ls -l $(LARGE_PICTURE) $(CONGESTION_PICTURE)
+
 OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
   scan-shift-final-selftest scan-capture-final scan-capture-final-selftest mbist-final
 
@@ -112,7 +128,7 @@ signoff-own:
 CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftest
 
 .PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
-  signoff-own $(OWN_CHECKS)
+  signoff-own $(OWN_CHECKS) layout-pictures
 
 # Hand-off views: abstract against layout, timing models against the flat block, chain file against
 # the netlist, and TAP list against the RTL, bench and specification
