@@ -164,6 +164,11 @@ self-test that feeds it a bad input and expects it to fail.
    * - ``check-floorplan``
      - utilization, keep-outs, pin sides, macro orientation and columns, scan
        chains and routing layers of the placed design
+   * - ``timing-report``
+     - the ten worst setup and hold paths of every mode by unit and stage,
+       clock arrival and skew, the known risks and the request pins of the
+       final layout; it stops where it cannot time the layout, on a missing
+       input, missing parasitics or an unclocked register
    * - ``signoff-own``
      - all of the above on the final layout, with SLVT share, utilization,
        chain balance and the clock arrival of macros and port registers

@@ -96,6 +96,64 @@ mbist-final:
 	@echo "mbist-final: $$(grep -cE '^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$' $(FINAL_NETLIST)) unconnected tap, fill and decap instances left out"
 	scripts/mbist_proof.sh --netlist $(MBIST_NETLIST) --work build/mbist_proof/final
 
+# Timing report of the final layout: worst paths, clock arrivals, known risks and request pins
+# The seven sessions run side by side with one thread each, since reading the layout and the
+# constraints' clock reference search run on one thread.
+TIMING_REPORT_DIR := $(CHECK_DIR)/timing-report
+TIMING_REPORT_JOBS ?= 4
+TIMING_REPORT_THREADS ?= 1
+TIMING_REPORT_TIMEOUT_S ?= 1800
+TIMING_REPORT_SESSIONS := func-SS mbist-SS shift-SS func-FF mbist-FF shift-FF layout
+FINAL_SPEF_SS ?= $(RESULTS_DIR)/handoff/atu_ss.spef
+FINAL_SPEF_FF ?= $(RESULTS_DIR)/handoff/atu_ff.spef
+GROUTE_GUIDE ?= $(RESULTS_DIR)/3_groute.guide
+SIGNOFF_REPORT ?= build/signoff/atu/report.json
+TIMING_REPORT_ENV = TIMING_REPORT_DIR=$(TIMING_REPORT_DIR) TIMING_REPORT_DEF=$(FINAL_DEF) \
+  TIMING_REPORT_SIGNOFF=$(SIGNOFF_REPORT) TIMING_REPORT_CONGESTION=$(TIMING_REPORT_DIR)/congestion.txt
+
+# The congestion map needs the flow's global route; on a saved build folder that make must
+# not touch, add -o groute.
+timing-report: groute
+	@rm -rf $(TIMING_REPORT_DIR) && mkdir -p $(TIMING_REPORT_DIR)
+	@$(MAKE) --no-print-directory -j$(TIMING_REPORT_JOBS) $(addprefix timing-report-,$(TIMING_REPORT_SESSIONS)) \
+	  timing-report-congestion
+	@$(TIMING_REPORT_ENV) TIMING_REPORT_STEP=summary openroad -no_init -exit scripts/final_timing_report.tcl \
+	  2>&1 | tee $(TIMING_REPORT_DIR)/summary.log | grep -v '^OpenROAD\|^Features\|licens'; exit $${PIPESTATUS[0]}
+
+# One mode at one corner, named as MODE-SS or MODE-FF
+define timing_report_session
+	@echo "timing report: starting $(1)"
+	@$(TIMING_REPORT_ENV) TIMING_REPORT_MODE=$(2) TIMING_REPORT_CORNER=$(3) TIMING_REPORT_SPEF=$(4) \
+	  timeout $(TIMING_REPORT_TIMEOUT_S) openroad -no_init -threads $(TIMING_REPORT_THREADS) -exit \
+	  scripts/final_timing_report.tcl > $(TIMING_REPORT_DIR)/$(1).log 2>&1; \
+	  status=$$?; grep '^timing report' $(TIMING_REPORT_DIR)/$(1).log; exit $$status
+endef
+
+timing-report-%-SS:
+	$(call timing_report_session,$*-SS,$*,slow,$(FINAL_SPEF_SS))
+
+timing-report-%-FF:
+	$(call timing_report_session,$*-FF,$*,fast,$(FINAL_SPEF_FF))
+
+timing-report-layout:
+	@echo "timing report: starting layout"
+	@$(TIMING_REPORT_ENV) TIMING_REPORT_STEP=layout timeout $(TIMING_REPORT_TIMEOUT_S) \
+	  openroad -no_init -threads 1 -exit scripts/final_timing_report.tcl > $(TIMING_REPORT_DIR)/layout.log 2>&1; \
+	  status=$$?; grep '^timing report' $(TIMING_REPORT_DIR)/layout.log; exit $$status
+
+# Global-route congestion map of the flow
+timing-report-congestion:
+	@test -f $(GROUTE_GUIDE) || { echo "timing report: FAIL: $(GROUTE_GUIDE) is missing"; exit 1; }
+	@test -f $(PLACED_DEF) || { echo "timing report: FAIL: $(PLACED_DEF) is missing"; exit 1; }
+	@$(PYTHON_EXE) flow/congestion_map.py $(GROUTE_GUIDE) $(PLACED_DEF) $(TIMING_REPORT_DIR)/congestion.png 1200 \
+	  > $(TIMING_REPORT_DIR)/congestion.txt
+	@echo "congestion map: guides of $(GROUTE_GUIDE), written $$(date -r $(GROUTE_GUIDE) '+%Y-%m-%d %H:%M')" \
+	  | tee -a $(TIMING_REPORT_DIR)/congestion.txt
+
+# The report must stop on a missing SPEF, a layout with a cut clock net and an unfinished session
+timing-report-selftest:
+	scripts/final_timing_report_selftest.sh $(FINAL_DEF) $(FINAL_SPEF_SS) $(CHECK_DIR)/timing-report-selftest
+
 # Pictures of the final layout and of the flow's congestion map for the run records, which also need
 # the global route (-o groute on a saved build folder)
 LARGE_PICTURE := runs/atu_layout_large.png
@@ -112,7 +170,8 @@ layout-pictures: groute
 	ls -l $(LARGE_PICTURE) $(CONGESTION_PICTURE)
 
 OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
-  scan-shift-final-selftest scan-capture-final scan-capture-final-selftest mbist-final
+  scan-shift-final-selftest scan-capture-final scan-capture-final-selftest mbist-final timing-report \
+  timing-report-selftest
 
 # Run every own check, and fail at the end if any failed
 signoff-own:
@@ -128,7 +187,7 @@ signoff-own:
 CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftest
 
 .PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
-  signoff-own $(OWN_CHECKS) layout-pictures
+  signoff-own $(OWN_CHECKS) timing-report-layout timing-report-congestion layout-pictures
 
 # Hand-off views: abstract against layout, timing models against the flat block, chain file against
 # the netlist, and TAP list against the RTL, bench and specification
