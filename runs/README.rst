@@ -87,5 +87,10 @@ The layout picture of the third whole sign-off run, whose floorplan the fourth s
 four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
 the west band, and the M8 and M9 mesh over everything.
 
+`Final timing <final_timing.rst>`_ reads the timing of the fourth run's layout path by
+path, by unit and pipeline stage, with its clock figures and the known risks. Its pictures
+are ``atu_layout_large.png``, with the cells coloured by unit, and ``atu_congestion.png``,
+the flow's global-route congestion map.
+
 ``signoff.csv`` holds the main figures of the fourth whole run, written by the sign-off
 command's ``--record`` option, and later whole runs are held within 2% of it.
