@@ -3,10 +3,9 @@ Final timing
 ============
 
 This record reads the timing of the final layout path by path, where sign-off
-gives one slack per mode and corner. It covers the layout of commit 9bfc467, the
-fourth sign-off run's layout, and every figure below comes from one run of
-``make timing-report`` on that run's build folder. The report will be made again
-from the final run.
+gives one slack per mode and corner. It covers the layout of commit 09c653d,
+and every figure below comes from one run of ``make timing-report`` on that
+layout's build folder.
 
 The report times each mode at one corner per session, with setup at SS and hold
 at FF, on the flow's own extraction of the routed wires (``handoff/atu_ss.spef``
@@ -25,18 +24,16 @@ You run it as follows, and find the tables in ``build/checks/timing-report/``::
    make layout-pictures                    # the two pictures of this record
 
 On a saved build folder you set ``RESULTS_DIR`` to it and add ``-o groute``, so
-that make leaves the folder alone. The figures below were made that way, with
-the report taking 5 min 12 s. The self-test took 1 min 42 s and saw the report
-stop on a missing SPEF, on a summary without its sessions, and on a layout whose
-``axi_clk`` tree had lost one leaf buffer, where 19 register clock pins had no
-clock.
+that make leaves the folder alone. The figures below were made on the layout's
+own build folder instead, where the report's global-route prerequisite follows
+the placement. The self-test was not run on this layout.
 
 Setup at SS
 ===========
 
 The ten worst setup paths of ``func`` and ``mbist`` are the same lane paths,
 since the MBIST multiplexers are not on them. All ten run from the L1 input
-registers through the float adders to the L2 registers, in lanes 0 to 2.
+registers through the float adders to the L2 registers, in lanes 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -47,43 +44,48 @@ registers through the float adders to the L2 registers, in lanes 0 to 2.
      - End (stage)
      - Depth
      - Registers
-   * - 18.8
+   * - 29.9
+     - lane 2 (L1)
+     - lane 2 FP16 adder 1 (L2)
+     - 23
+     - ``align_operand[26]`` to ``round_shift[1]``
+   * - 32.0
+     - lane 2 (L1)
+     - lane 2 FP16 adder 1 (L2)
+     - 25
+     - ``align_operand[26]`` to ``round_shift[0]``
+   * - 37.4
      - lane 1 (L1)
      - lane 1 FP16 adder 3 (L2)
      - 26
-     - ``align_old[59]`` to ``round_sum[10]``
-   * - 18.9
-     - lane 1 (L1)
-     - lane 1 FP32 adder 1 (L2)
-     - 27
-     - ``align_operand[60]`` to ``round_shift[1]``
-   * - 19.4
+     - ``align_operand[59]`` to ``round_sum[10]``
+   * - 38.2
      - lane 2 (L1)
      - lane 2 FP16 adder 3 (L2)
-     - 25
-     - ``align_operand[58]`` to ``round_shift[2]``
-   * - 19.4
-     - lane 0 (L1)
-     - lane 0 FP16 adder 0 (L2)
-     - 27
-     - ``align_old[11]`` to ``round_infinity``
-   * - 19.5
-     - lane 1 (L1)
-     - lane 1 (L2)
      - 23
-     - ``align_operand[4]`` to ``round_result[11]``
-   * - 19.5 to 21.4
-     - lanes 1 and 2 (L1)
-     - FP32 adder 1, FP16 adder 3, result (L2)
-     - 22 to 28
-     - five more of the same cones
+     - ``align_old[59]`` to ``round_sum[10]``
+   * - 42.1
+     - lane 2 (L1)
+     - lane 2 FP16 adder 1 (L2)
+     - 24
+     - ``align_operand[27]`` to ``round_infinity``
+   * - 42.4 to 43.8
+     - lanes 1 and 3 (L1)
+     - FP32 adder 0 of lane 1, FP32 adder 1, FP16 adder 3 and result of lane 3
+       (L2)
+     - 23 to 27
+     - five more adder and result cones
 
-In ``shift`` the worst setup slack is +917.3 ps. All ten paths run from the
+In ``shift`` the worst setup slack is +914.2 ps. All ten paths run from the
 MBIST result registers of the macro wrappers into the TAP data register, under
 the one-core-period bound of that crossing, which the shift constraints keep.
 
 Hold at FF
 ==========
+
+The ten worst hold paths lie between 3.9 and 5.5 ps. Hold repair now pads only
+the ends below a margin of 4 ps (Hold repair by class, Causes), so the worst ends
+sit a few picoseconds above zero.
 
 .. list-table::
    :header-rows: 1
@@ -94,30 +96,28 @@ Hold at FF
      - End (stage)
      - Depth
      - Pins
-   * - 11.1
-     - scan port
-     - conflict queue (L2)
-     - 2
-     - ``scan_in[1]`` to ``g_park[3].row[25]/SI``
-   * - 12.5
-     - scan port
+   * - 3.9
+     - request port (IN)
+     - request stage (IN)
+     - 1
+     - ``req_compare[73]`` to ``in_compare[73]``
+   * - 5.3
+     - response (L1)
      - response (WB)
-     - 2
-     - ``scan_in[14]`` to ``g_entry[3].data[201]/SI``
-   * - 12.8
-     - fill
-     - bank 5 (WB, bank write)
-     - 3
-     - ``fill_data[92]`` to ``wd_in[28]``
-   * - 13.8 to 14.2
-     - response, request stage, write-back, line engine
-     - the next flop of the chain
-     - 0 or 1
-     - scan links from QN straight to SI
+     - 1
+     - ``old_data[196]`` to ``g_entry[1].data[196]``
+   * - 5.4
+     - L2 port
+     - fill (L2 fill)
+     - 1
+     - ``l2_fill_data[4]`` to ``fill_data[4]``
+   * - 5.1 to 5.5
+     - write-back buffer, conflict queue, response
+     - the next flop of the chain, in the same unit or in lanes 0 and 1
+     - 0
+     - seven scan links from QN straight to SI
 
-The lists of ``func`` and ``shift`` are the same. In ``mbist`` the fill path drops
-out, since the wrappers then select the MBIST inputs of the banks, and the rest
-stays.
+The lists of ``func``, ``shift`` and ``mbist`` are the same.
 
 Clocks
 ======
@@ -138,51 +138,64 @@ The clock arrivals are the same in the three modes.
    * - ``clk``
      - SS
      - 9,524
-     - 254.9
-     - 270.4
-     - 303.4
-     - 48.4
+     - 260.9
+     - 272.3
+     - 337.2
+     - 76.3
    * - ``clk``
      - FF
      - 9,524
-     - 141.3
-     - 152.7
-     - 173.0
-     - 31.7
+     - 147.9
+     - 155.2
+     - 187.8
+     - 40.0
    * - ``axi_clk``
      - SS
      - 78
-     - 280.9
-     - 281.7
-     - 282.3
-     - 1.4
+     - 315.7
+     - 316.3
+     - 317.4
+     - 1.7
    * - ``axi_clk``
      - FF
      - 78
-     - 157.6
-     - 158.2
-     - 158.8
-     - 1.2
+     - 176.9
+     - 177.8
+     - 178.8
+     - 1.9
    * - ``tck``
      - SS
      - 129
-     - 66.9
-     - 67.8
-     - 68.6
+     - 68.0
+     - 69.0
+     - 69.7
      - 1.7
    * - ``tck``
      - FF
      - 129
-     - 39.3
-     - 40.2
-     - 41.0
-     - 1.7
+     - 39.7
+     - 40.8
+     - 41.7
+     - 2.0
 
-The ``axi_clk`` figures include the divider's source latency, and six TAP
-registers on the falling ``tck`` edge are left out. Every macro clock pin is
-within 22.3 ps of the mean arrival of the flops that it exchanges data with in
-``func`` (queue macro 0 at SS), 22.7 ps in ``shift`` and 15.0 ps in ``mbist``.
-At SS every macro clock arrives before its flops.
+The ``axi_clk`` figures include the divider's source latency of each corner,
+and six TAP registers on the falling ``tck`` edge are left out. The latest
+``clk`` register clock pins are among the flops that exchange data with bank 3
+(337.2 ps at SS), while the latest of every other macro's flops is 331.1 ps or
+earlier.
+
+The ``axi_clk`` registers are clocked 44.0 ps after the mean of ``clk`` at SS
+and 22.6 ps after it at FF. The tree builder balances the two trees at the slow
+corner, but with the divider delay of the fast corner (37 to 48 ps), which the
+flow's constraints now take. At SS the divider takes 66 to 89 ps, and at FF the
+tree delay that stands in for the divider shrinks with the cells while the
+divider's delay does not.
+
+Every macro clock pin is within 14.1 ps of the mean arrival of the flops that it
+exchanges data with in ``func`` (bank 1 at SS), 13.5 ps in ``shift`` (bank 1 at
+SS) and 13.5 ps in ``mbist`` (bank 0 at SS). Banks 1 to 3, 6 and 7 take their
+clock after their flops, and banks 0, 4 and 5 before them. The ``rclk`` pins of
+the queue macros are within 0.5 ps of their ``wclk`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -196,40 +209,40 @@ At SS every macro clock arrives before its flops.
      - FF flops
      - FF diff.
    * - banks 0 to 7
-     - 253.8 to 262.8
-     - 265.7 to 271.5
-     - −17.7 to −3.0
-     - 141.1 to 158.3
-     - 149.9 to 153.1
-     - −9.9 to +5.8
+     - 260.8 to 283.8
+     - 268.7 to 272.9
+     - −11.6 to +14.1
+     - 144.4 to 163.8
+     - 153.2 to 155.2
+     - −10.8 to +9.3
    * - queue macro 0 (``wclk``)
-     - 255.7
-     - 278.0
-     - −22.3
-     - 140.1
-     - 156.7
-     - −16.6
+     - 273.3
+     - 273.4
+     - −0.1
+     - 157.0
+     - 154.2
+     - +2.8
    * - queue macro 1 (``wclk``)
-     - 265.3
-     - 278.2
-     - −13.0
-     - 149.9
-     - 156.9
-     - −7.0
+     - 275.5
+     - 273.7
+     - +1.8
+     - 159.4
+     - 154.5
+     - +4.9
    * - queue macro 2 (``wclk``)
-     - 258.9
-     - 278.9
-     - −20.0
-     - 145.1
-     - 157.5
-     - −12.3
+     - 265.1
+     - 274.5
+     - −9.4
+     - 149.8
+     - 155.0
+     - −5.2
    * - tag macros 0 and 1
-     - 265.5, 266.1
-     - 270.8
-     - −5.3, −4.7
-     - 150.1, 150.7
-     - 152.3
-     - −2.1, −1.6
+     - 276.5, 276.7
+     - 279.7
+     - −3.2, −3.0
+     - 160.5, 160.8
+     - 159.8
+     - +0.7, +0.9
 
 Known risks
 ===========
@@ -248,66 +261,74 @@ the same run. Where ``mbist`` differs it is given in parentheses.
      - Worst path
    * - conflict match
      - into the overlap flag
-     - 235.1
-     - 14
-     - ``line_copy_b[13]`` to ``u_overlap.overlap``
+     - 245.5
+     - 11
+     - ``st_retry`` to ``u_overlap.overlap``
    * - 
      - into the park decision (``s2_park``, ``s2_go``)
-     - 360.0
+     - 361.2
      - 8
      - tag macro 0 read data to ``s2_go``
    * - 
      - into admission (``u_slot_ctrl``)
-     - 113.2
+     - 141.1
      - 17
      - ``s2_mask[1]`` to ``req_ready``
    * - 
      - into the queue registers
-     - 214.1
-     - 12
-     - ``tail[0]`` to ``entry_take[3]``
+     - 216.9
+     - 10
+     - ``core_hold`` to ``entry_take[11]``
    * - bank crossbar
      - to the bank addresses and enables, through the MBIST multiplexers
-     - 288.8 (330.5)
+     - 222.1 (417.7)
      - 6
-     - line engine to bank 7 ``addr_in[1]``
+     - tag macro 1 read data to bank 7 ``addr_in[7]``
    * - 
      - from the bank read data to the lane registers
-     - 631.4
+     - 574.8
      - 2
-     - bank 6 to lane 2 ``align_old[15]``
+     - bank 6 to lane 2 ``align_old[13]``
+   * - 
+     - from the bank read data to any register
+     - 389.3
+     - 9
+     - bank 7 to its wrapper's ``mismatch``
    * - 
      - from the lane results to the bank write data
-     - 23.6 (188.2)
+     - 55.3 (69.5)
      - 23
-     - lane 0 FP32 adder 0 to bank 4 ``wd_in[22]``
+     - lane 3 FP16 adder 3 to bank 7 ``wd_in[61]``
    * - west to east
      - request port to register
-     - 251.1
-     - 4
-     - ``req_addr[31]`` to ``in_line[31]``
+     - 267.2
+     - 2
+     - ``req_addr[23]`` to ``in_line[23]``
    * - 
      - register to response port
-     - 171.8
-     - 4
+     - 151.5
+     - 5
      - ``core_hold`` to ``rsp_valid``
    * - 
      - register west of column 1 to register east of column 3
-     - 289.9
-     - 8
+     - 249.8
+     - 9
      - line engine to write-back buffer
    * - 
-     - longest of the 500 worst of these (144.2 µm east)
-     - 530.7
-     - 6
-     - ``s2_mask[3]`` to ``u_response.old_data[193]``
+     - longest of the 500 worst of these (140.0 µm east)
+     - 492.6
+     - 7
+     - ``s2_mask[3]`` to ``u_response.old_data[203]``
 
 The conflict match and the crossbar read keep over 100 ps in hand, and the
 tightest risk path is the write of the lane results into the banks at the end
-of L2. Lane 2 is not placed in its own strip. Its cells sit between columns 1
+of L2. In ``mbist`` the worst write starts at the MBIST controller's write bit,
+at depth 9. Lane 2 is not placed in its own strip. Its cells sit between columns 1
 and 2 and north of column 2, as the large picture shows, so the read data of
-banks 2 and 6 leave their east-facing pins and run back west past column 2.
-The worst of these paths ends 27.9 µm west of its bank and still keeps 631 ps.
+banks 2 and 6 leave their east-facing pins and run back west past column 2. The
+worst of these paths ends 28.7 µm west of its bank and still keeps 575 ps. The
+``mismatch`` register of the bank 7 wrapper stands 115.9 µm west of the macro's
+read pin, and that path keeps 389 ps.
 
 Scan routing beside the banks
 =============================
@@ -331,60 +352,59 @@ area, without the power straps taken off.
      - Fullest beside
      - M6 wires across
    * - 0
-     - 156
-     - 212
-     - 2.4%
-     - 1.2%
-     - 11.6 µm
-     - M5 46.6%
-     - 366
+     - 152
+     - 211
+     - 1.30%
+     - 0.07%
+     - 76.4 µm
+     - M5 44.9%
+     - 372
    * - 1
-     - 79
-     - 125
-     - 3.2%
-     - 0.9%
-     - 86.2 µm
-     - M5 48.2%
-     - 274
+     - 73
+     - 120
+     - 3.81%
+     - 0.77%
+     - 17.9 µm
+     - M5 46.7%
+     - 293
    * - 2
-     - 87
-     - 127
-     - 0.4%
-     - 1.1%
-     - 45.6 µm
-     - M5 47.5%
-     - 235
+     - 94
+     - 130
+     - 1.67%
+     - 1.19%
+     - 0.0 µm
+     - M5 48.1%
+     - 229
    * - 3
-     - 56
-     - 117
-     - 3.3%
-     - 0.4%
-     - 17.7 µm
-     - M5 39.7%
-     - 199
+     - 77
+     - 115
+     - 2.07%
+     - 0.03%
+     - 8.2 µm
+     - M5 41.6%
+     - 212
 
-No scan link has its ends on both sides of a column at heights the column
-covers. Links beside the banks span 2.1 to 5.4 µm on average, and the nets that
-carry a link alone make at most 3.3% of the wire beside a column. The last
-column gives the M6 wire over each column as a number of full crossings, which
-stays under the estimate of 622, 536, 450 and 364 in the specification
+None of the 9,601 scan links has its ends on both sides of a column at heights
+the column covers. Links beside the banks span 2.3 to 6.0 µm on average, and the
+nets that carry a link alone make at most 3.8% of the wire beside a column. The
+last column gives the M6 wire over each column as a number of full crossings,
+which stays under the estimate of 622, 536, 450 and 364 in the specification
 (Floorplan, Wires over the bank columns).
 
-The flow's global-route congestion map (``atu_congestion.png``) is the one in
-the same build folder. Its global route was made on an earlier placement of the
-same floorplan, since 1,238 of its 57,426 nets are not in the placement that led
-to this layout. On that route the fullest tile reaches 110%, 14 tiles are over
-100% and 73 over 90%, and 339, 241, 227 and 248 M6 wires cross level with
-columns 0 to 3.
+The flow's global-route congestion map (``atu_congestion.png``) comes from the
+global route of this layout's placement, whose guides were written after the
+layout's commit. On that route the fullest tile reaches 102%, one tile is over
+100% and 56 over 90%, and 373, 239, 202 and 182 M6 wires cross level with
+columns 0 to 3, of 1,346 tracks there.
 
 Request pins
 ============
 
 The request pins stand in groups below and above the west stack of tag and
 queue macros (y 29.5 to 100.5 µm), with five single pins between the macros.
-The operand, compare, op, format and half-mask registers sit within 20 µm of
-the west edge. The line address, word mask, sector and tag registers are placed
-40 to 67 µm in, north of column 0, next to the comparator copies that they feed.
+The operand, compare, op, format and half-mask registers stand within 62 µm of
+their pins, and 481 of their 526 within 30 µm. The line address, word mask,
+sector and tag registers stand 42 to 81 µm from their pins.
 
 .. list-table::
    :header-rows: 1
@@ -400,34 +420,37 @@ the west edge. The line address, word mask, sector and tag registers are placed
    * - south
      - 270
      - 2.6 to 28.4
-     - 299.2
-     - ``req_compare[92]``
-     - 17.6
-     - 48.6
+     - 272.0
+     - ``req_compare[237]``
+     - 10.7
+     - 43.6
    * - beside
      - 5
      - 47.3 to 82.6
-     - 315.9
-     - ``req_operand[58]``
-     - 17.9
-     - 23.1
+     - 320.0
+     - ``req_operand[233]``
+     - 14.8
+     - 21.4
    * - north
      - 302
      - 101.5 to 135.7
-     - 251.1
-     - ``req_addr[31]``
-     - 28.3
-     - 88.1
+     - 267.2
+     - ``req_addr[23]``
+     - 22.9
+     - 93.9
 
-The worst pins are the address and sector bits of the north group, whose
-registers stand about 73 µm away and take 85 to 88 µm of wire. Both groups keep
-over 250 ps of the 523 ps budget, so the stack does not need to move for
-timing. Where that wire must shrink, holding the address, mask, sector and tag
-registers to the west edge comes before moving the stack, since the wire runs
-east, not around the stack.
+The worst pins are the address, word mask and sector bits of the north group,
+whose registers stand 47 to 57 µm away and take 74 to 94 µm of wire. Both groups
+keep over 260 ps of the 523 ps budget, so the stack does not need to move for
+timing. Where that wire must shrink, placing the address, mask, sector and tag
+registers nearer their pins comes before moving the stack, since their wires run
+up to about twice the distance between pin and register.
 
 Against sign-off
 ================
+
+Sign-off's figures come from its placement, routing, power and slack checks on
+the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -438,33 +461,37 @@ Against sign-off
      - Sign-off
      - Difference
    * - setup, ``func`` and ``mbist`` at SS
-     - +18.8 ps
-     - +27.9 ps
-     - −9.1 ps
+     - +29.9 ps
+     - +39.1 ps
+     - −9.2 ps
    * - setup, ``shift`` at SS
-     - +917.3 ps
-     - +919.5 ps
-     - −2.2 ps
+     - +914.2 ps
+     - +916.8 ps
+     - −2.6 ps
    * - hold, every mode at FF
-     - +11.1 ps
-     - +12.8 ps
-     - −1.7 ps
+     - +3.9 ps
+     - +0.6 ps
+     - +3.3 ps
    * - mean ``clk`` arrival at SS
-     - 270.4 ps
-     - 269.9 ps
-     - +0.5 ps
+     - 272.3 ps
+     - not run
+     - 
 
-The differences come from the parasitics. The same script, run in ``func`` at
-each corner with the parasitics that sign-off extracted for this layout, gives
-+27.9 ps of setup at SS, +12.8 ps of hold at FF and 269.9 ps of mean ``clk``
-arrival, the sign-off figures. The flow's extraction is thus about 9 ps more
-pessimistic on the lane paths.
+Both name the same worst setup path (lane 2, ``align_operand[26]`` to
+``round_shift[1]``) and the same worst hold path (``req_compare[73]`` into
+``in_compare[73]``). The flow's extraction is about 9 ps more pessimistic on the
+lane paths, as on the fourth layout. On hold it is now 3.3 ps more optimistic,
+on the one-cell input path of ``req_compare[73]``. Both differences
+are taken to come from the parasitics, since the paths, cells and constraints
+are the same, but the script was not run with sign-off's parasitics of this
+layout.
 
 The kit's clock gate cells put their falling clock arc under a condition that is
 always true while ``scan_en`` is high, and the timer then drops the rising edge
-at the gate. In ``shift`` 8,388 of the 9,537 ``clk`` register clock pins would
-see no rising clock. The report reads copies of the sequential libraries
-without that condition, and stops on any register that no rising clock reaches.
+at the gate, so in ``shift`` most ``clk`` register clock pins would see no
+rising clock. The report reads copies of the sequential libraries without that
+condition, and stops on any register that no rising clock reaches. No session
+found one.
 
 Next steps
 ==========
@@ -477,46 +504,52 @@ Next steps
      - Worst ps
      - What would be tried next
    * - L1 to L2 float add in the lanes
-     - +18.8
-     - Give the adder cones SLVT cells (2.8% of the instances are SLVT, against
-       a limit of 28%), then compute the normalization shift (``round_shift``)
-       with a leading-zero anticipator beside the adder instead of after it.
+     - +29.9
+     - Give the adder cones SLVT cells, then compute the normalization shift
+       (``round_shift``) with a leading-zero anticipator beside the adder
+       instead of after it.
    * - lane result to bank write data
-     - +23.6
+     - +55.3
      - Drive the fill and MBIST selects of the bank data multiplexers from flops
        beside each column, and give the encode cone SLVT cells.
-   * - hold at scan inputs and bank data
-     - +11.1
-     - Nothing needed. A larger hold margin on the scan ports would add only a
-       few buffers.
+   * - hold at the request and L2 inputs and scan links
+     - +3.9
+     - Hang the clock gates of the request stage and the fill unit one level
+       higher in the tree (Hold repair by class, Where a cell is the right
+       fix), which takes the lateness of their registers off the input paths.
    * - conflict match and admission
-     - +113.2
+     - +141.1
      - Nothing needed. Admission is the tightest control path, from the S2 word
        mask through the space check to ``req_ready``.
    * - bank read data to the lanes
-     - +631.4
+     - +574.8
      - Nothing needed for timing. Lane 2 would move into its own strip east of
        column 2 at the next placement change, so that its reads stop running
        back past the column.
    * - request ports
-     - +251.1
-     - Hold the address, mask, sector and tag registers to the west edge before
-       the stack moves.
+     - +267.2
+     - Place the address, mask, sector and tag registers nearer their pins
+       before the stack moves.
    * - response port and the bank field
-     - +171.8
+     - +151.5
      - Nothing needed.
 
 Not run or not checked
 ======================
 
-* The report reads the flow's extraction, not sign-off's, and its figures are
-  therefore a little worse than sign-off's.
+* The report reads the flow's extraction, not sign-off's. Its setup is 9.2 ps
+  worse and its hold 3.3 ps better than sign-off's, and the script was not run
+  on sign-off's parasitics of this layout to confirm the cause.
+* Sign-off's clock figures were not run on this layout, so the clock arrivals
+  have no sign-off counterpart.
+* 90 drivers have no parasitics in the flow's SPEF at each corner, under the
+  report's limit of 1% of the nets, and they were not looked at one by one.
 * The SRAM timing views are typical only, so every path into or out of a macro
   is an estimate.
-* The congestion map is of an earlier placement, and no global route of this
-  layout's placement is in the build folder.
-* The typical corner, ATPG and scan capture timing were not run, and the
-  self-test damages its inputs in ``func`` at SS only.
+* The net names of the global-route guides were not compared with the
+  placement. Only the order of their writing and the report's prerequisite tie
+  the congestion map to this layout.
+* The self-test, the typical corner, ATPG and scan capture timing were not run.
 
 Pictures
 ========
