@@ -121,7 +121,11 @@ estimate_parasitics -placement
 
 # Delay the axi_clk tree until its registers' mean arrival, divider included, meets clk's
 # The core and AXI registers exchange data without synchronizers, so the two trees are
-# balanced by buffers at the root of the shorter one.
+# balanced by buffers at the root of the shorter one. The balance is struck with the slow
+# corner's divider delay, which the flow's constraints otherwise give at the fast corner.
+set ::SIGNOFF_ROLE slow
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set core_arrival [mean_clock_arrival clk slow]
 set axi_port_net [[$block findBTerm axi_clk] getNet]
 set delay_count 0
@@ -135,6 +139,10 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: %d delay buffers on axi_clk; mean arrival clk %.1f ps, axi_clk %.1f ps" \
   $delay_count $core_arrival [mean_clock_arrival axi_clk slow]]
+unset ::SIGNOFF_ROLE
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Clock arrival of a pin at the slow corner, the mean of its early and late arrival
 proc clock_arrival {pin_name} {
