@@ -85,6 +85,7 @@ include tools/flow.mk
 ifeq ($(filter scripts/sim_checks.mk,$(MAKEFILE_LIST)),)
 -include scripts/sim_checks.mk
 endif
+include formal/mutants/mutants.mk
 
 # Stages
 synth: $(RESULTS_DIR)/1_synth.v

@@ -1,0 +1,51 @@
+# Proofs and checks of the surviving mutants
+
+MUTANT_WORK ?= build/mutants
+MUTANT_TIMEOUT ?= 300
+MUTANT_JOBS ?= 4
+
+# Each proof as patch:unit:expected outcome
+MUTANT_PROOFS := response_write_pointer:response:equal \
+  response_write_pointer:response-alone:different \
+  queue_retry_op:retry:equal \
+  queue_retry_op:retry-functional:equal \
+  queue_retry_tag:retry:equal \
+  reset_bypass_axi_pin:bypass:different
+MUTANT_SELFTEST := selftest_response_count:response:different \
+  selftest_queue_retry_op:retry-functional:different
+
+mutant_field = $(word $(2),$(subst :, ,$(1)))
+mutant_name = $(call mutant_field,$(1),1)-$(call mutant_field,$(1),2)
+mutant_targets = $(foreach proof,$(1),mutant-proof-$(call mutant_name,$(proof)))
+
+define mutant_proof_rule
+mutant-proof-$(call mutant_name,$(1)):
+	formal/mutants/prove.sh --unit $(call mutant_field,$(1),2) --expect $(call mutant_field,$(1),3) \
+	  --patch formal/mutants/$(call mutant_field,$(1),1).patch --work $(MUTANT_WORK)/$(call mutant_name,$(1)) \
+	  --timeout $(MUTANT_TIMEOUT)
+.PHONY: mutant-proof-$(call mutant_name,$(1))
+endef
+$(foreach proof,$(MUTANT_PROOFS) $(MUTANT_SELFTEST),$(eval $(call mutant_proof_rule,$(proof))))
+
+# Run the proofs side by side with one thread each, then the test mode check on the
+# original and on the mutated RTL with two build threads each
+mutant-proofs:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(MUTANT_JOBS) $(call mutant_targets,$(MUTANT_PROOFS) $(MUTANT_SELFTEST)) \
+	  || status=1; \
+	$(MAKE) --no-print-directory -k -j2 test-mode-check test-mode-check-selftest || status=1; \
+	if [ $$status -ne 0 ]; then echo "mutant-proofs: failed, see the proofs and checks above"; fi; \
+	exit $$status
+
+# Show that the response and retry proofs fail on mutations that change their outputs
+mutant-proofs-selftest: $(call mutant_targets,$(MUTANT_SELFTEST))
+
+# Check the AXI reset in test mode with a checker bound into the design
+test-mode-check:
+	tb/test_mode_check.sh --work $(MUTANT_WORK)/test_mode
+
+# Show that the checker catches the AXI reset pin ignored in test mode
+test-mode-check-selftest:
+	tb/test_mode_check.sh --work $(MUTANT_WORK)/test_mode_mutated --patch formal/mutants/reset_bypass_axi_pin.patch
+
+.PHONY: mutant-proofs mutant-proofs-selftest test-mode-check test-mode-check-selftest

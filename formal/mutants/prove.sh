@@ -1,0 +1,178 @@
+#!/bin/sh
+# Mutant equivalence proof
+
+set -u
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+
+usage() {
+    echo "usage: $0 --unit response|response-alone|retry|retry-functional|bypass --patch FILE --expect equal|different --work DIR [--timeout S]"
+    exit 2
+}
+
+unit=""
+patch_file=""
+expect=""
+work=""
+limit=300
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --unit) unit=$2; shift 2 ;;
+        --patch) patch_file=$2; shift 2 ;;
+        --expect) expect=$2; shift 2 ;;
+        --work) work=$2; shift 2 ;;
+        --timeout) limit=$2; shift 2 ;;
+        *) usage ;;
+    esac
+done
+[ -n "$unit" ] && [ -n "$patch_file" ] && [ -n "$work" ] || usage
+case "$expect" in
+    equal|different) ;;
+    *) usage ;;
+esac
+
+# Pick the modules of the unit, its wrapper and its clock and reset harness
+here=formal/mutants
+parameters=""
+case "$unit" in
+    response)
+        top=response_unit
+        modules="atu_slot_ctrl atu_response atu_clock_gate"
+        wrapper=$here/response_unit.sv
+        harness=$here/harness.sv
+        ;;
+    response-alone)
+        top=atu_response
+        modules="atu_response atu_clock_gate"
+        wrapper=""
+        harness=$here/harness.sv
+        ;;
+    retry)
+        top=retry_unit
+        modules="atu_slot_ctrl atu_request_stage atu_queue atu_clock_gate"
+        wrapper=$here/retry_unit.sv
+        harness=$here/harness.sv
+        ;;
+    retry-functional)
+        top=retry_unit
+        modules="atu_slot_ctrl atu_request_stage atu_queue atu_clock_gate"
+        wrapper=$here/retry_unit.sv
+        harness=$here/harness.sv
+        parameters="-G MBIST_READS=0"
+        ;;
+    bypass)
+        top=atu_reset_bypass
+        modules="atu_reset_bypass"
+        wrapper=""
+        harness=""
+        ;;
+    *)
+        usage
+        ;;
+esac
+
+name="$(basename "$patch_file" .patch) ($unit)"
+echo "proof $name: unit $top, expected $expect"
+
+# Apply the patch to a copy of the RTL
+rm -rf "$work"
+mkdir -p "$work/gate"
+cp -r rtl "$work/gate/"
+if ! patch -s -p1 -d "$work/gate" < "$patch_file"; then
+    echo "proof $name: FAIL, the patch does not apply"
+    exit 1
+fi
+if diff -rq rtl "$work/gate/rtl" > /dev/null; then
+    echo "proof $name: FAIL, the patch changes nothing"
+    exit 1
+fi
+gate_dir=$(cd "$work/gate" && pwd)
+
+# Read one copy, map its clock gates to enables and rename its top
+read_copy() {
+    list="$2/rtl/atu_pkg.sv"
+    for module in $modules; do
+        list="$list $2/rtl/$module.sv"
+    done
+    cat <<EOF
+read_slang --top $top $parameters $list $root/$here/icg_model.sv ${wrapper:+$root/$wrapper}
+hierarchy -top $top
+setattr -mod -unset keep_hierarchy
+proc
+flatten
+opt_expr
+opt_dff
+opt_clean
+formalff -declockgate
+opt_clean
+select -assert-none t:\$dlatch
+opt_expr -mux_undef
+setundef -zero
+rename $top $1
+design -stash $1
+EOF
+}
+
+# Build the miter of both copies under the harness
+if [ -n "$harness" ]; then
+    finish="read_verilog -formal $root/$harness
+hierarchy -top harness"
+else
+    finish="hierarchy -top miter"
+fi
+cat > "$work/proof.sby" <<EOF
+[options]
+mode prove
+aigsmt z3
+
+[engines]
+abc &get; &scorr; &put; pdr
+
+[script]
+$(read_copy gold "$root")
+$(read_copy gate "$gate_dir")
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_assert gold gate miter
+$finish
+proc
+flatten
+setundef -undriven -anyseq
+setundef -zero -init
+opt_clean
+EOF
+
+# Run the proof with a time limit
+echo "proof $name: running, limit $limit s"
+start=$(date +%s)
+timeout "$limit" sby -f -d "$work/sby" "$work/proof.sby" > "$work/sby.log" 2>&1
+code=$?
+seconds=$(( $(date +%s) - start ))
+status=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/sby.log" | tail -n 1)
+if [ $code -eq 124 ]; then
+    status=TIMEOUT
+fi
+[ -n "$status" ] || status=ERROR
+grep -E "summary: (engine|Elapsed)|Assert failed|reached" "$work/sby.log" | sed 's/^/  /' | tail -n 4
+
+# Judge the outcome: only a decided proof counts
+case "$status,$expect" in
+    PASS,equal)
+        echo "proof $name: PASS, equal at every output from reset ($seconds s)"
+        ;;
+    FAIL,different)
+        echo "proof $name: PASS, a difference was found as expected ($seconds s), trace in $work/sby/engine_0"
+        ;;
+    PASS,different)
+        echo "proof $name: FAIL, proven equal but a difference was expected ($seconds s)"
+        exit 1
+        ;;
+    FAIL,equal)
+        echo "proof $name: FAIL, counterexample in $work/sby/engine_0 ($seconds s)"
+        exit 1
+        ;;
+    *)
+        echo "proof $name: FAIL, undecided ($status after $seconds s), see $work/sby.log"
+        exit 1
+        ;;
+esac
