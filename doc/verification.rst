@@ -69,7 +69,7 @@ runs each of its ten runs.
        of an AXI transfer
    * - ``tap``
      - IDCODE, BYPASS, unused codes, pause states, ``trst_n`` with ``tck``
-       stopped, SCAN_MODE entry and exit
+       stopped, SCAN_MODE entry and exit, an AXI reset in SCAN_MODE
    * - ``mbist``
      - MBIST started over the TAP during traffic, its status, the tag sweep
        after it, a second start as a run ends
@@ -79,8 +79,8 @@ The design review table names the run that covers each finding.
 Sign-off figures
 ----------------
 
-The mutant and coverage figures below come from ``signoff run --only
-mutants`` and ``--only coverage`` on commit 708018c.
+The mutant figures below come from ``signoff run --only mutants`` on commit
+9fae91b, and the coverage figures from ``--only coverage`` on commit 708018c.
 
 .. list-table::
    :header-rows: 1
@@ -104,25 +104,100 @@ mutants`` and ``--only coverage`` on commit 708018c.
 Surviving mutants
 -----------------
 
-Each survivor below was traced by hand. None could be made visible at the
-ports by any input sequence found so far, and the reasons are given so that a
-later test or proof can settle them.
+The sign-off mutants check leaves four survivors, the same four before and
+after the test mode run below was added. ``make mutant-proofs`` settles them
+where it can, outside CI, in about seven minutes on four threads, and fails
+while any proof is undecided. Each proof is a miter of one unit built twice,
+from the RTL and from a copy with the mutation applied
+(``formal/mutants/*.patch``). Yosys builds it with ``miter -equiv``, and SBY
+proves it in prove mode with ABC ``pdr`` after signal correspondence, with z3
+for traces. Both copies start from all-zero registers with reset asserted in
+the first cycle, undefined values in the RTL are taken as zero in both, and
+every other input is free unless an assumption below says otherwise. Clock
+gates are mapped to enables, and ``scan_en`` is held low, as in every
+functional mode. A proof that is not decided within 300 s fails. The times
+below are from ``make mutant-proofs`` on commit dd313b7, which took 7 minutes
+15 seconds.
 
-* ``atu_reset_bypass.sv`` line 13, the AXI reset pin in test mode. In test
-  mode every valid and ready output is held low, and the specification gives
-  no value for the data outputs. When ``test_mode`` falls, both hold flops are
-  set and reset their domains at the next clock edge, before any port can take
-  a transfer. The change could only be seen through the scan chains, which the
-  RTL does not have.
-* ``atu_response.sv`` line 107, the response FIFO's write pointer. The mutated
-  pointer differs from the real one only in cycles in which no entry can be
-  written, so every entry lands in its place.
-* ``atu_queue.sv`` lines 320 and 326, the retry buffer's tag and operation.
-  Both follow values that stay constant while the retry buffer uses them.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
 
-A copy of the RTL that computed each mutated register beside the real one
-and flagged any difference where it is read showed none in any of the ten
-runs. This supports the reasoning above but is not a proof.
+   * - Survivor
+     - Unit
+     - Result
+   * - ``atu_response.sv`` line 107, response FIFO write pointer
+     - slot control and response FIFO
+     - equal at every output, proven in 165 s
+   * - ``atu_queue.sv`` line 326, retry operation
+     - slot control, request stages and conflict queue
+     - undecided after 300 s, equal in 26 s with MBIST excluded
+   * - ``atu_queue.sv`` line 320, retry tag
+     - slot control, request stages and conflict queue
+     - undecided after 300 s
+   * - ``atu_reset_bypass.sv`` line 13, AXI reset pin in test mode
+     - reset bypass
+     - differs, caught by the test mode check
+
+The mutation inverts bit 0 of the response FIFO's next write pointer at every
+edge, but the pointer is used only to enable an entry in a cycle in which a
+response can be written, and there the two pointers agree. With ``slot_last``
+free, the proof of ``atu_response`` alone finds a difference 7 cycles after
+reset, with ``slot_last`` held low throughout. That cannot happen at the top,
+because the slot phase alternates from the release of the core reset
+(specification, section Slots). The unit therefore contains the slot control
+that makes the phase, and with it the two copies are equal.
+``make mutant-proofs`` runs both proofs, and the one without the slot control
+must find the difference.
+
+The two retry buffer mutants load the buffer register in more cycles than the
+RTL does, and the request stage reads the register only when a retry enters
+S1. Their unit therefore contains the slot control and the request stages, so
+that retries are started as at the top. The queue macros are outside the unit,
+and their read data is constrained. It changes only at an edge after a queue
+read, or while the queue is empty, which is the only time that MBIST can own
+the macros (specification, section MBIST). With this environment neither proof
+is decided within 300 s, nor within ten minutes in a longer trial. The
+operation proof is decided when MBIST is excluded, that is, when the read data
+changes only after a queue read (``retry-functional`` unit), and the copies
+are then equal. Both mutants stay survivors, for these reasons:
+
+* The retry operation is reloaded from the last word read in both copies,
+  since the read data holds until the next queue read. MBIST runs only after
+  the drain, when no retry is loaded, and the next retry reads all its words
+  again. This case is not covered by the proof.
+* The retry tag follows the head entry, which cannot change between the load
+  of the retry buffer and the retry. The head moves only when a retry
+  completes, and admission keeps four queue entries free for every new
+  request, so no allocation reaches the head entry. Proving this needs the
+  admission arithmetic as an invariant, which ABC did not find in time.
+
+A copy of the RTL that computed each mutated register beside the real one and
+flagged any difference where it is read showed none in any of the ten runs.
+This supports the reasoning above but is not a proof.
+
+The AXI reset pin mutant really differs. The proof of ``atu_reset_bypass``
+finds it at once, with ``test_mode`` and the pin reset high, and that input is
+legal, since in SCAN_MODE the reset pins reset their domains directly
+(specification, section TAP). The only effect is on the AXI registers while
+test mode is on. Every valid and ready output is held low then, and the hold
+flop resets the domain again when test mode falls, so no port shows the
+change. The ``tap`` run therefore holds ``axi_rst_n`` low for 8 ``axi_clk``
+cycles in SCAN_MODE, and ``make test-mode-check`` builds the testbench with a
+white-box checker (``tb/atu_tb_test_mode_check.sv``) bound into the design. At
+each ``axi_clk`` edge in that state the checker requires the AXI reset to be
+asserted and FORMAT_ENABLE, the command pulses and the slave's handshake
+registers to hold their reset values. It passes on the RTL with 8 edges
+checked, and fails on the mutated copy with 16 errors. The sign-off benches
+must not reach inside the design, so the checker is not part of them, and the
+sign-off check still counts this mutant as a survivor.
+
+Both checks have self-tests, which ``make mutant-proofs`` runs too. Two
+mutations that change the outputs must make the proofs fail: a mutant that the
+testbench kills, the response FIFO count rising in every cycle, fails the
+response proof in 6 s, and the retry operation taken from the wrong bits of a
+queue row fails the proof without MBIST in 35 s. The test mode check must fail
+on the mutated copy, as above.
 
 Code that no run reaches
 ------------------------
