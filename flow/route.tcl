@@ -9,11 +9,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route globally and repair on the global routes
+# Setup repair aims 15 ps past the limit. The lane results reach the bank write data from
+# gated branches clocked up to 38 ps after the banks, and on extracted wires these paths
+# lost what a repair to zero had left them.
 global_route -congestion_report_file $reports/5_groute_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 15
 repair_hold_by_class "global route" 4 $reports/5_route_hold_classes.txt
 detailed_placement
 global_route -end_incremental
