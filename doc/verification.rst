@@ -80,7 +80,7 @@ Sign-off figures
 ----------------
 
 The mutant figures below come from ``signoff run --only mutants`` on commit
-9fae91b, and the coverage figures from ``--only coverage`` on commit 708018c.
+e01dda5, and the coverage figures from ``--only coverage`` on commit 708018c.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ the first cycle, undefined values in the RTL are taken as zero in both, and
 every other input is free unless an assumption below says otherwise. Clock
 gates are mapped to enables, and ``scan_en`` is held low, as in every
 functional mode. A proof that is not decided within 300 s fails. The times
-below are from ``make mutant-proofs`` on commit dd313b7, which took 7 minutes
+below are from ``make mutant-proofs`` on commit 11673b4, which took 7 minutes
 15 seconds.
 
 .. list-table::
