@@ -245,6 +245,25 @@ foreach item $macro_leaves {
   lappend macro_targets [list $iterm $buffer $target $candidates]
 }
 
+# Upsize the tree buffers that drive the nets a macro clock buffer may hang on
+# A BUFx4 above two leaves took a macro buffer's input as well and slowed every flop below it
+# by up to 45 ps, which put port registers 60 ps after the mean arrival.
+set upsized {}
+foreach item $macro_targets {
+  lassign $item iterm buffer target candidates
+  foreach candidate $candidates {
+    foreach pin [[lindex $candidate 0] getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [string match clkbuf* [$driver getName]]
+          && [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L" && [lsearch -exact $upsized $driver] < 0} {
+        $driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+        lappend upsized $driver
+      }
+    }
+  }
+}
+puts "cts: [llength $upsized] tree buffers under macro clock buffers upsized to BUFx12"
+
 proc hang_buffer {buffer candidate} {
   lassign $candidate net size
   set input [$buffer findITerm A]

@@ -280,7 +280,7 @@ proc net_source {net} {
     if {$driver eq ""} {
       return [list none ""]
     }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB[1-4]xp67)} [[$driver getMaster] getName]]} {
       return [list inst [plain [$driver getName]]]
     }
     set net [[$driver findITerm A] getNet]
