@@ -308,6 +308,7 @@ foreach item $macro_targets {
     [string map {\\ ""} $pin_name] [lindex $candidate 1] [expr {$round / [llength $sizes]}] $difference]
 }
 estimate_parasitics -placement
+read_constraints_again
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1

@@ -13,6 +13,8 @@ proc violations {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::results/5_eco.spef
   read_spef $::results/5_eco.spef
+  read_constraints_again
+  read_spef $::results/5_eco.spef
   return [dict create \
     setup [sta::worst_slack -max] \
     hold [sta::worst_slack -min] \
@@ -24,8 +26,9 @@ puts [format "eco: before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitan
   {*}[dict values $before]]
 
 # Act on hold below a margin
-# This session's fast-corner hold agreed with sign-off's to 0.2 ps on the fourth layout. The
-# repair aims 2 ps past the margin, since routing the new cells moves their neighbours' hold.
+# The repair works on global-route wires, which read input paths up to 5 ps slower than the
+# extracted ones, and sign-off's extraction reads them 3 ps faster again, so it aims 6 ps past
+# the margin.
 set hold_margin 4.0
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
@@ -55,13 +58,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
+read_constraints_again
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
   repair_design
 }
 if {[dict get $before setup] < 0} {
   repair_timing -setup
 }
-repair_hold_by_class ECO [expr {$hold_margin + 2.0}] $reports/5_eco_hold_classes.txt
+repair_hold_by_class ECO [expr {$hold_margin + 6.0}] $reports/5_eco_hold_classes.txt
 
 # Legalize only the new and resized cells, and clear the wires of their nets
 set locked {}

@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # lost what a repair to zero had left them.
 global_route -congestion_report_file $reports/5_groute_congestion.rpt
 estimate_parasitics -global_routing
+read_constraints_again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15

@@ -95,6 +95,15 @@ proc repair_hold_by_class {stage margin file} {
   report_hold_buffers "$stage, every hold cell" [hold_buffer_names] $file
 }
 
+# Read the constraints again once the wires are estimated or extracted
+# The port budgets count from the register whose clock arrival is the mean, which is chosen
+# when the constraints are read. Chosen before the wires were known, it stood 11 ps after the
+# mean of the routed layout and hid input hold misses that sign-off found.
+proc read_constraints_again {} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Macros of the design, found by master name
 proc find_macro_insts {master} {
   set found {}
