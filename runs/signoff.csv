@@ -1,17 +1,17 @@
 name,figure,value
 atu,bench_cycles_per_request,2
 atu,bench_hit_latency_cycles,7
-atu,cell_area_um2,8283.64
+atu,cell_area_um2,8317.6
 atu,core_area_um2,28672.9
 atu,die_area_um2,29424.2
 atu,excepted_endpoints,2376
 atu,exceptions,32
 atu,hit_latency_spread,0
-atu,hold_slack_ns,0.002467
+atu,hold_slack_ns,0.003534
 atu,max_delays_ns,16.111
 atu,period_ns,1.111
-atu,power_mw,81.8883
-atu,setup_slack_ns,0.025379
+atu,power_mw,81.9139
+atu,setup_slack_ns,0.049533
 atu,synth_cells,49845
 atu,timed_endpoints,63012
-atu,wire_length_um,457746
+atu,wire_length_um,458350
