@@ -5,7 +5,8 @@ Hold repair by class
 The fourth layout (commit 9bfc467) carried 8,813 hold cells with 728.6 µm² of cell
 area, 8.2% of the standard-cell area, and met hold at sign-off by 12.8 ps. This run
 broke the hold endpoints and the hold cells down by class at each stage, fixed the
-causes that the breakdown showed, and rebuilt the layout at commit 09c653d.
+causes that the breakdown showed, and rebuilt the layout. The final layout is that of
+commit 1d4efce, which the release run judged.
 
 The classes are assigned by ``flow/hold_classes.tcl`` from the worst hold path at the
 fast corner: a scan link (the path ends at an ``SI`` pin), a macro input or output pin,
@@ -96,10 +97,30 @@ A bound on clock skew in the tree builder (``-max_skew`` of 12 ps) was tried and
 rejected: the clock-tree stage then added 2,777 cells, and the layout ended 1.1 ps
 short of hold and 8.5 ps lower in setup than without it.
 
+Three more changes followed from the sign-off runs of the rebuilt layouts.
+
+5. A first rebuild (commit 407ebce) met sign-off timing with 1,781 hold cells, but
+   its setup slack fell to +18.9 ps. The worst path ran from a lane's rounding
+   register into a bank's write data through a delay cell that hold repair had put
+   at the bank pin (106 ps at SS), since the fill registers reach the same pin by a
+   short path. Hold repair now keeps 30 ps of setup on the paths that it pads.
+6. The flow's port budgets count from the register whose clock arrival is the mean,
+   and that register was chosen when the constraints were read, before the wires
+   were known. On the routed layout it stood 11 ps after the mean, so the flow read
+   input hold 11 ps better than sign-off, which failed 31 request inputs by up to
+   5.9 ps. The flow now reads its constraints again once wires are estimated or
+   extracted, and the ECO aims 6 ps past its 4 ps margin.
+7. The release run's first pass failed the port-register skew check by 4.3 ps at 9
+   response registers. Macro clock buffers hung on nets one or two levels above the
+   leaves had loaded a ``BUFx4`` of the tree, which slowed every flop below it by up
+   to 45 ps. The tree buffers that drive those nets are now ``BUFx12``, and the
+   latest register arrives 30 ps after the mean at SS in place of 72 at the clock-tree
+   stage. Sign-off's port-register skew is now 20.9 ps against its limit of 55.6 ps.
+
 After
 =====
 
-.. list-table:: Hold endpoints and cells by stage, commit 09c653d
+.. list-table:: Hold endpoints and cells by stage, commit 1d4efce
    :header-rows: 1
 
    * - Stage and margin
@@ -111,29 +132,29 @@ After
      - Cells added
      - Area µm²
    * - clock tree, below 4 ps
-     - 532 (−35.2)
-     - 53 (−10.8)
-     - 803 (−22.2)
+     - 517 (−23.7)
+     - 49 (−3.7)
+     - 836 (−23.3)
      - 0
-     - 42 (−10.8)
-     - 1,332
-     - 102.8
+     - 41 (−10.8)
+     - 1,297
+     - 98.7
    * - global route, below 4 ps
-     - 67 (0.0)
-     - 4 (+0.1)
-     - 26 (−0.1)
+     - 76 (+0.5)
+     - 3 (+1.7)
+     - 23 (−0.1)
+     - 1 (+3.0)
+     - 35 (+0.4)
+     - 161
+     - 9.8
+   * - ECO, below 10 ps
+     - 564 (+0.8)
+     - 43 (+4.9)
+     - 74 (+2.0)
      - 0
-     - 11 (+1.9)
-     - 135
-     - 8.4
-   * - ECO, below 6 ps
-     - 104 (+2.8)
-     - 2 (+4.3)
-     - 6 (−1.6)
-     - 0
-     - 25 (+2.1)
-     - 165
-     - 9.7
+     - 130 (+4.9)
+     - 814
+     - 48.2
 
 .. list-table:: Hold cells of the final layout by class
    :header-rows: 1
@@ -141,23 +162,23 @@ After
    * - Class
      - Fourth layout
      - µm²
-     - Commit 09c653d
+     - Commit 1d4efce
      - µm²
    * - scan links
      - 5,401
      - 428.6
-     - 752
-     - 47.3
+     - 1,201
+     - 71.9
    * - macro inputs
      - 294
      - 23.2
-     - 122
-     - 8.6
+     - 151
+     - 10.3
    * - input ports
      - 2,431
      - 223.9
-     - 809
-     - 68.8
+     - 813
+     - 68.3
    * - output ports
      - 1
      - 0.1
@@ -166,32 +187,25 @@ After
    * - clk and axi_clk
      - 70
      - 6.6
-     - 1
+     - 2
      - 0.1
    * - other
      - 616
      - 46.3
-     - 84
-     - 5.1
+     - 199
+     - 11.9
    * - total
      - 8,813
      - 728.6
-     - 1,768
-     - 129.9
-
-A first rebuild with these fixes (commit 407ebce) met every sign-off timing check
-with 1,781 hold cells, but its setup slack fell to +18.9 ps. The worst path ran from
-a lane's rounding register into a bank's write data through a delay cell that hold
-repair had put at the bank pin (106 ps at SS), since the fill registers reach the same
-pin by a short path. Hold repair now keeps 30 ps of setup on the paths that it pads
-(``-setup_margin 30``). That left the hold cells as they were and took the flow's
-final setup from 12.7 to 28.5 ps.
+     - 2,366
+     - 162.6
 
 Sign-off figures
 ================
 
-From ``signoff run signoff/atu.toml --only placement,routing,power,slack --record``
-on each layout. The fourth layout's figures are those of its whole sign-off run.
+The fourth layout's figures come from its whole sign-off run, the others from
+``signoff run signoff/atu.toml --only placement,routing,power,slack --record`` on each
+layout, and the final column from the release run, which gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -199,53 +213,48 @@ on each layout. The fourth layout's figures are those of its whole sign-off run.
    * - Figure
      - Fourth layout (9bfc467)
      - First rebuild (407ebce)
-     - This layout (09c653d)
+     - Final layout (1d4efce)
    * - hold cells
      - 8,813
      - 1,781
-     - 1,768
+     - 2,366
    * - hold cell area
      - 728.6 µm²
      - 130.2 µm²
-     - 129.9 µm²
+     - 162.6 µm²
    * - placed cells, fill excluded
      - 64,086
      - not recorded
-     - 57,229
+     - 57,705
    * - standard-cell area
      - 8,894.6 µm²
      - 8,280.8 µm²
-     - 8,281.4 µm²
+     - 8,317.6 µm²
    * - utilization of the core
      - 52.8%
      - not recorded
-     - 50.6%
+     - 50.8%
    * - wire length
      - 464,258 µm
      - 458,006 µm
-     - 457,312 µm
+     - 458,350 µm
    * - workload power
      - 81.96 mW
      - 81.89 mW
-     - 81.90 mW
+     - 81.91 mW
    * - setup slack, worst mode, SS
      - +27.9 ps
      - +18.9 ps
-     - +39.1 ps
+     - +49.5 ps
    * - hold slack, worst mode and corner
      - +12.8 ps (FF)
      - +0.5 ps (FF)
-     - +0.6 ps (FF)
+     - +3.5 ps (FF)
 
-Power falls by 0.06 mW only, because 74 mW of the 82 mW are the macros' and the hold
-cells switched little. Combinational power fell by 0.16 mW and clock power rose by
-0.10 mW with the new tree.
-
-Hold is now met by 0.6 ps beyond the specification's 8 ps of hold uncertainty, at
-the input ``req_compare[73]``. The flow reads that endpoint at +3.4 ps, so sign-off's
-extraction of the input wire differs by 2.8 ps there. An ECO aimed at 8 ps instead of
-6 ps added 450 cells in place of 165 and left the flow's worst hold at +3.4 ps, so it
-was not kept.
+The hold cells fell by 6,447 and their area by 566 µm². Power falls by 0.04 mW only,
+because 74 mW of the 82 mW are the macros' and the hold cells switched little. Setup
+gained 21.6 ps, and hold is met by 3.5 ps beyond the specification's 8 ps of hold
+uncertainty, at the bank write data from the fill unit.
 
 Where a cell is the right fix
 =============================
