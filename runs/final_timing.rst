@@ -3,9 +3,10 @@ Final timing
 ============
 
 This record reads the timing of the final layout path by path, where sign-off
-gives one slack per mode and corner. It covers the layout of commit 09c653d,
-and every figure below comes from one run of ``make timing-report`` on that
-layout's build folder.
+gives one slack per mode and corner. It covers the layout of the release run
+(commit 1d4efce), built by ``make signoff`` on a fresh clone of that commit, and
+every figure below comes from the one run of ``make timing-report`` that
+``make signoff-own`` made in that clone's build folder.
 
 The report times each mode at one corner per session, with setup at SS and hold
 at FF, on the flow's own extraction of the routed wires (``handoff/atu_ss.spef``
@@ -26,14 +27,16 @@ You run it as follows, and find the tables in ``build/checks/timing-report/``::
 On a saved build folder you set ``RESULTS_DIR`` to it and add ``-o groute``, so
 that make leaves the folder alone. The figures below were made on the layout's
 own build folder instead, where the report's global-route prerequisite follows
-the placement. The self-test was not run on this layout.
+the placement. The self-test was started in the same clone after the report.
+Its run without sessions stopped as it must, and its other cases had not ended
+when this record was written.
 
 Setup at SS
 ===========
 
-The ten worst setup paths of ``func`` and ``mbist`` are the same lane paths,
-since the MBIST multiplexers are not on them. All ten run from the L1 input
-registers through the float adders to the L2 registers, in lanes 1 to 3.
+In ``func`` the ten worst setup paths are the lane paths from the L1 input
+registers through the float adders to the L2 registers, and the writes of the
+lane 0 adder results into the write data of banks 0 and 4 at the end of L2.
 
 .. list-table::
    :header-rows: 1
@@ -44,48 +47,62 @@ registers through the float adders to the L2 registers, in lanes 1 to 3.
      - End (stage)
      - Depth
      - Registers
-   * - 29.9
-     - lane 2 (L1)
-     - lane 2 FP16 adder 1 (L2)
-     - 23
-     - ``align_operand[26]`` to ``round_shift[1]``
-   * - 32.0
-     - lane 2 (L1)
-     - lane 2 FP16 adder 1 (L2)
-     - 25
-     - ``align_operand[26]`` to ``round_shift[0]``
-   * - 37.4
+   * - 40.8
+     - lane 0 FP16 adder 1 (L2)
+     - bank 0 write data (WB)
+     - 20
+     - ``round_shift[2]`` to ``wd_in[29]``
+   * - 41.0
+     - lane 3 (L1)
+     - lane 3 (L2)
+     - 28
+     - ``align_operand[32]`` to ``round_result[42]``
+   * - 41.0
+     - lane 0 FP16 adder 1 (L2)
+     - bank 4 write data (WB)
+     - 20
+     - ``round_shift[2]`` to ``wd_in[29]``
+   * - 42.5
+     - lane 0 FP32 adder 1 (L2)
+     - bank 0 write data (WB)
+     - 18
+     - ``round_shift[1]`` to ``wd_in[53]``
+   * - 44.1
      - lane 1 (L1)
-     - lane 1 FP16 adder 3 (L2)
-     - 26
-     - ``align_operand[59]`` to ``round_sum[10]``
-   * - 38.2
-     - lane 2 (L1)
-     - lane 2 FP16 adder 3 (L2)
+     - lane 1 (L2)
+     - 28
+     - ``align_old[4]`` to ``round_result[52]``
+   * - 44.2
+     - lane 0 (L1)
+     - lane 0 (L2)
+     - 25
+     - ``align_old[49]`` to ``round_result[47]``
+   * - 44.2
+     - lane 3 (L1)
+     - lane 3 FP16 adder 1 (L2)
      - 23
-     - ``align_old[59]`` to ``round_sum[10]``
-   * - 42.1
-     - lane 2 (L1)
-     - lane 2 FP16 adder 1 (L2)
-     - 24
-     - ``align_operand[27]`` to ``round_infinity``
-   * - 42.4 to 43.8
-     - lanes 1 and 3 (L1)
-     - FP32 adder 0 of lane 1, FP32 adder 1, FP16 adder 3 and result of lane 3
-       (L2)
-     - 23 to 27
-     - five more adder and result cones
+     - ``align_operand[28]`` to ``round_sum[12]``
+   * - 46.3 to 47.9
+     - lanes 1 to 3 (L1)
+     - result of lane 3, FP16 adder 0 of lane 2, FP32 adder 0 of lane 1 (L2)
+     - 26 to 27
+     - three more adder and result cones
 
-In ``shift`` the worst setup slack is +914.2 ps. All ten paths run from the
+In ``mbist`` the bank writes leave the list, because the MBIST multiplexers sit
+on them there. Its ten worst paths are the lane paths above and three more of
+the same kind, from 41.0 to 49.3 ps.
+
+In ``shift`` the worst setup slack is +911.1 ps. All ten paths run from the
 MBIST result registers of the macro wrappers into the TAP data register, under
 the one-core-period bound of that crossing, which the shift constraints keep.
 
 Hold at FF
 ==========
 
-The ten worst hold paths lie between 3.9 and 5.5 ps. Hold repair now pads only
-the ends below a margin of 4 ps (Hold repair by class, Causes), so the worst ends
-sit a few picoseconds above zero.
+The ten worst hold paths of ``func`` lie between 3.6 and 8.0 ps. Hold repair
+pads the ends below a margin of 4 ps (Hold repair by class, Causes), and the
+two worst ends, both L2 fill inputs, stay below that margin on the flow's
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -96,28 +113,37 @@ sit a few picoseconds above zero.
      - End (stage)
      - Depth
      - Pins
-   * - 3.9
-     - request port (IN)
-     - request stage (IN)
-     - 1
-     - ``req_compare[73]`` to ``in_compare[73]``
-   * - 5.3
-     - response (L1)
-     - response (WB)
-     - 1
-     - ``old_data[196]`` to ``g_entry[1].data[196]``
-   * - 5.4
+   * - 3.6
      - L2 port
      - fill (L2 fill)
      - 1
-     - ``l2_fill_data[4]`` to ``fill_data[4]``
-   * - 5.1 to 5.5
-     - write-back buffer, conflict queue, response
-     - the next flop of the chain, in the same unit or in lanes 0 and 1
-     - 0
-     - seven scan links from QN straight to SI
+     - ``l2_fill_data[22]`` to ``fill_data[22]``
+   * - 5.9
+     - L2 port
+     - fill (L2 fill)
+     - 1
+     - ``l2_fill_data[20]`` to ``fill_data[20]``
+   * - 6.6
+     - fill (L2 fill)
+     - bank 0 write data (WB)
+     - 2
+     - ``fill_data[16]`` to ``wd_in[16]``
+   * - 7.5
+     - response (L1)
+     - response (WB)
+     - 1
+     - ``old_data[115]`` to ``g_entry[2].data[115]``
+   * - 6.9 to 8.0
+     - fill (L2 fill)
+     - write data of banks 0, 1, 2 and 6 (WB)
+     - 2 to 3
+     - six more fill bits into the banks
 
-The lists of ``func``, ``shift`` and ``mbist`` are the same.
+The list of ``shift`` is the same. In ``mbist`` the fill writes into the banks
+leave the list, which then holds the two fill inputs, ``l2_fill_data[219]`` at
+8.0 ps, ``req_compare[67]`` into ``in_compare[67]`` at 8.0 ps, four response
+links from 7.5 to 8.6 ps, a scan link in the conflict queue at 8.3 ps and a
+request stage path at 8.8 ps.
 
 Clocks
 ======
@@ -138,64 +164,64 @@ The clock arrivals are the same in the three modes.
    * - ``clk``
      - SS
      - 9,524
-     - 260.9
-     - 272.3
-     - 337.2
-     - 76.3
+     - 253.1
+     - 270.3
+     - 296.7
+     - 43.6
    * - ``clk``
      - FF
      - 9,524
-     - 147.9
-     - 155.2
-     - 187.8
-     - 40.0
+     - 148.0
+     - 154.7
+     - 174.6
+     - 26.6
    * - ``axi_clk``
      - SS
      - 78
-     - 315.7
-     - 316.3
-     - 317.4
-     - 1.7
+     - 278.9
+     - 279.6
+     - 280.4
+     - 1.4
    * - ``axi_clk``
      - FF
      - 78
-     - 176.9
-     - 177.8
-     - 178.8
-     - 1.9
+     - 156.5
+     - 157.3
+     - 158.0
+     - 1.6
    * - ``tck``
      - SS
      - 129
-     - 68.0
-     - 69.0
-     - 69.7
-     - 1.7
+     - 68.1
+     - 68.9
+     - 69.6
+     - 1.6
    * - ``tck``
      - FF
      - 129
      - 39.7
      - 40.8
      - 41.7
-     - 2.0
+     - 1.9
 
 The ``axi_clk`` figures include the divider's source latency of each corner,
 and six TAP registers on the falling ``tck`` edge are left out. The latest
 ``clk`` register clock pins are among the flops that exchange data with bank 3
-(337.2 ps at SS), while the latest of every other macro's flops is 331.1 ps or
+(296.7 ps at SS), while the latest of every other macro's flops is 288.6 ps or
 earlier.
 
-The ``axi_clk`` registers are clocked 44.0 ps after the mean of ``clk`` at SS
-and 22.6 ps after it at FF. The tree builder balances the two trees at the slow
-corner, but with the divider delay of the fast corner (37 to 48 ps), which the
-flow's constraints now take. At SS the divider takes 66 to 89 ps, and at FF the
-tree delay that stands in for the divider shrinks with the cells while the
-divider's delay does not.
+The ``axi_clk`` registers are clocked 9.3 ps after the mean of ``clk`` at SS
+and 2.6 ps after it at FF. The tree builder now balances the two trees with
+the divider delay of the slow corner (66 to 89 ps), so the lag at SS is small,
+and at FF the tree delay that stands in for the divider shrinks with the cells
+while the divider's delay does not.
 
-Every macro clock pin is within 14.1 ps of the mean arrival of the flops that it
-exchanges data with in ``func`` (bank 1 at SS), 13.5 ps in ``shift`` (bank 1 at
-SS) and 13.5 ps in ``mbist`` (bank 0 at SS). Banks 1 to 3, 6 and 7 take their
-clock after their flops, and banks 0, 4 and 5 before them. The ``rclk`` pins of
-the queue macros are within 0.5 ps of their ``wclk`` pins.
+Every macro clock pin is within 20.0 ps of the mean arrival of the flops that it
+exchanges data with in ``func`` (bank 5 at SS), 20.1 ps in ``shift`` and
+20.6 ps in ``mbist`` (bank 5 at SS in both). At SS only bank 0 and the two tag
+macros take their clock after their flops, and at FF every macro but banks 4
+to 7 does. The ``rclk`` pins of the queue macros are within 0.5 ps of their
+``wclk`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -209,40 +235,40 @@ the queue macros are within 0.5 ps of their ``wclk`` pins.
      - FF flops
      - FF diff.
    * - banks 0 to 7
-     - 260.8 to 283.8
-     - 268.7 to 272.9
-     - −11.6 to +14.1
-     - 144.4 to 163.8
-     - 153.2 to 155.2
-     - −10.8 to +9.3
+     - 248.6 to 272.9
+     - 268.0 to 270.8
+     - −20.0 to +2.1
+     - 142.8 to 159.5
+     - 153.1 to 154.6
+     - −10.2 to +5.2
    * - queue macro 0 (``wclk``)
-     - 273.3
-     - 273.4
-     - −0.1
-     - 157.0
-     - 154.2
-     - +2.8
+     - 269.0
+     - 272.5
+     - −3.5
+     - 157.8
+     - 154.1
+     - +3.7
    * - queue macro 1 (``wclk``)
-     - 275.5
-     - 273.7
-     - +1.8
-     - 159.4
-     - 154.5
-     - +4.9
+     - 271.1
+     - 272.7
+     - −1.6
+     - 159.9
+     - 154.4
+     - +5.5
    * - queue macro 2 (``wclk``)
-     - 265.1
-     - 274.5
-     - −9.4
-     - 149.8
-     - 155.0
-     - −5.2
+     - 271.8
+     - 272.9
+     - −1.2
+     - 158.6
+     - 154.7
+     - +3.9
    * - tag macros 0 and 1
-     - 276.5, 276.7
-     - 279.7
-     - −3.2, −3.0
-     - 160.5, 160.8
-     - 159.8
-     - +0.7, +0.9
+     - 272.1, 272.3
+     - 264.2
+     - +7.8, +8.0
+     - 160.8, 161.0
+     - 153.3
+     - +7.5, +7.7
 
 Known risks
 ===========
@@ -261,74 +287,75 @@ the same run. Where ``mbist`` differs it is given in parentheses.
      - Worst path
    * - conflict match
      - into the overlap flag
-     - 245.5
+     - 219.7
      - 11
      - ``st_retry`` to ``u_overlap.overlap``
    * - 
      - into the park decision (``s2_park``, ``s2_go``)
-     - 361.2
+     - 361.3
      - 8
      - tag macro 0 read data to ``s2_go``
    * - 
      - into admission (``u_slot_ctrl``)
-     - 141.1
+     - 154.4
      - 17
      - ``s2_mask[1]`` to ``req_ready``
    * - 
      - into the queue registers
-     - 216.9
-     - 10
-     - ``core_hold`` to ``entry_take[11]``
+     - 215.5
+     - 13
+     - ``tail[0]`` to ``entry_take[7]``
    * - bank crossbar
      - to the bank addresses and enables, through the MBIST multiplexers
-     - 222.1 (417.7)
+     - 238.2 (423.7)
      - 6
      - tag macro 1 read data to bank 7 ``addr_in[7]``
    * - 
      - from the bank read data to the lane registers
-     - 574.8
+     - 579.3
      - 2
      - bank 6 to lane 2 ``align_old[13]``
    * - 
      - from the bank read data to any register
-     - 389.3
-     - 9
+     - 363.7
+     - 7
      - bank 7 to its wrapper's ``mismatch``
    * - 
      - from the lane results to the bank write data
-     - 55.3 (69.5)
-     - 23
-     - lane 3 FP16 adder 3 to bank 7 ``wd_in[61]``
+     - 40.8 (150.4)
+     - 20
+     - lane 0 FP16 adder 1 to bank 0 ``wd_in[29]``
    * - west to east
      - request port to register
-     - 267.2
-     - 2
-     - ``req_addr[23]`` to ``in_line[23]``
+     - 264.0
+     - 3
+     - ``req_addr[30]`` to ``in_line[30]``
    * - 
      - register to response port
-     - 151.5
+     - 157.5
      - 5
      - ``core_hold`` to ``rsp_valid``
    * - 
      - register west of column 1 to register east of column 3
-     - 249.8
-     - 9
+     - 358.0
+     - 8
      - line engine to write-back buffer
    * - 
      - longest of the 500 worst of these (140.0 µm east)
-     - 492.6
+     - 498.2
      - 7
      - ``s2_mask[3]`` to ``u_response.old_data[203]``
 
-The conflict match and the crossbar read keep over 100 ps in hand, and the
+The conflict match and the crossbar read keep over 150 ps in hand, and the
 tightest risk path is the write of the lane results into the banks at the end
-of L2. In ``mbist`` the worst write starts at the MBIST controller's write bit,
-at depth 9. Lane 2 is not placed in its own strip. Its cells sit between columns 1
-and 2 and north of column 2, as the large picture shows, so the read data of
-banks 2 and 6 leave their east-facing pins and run back west past column 2. The
-worst of these paths ends 28.7 µm west of its bank and still keeps 575 ps. The
-``mismatch`` register of the bank 7 wrapper stands 115.9 µm west of the macro's
-read pin, and that path keeps 389 ps.
+of L2, which is now also the worst setup path of the block. In ``mbist`` the
+worst write starts at the MBIST controller's write bit, at depth 8. Lane 2 is
+not placed in its own strip. Its cells sit between columns 1 and 2 and north of
+column 2, as the large picture of the layout of commit 09c653d shows, so the
+read data of banks 2 and 6 leave their east-facing pins and run back west past
+column 2. The worst of these paths ends 27.6 µm west of its bank and still
+keeps 579 ps. The ``mismatch`` register of the bank 7 wrapper stands 117.8 µm
+west of the macro's read pin, and that path keeps 364 ps.
 
 Scan routing beside the banks
 =============================
@@ -352,50 +379,51 @@ area, without the power straps taken off.
      - Fullest beside
      - M6 wires across
    * - 0
-     - 152
-     - 211
-     - 1.30%
-     - 0.07%
-     - 76.4 µm
-     - M5 44.9%
-     - 372
+     - 154
+     - 209
+     - 1.86%
+     - 0.17%
+     - 16.7 µm
+     - M5 44.1%
+     - 377
    * - 1
-     - 73
-     - 120
-     - 3.81%
-     - 0.77%
-     - 17.9 µm
+     - 72
+     - 114
+     - 2.78%
+     - 1.27%
+     - 79.4 µm
      - M5 46.7%
-     - 293
+     - 276
    * - 2
-     - 94
-     - 130
-     - 1.67%
-     - 1.19%
-     - 0.0 µm
-     - M5 48.1%
-     - 229
+     - 97
+     - 135
+     - 2.28%
+     - 1.51%
+     - 16.7 µm
+     - M5 48.4%
+     - 231
    * - 3
-     - 77
+     - 80
      - 115
-     - 2.07%
-     - 0.03%
-     - 8.2 µm
-     - M5 41.6%
+     - 2.78%
+     - 0.04%
+     - 9.1 µm
+     - M5 40.1%
      - 212
 
 None of the 9,601 scan links has its ends on both sides of a column at heights
-the column covers. Links beside the banks span 2.3 to 6.0 µm on average, and the
-nets that carry a link alone make at most 3.8% of the wire beside a column. The
-last column gives the M6 wire over each column as a number of full crossings,
-which stays under the estimate of 622, 536, 450 and 364 in the specification
-(Floorplan, Wires over the bank columns).
+the column covers. Links beside the banks span 2.4 to 5.9 µm on average, and
+the nets that carry a link alone make at most 2.78% of the wire beside a
+column. The last column gives the M6 wire over each column as a number of full
+crossings, which stays under the estimate of 622, 536, 450 and 364 in the
+specification (Floorplan, Wires over the bank columns).
 
-The flow's global-route congestion map (``atu_congestion.png``) comes from the
-global route of this layout's placement, whose guides were written after the
-layout's commit. On that route the fullest tile reaches 102%, one tile is over
-100% and 56 over 90%, and 373, 239, 202 and 182 M6 wires cross level with
-columns 0 to 3, of 1,346 tracks there.
+The report's congestion figures come from the global route of this layout's
+placement, which the report's prerequisite ran in the same clone. On that route
+the fullest tile reaches 102%, one tile is over 100% and 56 over 90%, and 373,
+239, 202 and 182 M6 wires cross level with columns 0 to 3, of 1,346 tracks
+there. These are the same figures as on the layout of commit 09c653d, and the
+congestion map (``atu_congestion.png``) was drawn from that earlier route.
 
 Request pins
 ============
@@ -404,7 +432,7 @@ The request pins stand in groups below and above the west stack of tag and
 queue macros (y 29.5 to 100.5 µm), with five single pins between the macros.
 The operand, compare, op, format and half-mask registers stand within 62 µm of
 their pins, and 481 of their 526 within 30 µm. The line address, word mask,
-sector and tag registers stand 42 to 81 µm from their pins.
+sector and tag registers stand 42 to 80 µm from their pins.
 
 .. list-table::
    :header-rows: 1
@@ -420,37 +448,39 @@ sector and tag registers stand 42 to 81 µm from their pins.
    * - south
      - 270
      - 2.6 to 28.4
-     - 272.0
-     - ``req_compare[237]``
+     - 292.5
+     - ``req_operand[255]``
      - 10.7
-     - 43.6
+     - 45.3
    * - beside
      - 5
      - 47.3 to 82.6
-     - 320.0
-     - ``req_operand[233]``
+     - 314.4
+     - ``req_operand[238]``
      - 14.8
      - 21.4
    * - north
      - 302
      - 101.5 to 135.7
-     - 267.2
-     - ``req_addr[23]``
+     - 264.0
+     - ``req_addr[30]``
      - 22.9
-     - 93.9
+     - 84.9
 
-The worst pins are the address, word mask and sector bits of the north group,
-whose registers stand 47 to 57 µm away and take 74 to 94 µm of wire. Both groups
-keep over 260 ps of the 523 ps budget, so the stack does not need to move for
+The worst pin is ``req_addr[30]`` of the north group, whose register stands
+65.3 µm away and takes 78.2 µm of wire. The next north pins are operand and
+compare bits at 285 to 294 ps, with about 30 µm of wire. Both groups keep over
+260 ps of the 523 ps budget, so the west stack does not need to move for
 timing. Where that wire must shrink, placing the address, mask, sector and tag
-registers nearer their pins comes before moving the stack, since their wires run
-up to about twice the distance between pin and register.
+registers nearer their pins comes before moving the stack, since their wires
+run up to 1.6 times the distance between pin and register (47 to 85 µm).
 
 Against sign-off
 ================
 
-Sign-off's figures come from its placement, routing, power and slack checks on
-the same layout.
+Sign-off's figures come from its slack and clock checks on the same layout, in
+``report.json`` of the release run, and the report's summary sets them side by
+side.
 
 .. list-table::
    :header-rows: 1
@@ -460,31 +490,51 @@ the same layout.
      - This report
      - Sign-off
      - Difference
-   * - setup, ``func`` and ``mbist`` at SS
-     - +29.9 ps
-     - +39.1 ps
-     - −9.2 ps
+   * - setup, ``func`` at SS
+     - +40.8 ps
+     - +49.5 ps
+     - −8.7 ps
+   * - setup, ``mbist`` at SS
+     - +41.0 ps
+     - +50.9 ps
+     - −9.9 ps
    * - setup, ``shift`` at SS
-     - +914.2 ps
-     - +916.8 ps
-     - −2.6 ps
-   * - hold, every mode at FF
-     - +3.9 ps
-     - +0.6 ps
-     - +3.3 ps
-   * - mean ``clk`` arrival at SS
-     - 272.3 ps
-     - not run
-     - 
+     - +911.1 ps
+     - +913.2 ps
+     - −2.1 ps
+   * - hold, ``func`` and ``shift`` at FF
+     - +3.6 ps
+     - +3.5 ps
+     - +0.1 ps
+   * - hold, ``mbist`` at FF
+     - +3.6 ps
+     - +4.8 ps
+     - −1.2 ps
+   * - mean ``clk`` arrival, SS and FF
+     - 270.3 and 154.7 ps
+     - 270.4 and 155.4 ps
+     - −0.1 and −0.7 ps
+   * - mean ``axi_clk`` arrival, SS and FF
+     - 279.6 and 157.3 ps
+     - 278.4 and 156.7 ps
+     - +1.2 and +0.6 ps
+   * - mean ``tck`` arrival, SS and FF
+     - 68.9 and 40.8 ps
+     - 68.3 and 40.4 ps
+     - +0.6 and +0.4 ps
 
-Both name the same worst setup path (lane 2, ``align_operand[26]`` to
-``round_shift[1]``) and the same worst hold path (``req_compare[73]`` into
-``in_compare[73]``). The flow's extraction is about 9 ps more pessimistic on the
-lane paths, as on the fourth layout. On hold it is now 3.3 ps more optimistic,
-on the one-cell input path of ``req_compare[73]``. Both differences
-are taken to come from the parasitics, since the paths, cells and constraints
-are the same, but the script was not run with sign-off's parasitics of this
-layout.
+In ``mbist`` both name the same worst setup path (lane 3, ``align_operand[32]``
+to ``round_result[42]``). In ``func`` sign-off's worst is the write of lane 0's
+``round_shift[2]`` into bank 4 ``wd_in[29]``, which is third here at 41.0 ps
+behind the same start into bank 0. The flow's extraction is again about 9 ps
+more pessimistic on these paths. Sign-off's worst hold in ``func`` is
+``fill_data[16]`` into bank 0 ``wd_in[16]``, which reads 6.6 ps here, and in
+``mbist`` ``l2_fill_data[22]`` into ``fill_data[22]``, this report's worst in
+every mode. The two timers therefore rank the fill inputs and the fill writes
+into the banks differently by a few picoseconds. Both differences are taken to
+come from the parasitics, since the paths, cells and constraints are the same,
+but the script was not run with sign-off's parasitics of this layout. The mean
+clock arrivals agree within 1.2 ps.
 
 The kit's clock gate cells put their falling clock arc under a condition that is
 always true while ``scan_en`` is high, and the timer then drops the rising edge
@@ -503,61 +553,61 @@ Next steps
    * - Path class
      - Worst ps
      - What would be tried next
+   * - lane result to bank write data
+     - +40.8
+     - Drive the fill and MBIST selects of the bank data multiplexers from flops
+       beside each column, and give the encode cone SLVT cells.
    * - L1 to L2 float add in the lanes
-     - +29.9
+     - +41.0
      - Give the adder cones SLVT cells, then compute the normalization shift
        (``round_shift``) with a leading-zero anticipator beside the adder
        instead of after it.
-   * - lane result to bank write data
-     - +55.3
-     - Drive the fill and MBIST selects of the bank data multiplexers from flops
-       beside each column, and give the encode cone SLVT cells.
-   * - hold at the request and L2 inputs and scan links
-     - +3.9
-     - Hang the clock gates of the request stage and the fill unit one level
-       higher in the tree (Hold repair by class, Where a cell is the right
-       fix), which takes the lateness of their registers off the input paths.
+   * - hold at the L2 fill inputs and the fill writes into the banks
+     - +3.6
+     - Hang the clock gate of the fill unit one level higher in the tree
+       (Hold repair by class, Where a cell is the right fix), which takes the
+       lateness of its registers off the input paths, and check why the two
+       worst fill inputs stay below the 4 ps margin after the ECO.
    * - conflict match and admission
-     - +141.1
+     - +154.4
      - Nothing needed. Admission is the tightest control path, from the S2 word
        mask through the space check to ``req_ready``.
    * - bank read data to the lanes
-     - +574.8
+     - +579.3
      - Nothing needed for timing. Lane 2 would move into its own strip east of
        column 2 at the next placement change, so that its reads stop running
        back past the column.
    * - request ports
-     - +267.2
+     - +264.0
      - Place the address, mask, sector and tag registers nearer their pins
        before the stack moves.
    * - response port and the bank field
-     - +151.5
+     - +157.5
      - Nothing needed.
 
 Not run or not checked
 ======================
 
-* The report reads the flow's extraction, not sign-off's. Its setup is 9.2 ps
-  worse and its hold 3.3 ps better than sign-off's, and the script was not run
-  on sign-off's parasitics of this layout to confirm the cause.
-* Sign-off's clock figures were not run on this layout, so the clock arrivals
-  have no sign-off counterpart.
+* The report reads the flow's extraction, not sign-off's. Its setup is 8.7 ps
+  (``func``) and 9.9 ps (``mbist``) worse than sign-off's, and the script was
+  not run on sign-off's parasitics of this layout to confirm the cause.
 * 90 drivers have no parasitics in the flow's SPEF at each corner, under the
   report's limit of 1% of the nets, and they were not looked at one by one.
 * The SRAM timing views are typical only, so every path into or out of a macro
   is an estimate.
 * The net names of the global-route guides were not compared with the
-  placement. Only the order of their writing and the report's prerequisite tie
-  the congestion map to this layout.
-* The self-test, the typical corner, ATPG and scan capture timing were not run.
+  placement. Only the report's prerequisite ties the congestion figures to
+  this layout.
+* The pictures were not drawn again from this layout.
+* The typical corner, ATPG and scan capture timing were not run.
 
 Pictures
 ========
 
-``atu_layout_large.png`` shows the final layout with the cells coloured by unit
-and labelled where each unit is densest: request, tag and queue in green, lanes
-0 to 3 in yellow, cyan, magenta and red, the response in dark green, the L2 fill
-and write-back in purple, and the AXI slave, TAP, MBIST controller and bank
-wrappers in blue. ``atu_congestion.png`` is the flow's global-route congestion
-map described above, from black and blue through green and yellow to red, and
-white over 100%.
+``atu_layout_large.png`` shows the layout of commit 09c653d with the cells
+coloured by unit and labelled where each unit is densest: request, tag and
+queue in green, lanes 0 to 3 in yellow, cyan, magenta and red, the response in
+dark green, the L2 fill and write-back in purple, and the AXI slave, TAP, MBIST
+controller and bank wrappers in blue. ``atu_congestion.png`` is the flow's
+global-route congestion map described above, from black and blue through green
+and yellow to red, and white over 100%.
