@@ -82,15 +82,56 @@ record of each run says what it decided.
      - 0
      - 8,894.6
      - `Fourth whole sign-off <fourth_signoff.rst>`_
+   * - hold rebuild
+     - 407ebce
+     - sign-off, placement to slack only
+     - +18.9 (sign-off)
+     - 0
+     - +0.5
+     - not recorded
+     - not run
+     - 8,280.8
+     - `Hold repair by class <hold_classes.rst>`_
+   * - hold rebuild, setup kept
+     - 09c653d
+     - sign-off, placement to slack only
+     - +39.1 (sign-off)
+     - 0
+     - +0.6
+     - not recorded
+     - not run
+     - 8,281.4
+     - `Hold repair by class <hold_classes.rst>`_
+   * - first clean run
+     - 0482f02
+     - sign-off, FAIL
+     - +30.3 (sign-off)
+     - 0
+     - +0.6
+     - not recorded
+     - 0
+     - 8,280.6
+     - `Release run <release_signoff.rst>`_
+   * - release run
+     - 1d4efce, 8ceae5a
+     - sign-off, see record
+     - +49.5 (sign-off, every mode and corner)
+     - 0
+     - +3.5
+     - not recorded
+     - 0
+     - 8,317.6
+     - `Release run <release_signoff.rst>`_
 
-The layout picture of the third whole sign-off run, whose floorplan the fourth shares, is ``atu_layout.png``. It shows the
+The layout picture of the release run's layout (commit 1d4efce) is ``atu_layout.png``. It shows the
 four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
 the west band, and the M8 and M9 mesh over everything.
 
-`Final timing <final_timing.rst>`_ reads the timing of the fourth run's layout path by
+`Final timing <final_timing.rst>`_ reads the timing of the final layout path by
 path, by unit and pipeline stage, with its clock figures and the known risks. Its pictures
 are ``atu_layout_large.png``, with the cells coloured by unit, and ``atu_congestion.png``,
 the flow's global-route congestion map.
 
-``signoff.csv`` holds the main figures of the fourth whole run, written by the sign-off
-command's ``--record`` option, and later whole runs are held within 2% of it.
+``signoff.csv`` holds the main figures of the layout of commit 1d4efce, written by the
+sign-off command's ``--record`` option, and later whole runs are held within 2% of it.
+The pictures are drawn by ``flow/image.tcl`` (small) and ``make layout-pictures``.

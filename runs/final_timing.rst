@@ -351,7 +351,7 @@ tightest risk path is the write of the lane results into the banks at the end
 of L2, which is now also the worst setup path of the block. In ``mbist`` the
 worst write starts at the MBIST controller's write bit, at depth 8. Lane 2 is
 not placed in its own strip. Its cells sit between columns 1 and 2 and north of
-column 2, as the large picture of the layout of commit 09c653d shows, so the
+column 2, as the large picture of this layout shows, so the
 read data of banks 2 and 6 leave their east-facing pins and run back west past
 column 2. The worst of these paths ends 27.6 µm west of its bank and still
 keeps 579 ps. The ``mismatch`` register of the bank 7 wrapper stands 117.8 µm
@@ -422,8 +422,9 @@ The report's congestion figures come from the global route of this layout's
 placement, which the report's prerequisite ran in the same clone. On that route
 the fullest tile reaches 102%, one tile is over 100% and 56 over 90%, and 373,
 239, 202 and 182 M6 wires cross level with columns 0 to 3, of 1,346 tracks
-there. These are the same figures as on the layout of commit 09c653d, and the
-congestion map (``atu_congestion.png``) was drawn from that earlier route.
+there. These are the same figures as on the layout of commit 09c653d, whose placement
+this layout shares, and the congestion map (``atu_congestion.png``) is drawn from
+this route.
 
 Request pins
 ============
@@ -604,7 +605,7 @@ Not run or not checked
 Pictures
 ========
 
-``atu_layout_large.png`` shows the layout of commit 09c653d with the cells
+``atu_layout_large.png`` shows the layout of commit 1d4efce with the cells
 coloured by unit and labelled where each unit is densest: request, tag and
 queue in green, lanes 0 to 3 in yellow, cyan, magenta and red, the response in
 dark green, the L2 fill and write-back in purple, and the AXI slave, TAP, MBIST
