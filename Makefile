@@ -51,7 +51,7 @@ endef
 FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl
 SCAN_INPUTS := $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl \
-  flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
+  flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/timing.tcl
 GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl flow/congestion_map.py
 CTS_INPUTS := $(RESULTS_DIR)/3_place.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/cts.tcl \
   flow/timing.tcl flow/hold_classes.tcl

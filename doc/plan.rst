@@ -770,6 +770,77 @@ The congestion map of each global route counts the M6 wires level with each
 column. A trial route counted fewer than the estimate, since some wires pass
 north or south of the stacks.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a late functional fix can be made in
+metal alone, by rewiring gates that already stand in the base layers. They
+serve no function of the design. Each island holds one row of 13 cells, 5.35 µm
+wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+     - any small function, and polarity
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - two-level and-or logic, a changed condition
+   * - XOR2x1
+     - 1
+     - a compare or a parity bit
+   * - AO22x1
+     - 1
+     - with one of the inverters on the select, a 2-to-1 multiplexer, which
+       ASAP7 lacks as a cell
+   * - BUFx2
+     - 1
+     - a long ECO net, or a repeater
+   * - DFFHQNx1
+     - 1
+     - a new register of clk
+   * - TIELOx1
+     - 1
+     - holds every spare input of the island low
+
+A typical fix changes a condition or a constant in one or two registers and
+needs 3 to 10 gates, so each island holds one such fix and a nearby island
+a second. The logic that fixes most often touch lies in every region: the
+lanes, the request stage and queue in the west band, the response in the east
+band, and the TAP, AXI and MBIST registers in the south strip. The islands
+are therefore spread evenly over the standard-cell area rather than grouped.
+
+The pitch follows from the cost of an ECO net. A spare of size x1 loads about
+6.4 ps/fF at the slow corner, and a routed wire adds about 0.17 fF/µm, so each
+micrometer of ECO net costs about 1.1 ps. At a pitch of about 20 µm no cell is
+more than about 10 µm from an island along either axis, so an ECO net runs at
+most about 20 µm and costs at most about 20 ps. That is small against the
+setup margin of most paths, though not against the tightest lane paths, which
+a metal fix should avoid.
+
+The placement adds the islands after global placement, before legalization,
+along seven lines 18.0 µm apart between bands of 6 µm left free at the core
+edges for the port cells. Along each line, every stretch free of the macros
+and their keep-outs takes islands about 20 µm apart, so that each lane strip
+and band has its own. This gives 45 islands: 10 in each of the north and
+south strips, and five each in the west band, in lane strips 0 to 2, and in
+the strip of lane 3 with the east band. The 585 spare cells are 1.0% of the
+instances and take 65 µm² (0.23% of the core).
+
+The islands are placed first and fixed, and legalization moves the logic
+around them. Every spare input is tied to its island's tie cell and every
+output is left open. The gates, the tie cells and the tie nets are marked
+dont_touch, so that repair leaves them alone. The flops are clocked by clk
+and are not marked, so that the clock tree builder takes them as sinks, and
+they stay out of the scan chains, which are stitched before the islands are
+added. The scan, floorplan and utilization checks count the spares apart from
+the functional cells.
+
 Power grid
 ==========
 

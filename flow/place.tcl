@@ -21,6 +21,9 @@ repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
+# Add the spare-cell islands for metal-only fixes, outside the scan chains
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # Legalize
 detailed_placement
 optimize_mirroring

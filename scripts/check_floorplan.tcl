@@ -110,9 +110,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cells for metal-only fixes carry no function: the islands that the placement adds
+# are named spare_NN_KIND, and every count below gives them apart
+proc is_spare {inst} {
+  return [regexp {^spare_[0-9]+_[a-z0-9]+_[0-9]+$} [$inst getName]]
+}
+
 # Check the utilization
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -122,6 +130,11 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    regexp {^spare_([0-9]+)_} [$inst getName] -> island
+    set spare_island($island) 1
   } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -129,11 +142,16 @@ foreach inst [$block getInsts] {
 lassign $core core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set functional_count [expr {[llength [$block getInsts]] - $spare_count}]
 pass_or_fail [expr {$unplaced == 0}] placement "$unplaced unplaced instances"
+detail [format "spare cells: %d in %d islands, %.0f um2 (%.2f%% of the core), %.2f%% of the %d other instances; not counted as cells below" \
+  $spare_count [array size spare_island] $spare_area [expr {100.0 * $spare_area / $core_area}] \
+  [expr {100.0 * $spare_count / max(1, $functional_count)}] $functional_count]
 pass_or_fail [expr {$utilization >= $target_utilization - $utilization_below && \
     $utilization <= $target_utilization + $utilization_tolerance}] utilization \
-  [format "%.1f%% of a %.0f um2 core (cells and taps %.0f um2, macros %.0f um2), target %.0f%% -%.0f/+%.0f before the clock trees" \
-    $utilization $core_area $cell_area $macro_area $target_utilization $utilization_below $utilization_tolerance]
+  [format "%.1f%% of a %.0f um2 core (cells and taps %.0f um2, macros %.0f um2; %.1f%% with the spare cells), target %.0f%% -%.0f/+%.0f before the clock trees" \
+    $utilization $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}] \
+    $target_utilization $utilization_below $utilization_tolerance]
 
 # Find the macros by master, and the banks by the number in their name
 set banks {}
@@ -344,16 +362,21 @@ proc is_latch {inst} {
 # Collect the registers by clock
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[is_spare $inst]} {
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+      lappend spare_flops [$inst getName]
+    }
+  } elseif {[string match SDF* $master]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* $master]} {
     set root [clock_root [[$inst findITerm CLK] getNet]]
     dict lappend plain_by_clock $root [$inst getName]
   }
 }
-detail "[llength $scan_flops] scan flops"
+detail "[llength $scan_flops] scan flops, [llength $spare_flops] spare flops (outside the chains, not counted below)"
 set unscanned {}
 if {[info exists plain_by_clock]} {
   dict for {root names} $plain_by_clock {

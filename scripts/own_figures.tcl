@@ -172,17 +172,26 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 }
 
 # Sort the instances
+# Spare cells for metal-only fixes (spare_NN_KIND) carry no function, so they are counted
+# apart from the cells and left out of the shares below.
 set physical_count 0
 set logic_count 0
 set slvt_count 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^spare_[0-9]+_[a-z0-9]+_[0-9]+$} [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
@@ -221,6 +230,10 @@ set utilization_pct [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $cor
 figure [expr {abs($utilization_pct - $utilization_target_pct) <= $utilization_tolerance_pct}] utilization \
   [format "%.2f%% of a %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), target %.0f%% +/- %.1f" \
     $utilization_pct $core_area $cell_area $tap_area $macro_area $utilization_target_pct $utilization_tolerance_pct]
+info_line spare-cells [format "%d spare cells, %.0f um2 (%.2f%% of the core, %.2f%% with the cells above), %.2f%% of the %d other instances" \
+  $spare_count $spare_area [expr {100.0 * $spare_area / $core_area}] \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area + $spare_area) / $core_area}] \
+  [expr {100.0 * $spare_count / max(1, $logic_count)}] $logic_count]
 
 # Map plain instance names to the layout's
 foreach inst [$block getInsts] {
