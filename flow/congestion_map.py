@@ -129,19 +129,24 @@ def main():
     ratio = [[0.0] * tile_columns for _ in range(tile_rows)]
     for layer, (pitch, free, _) in LAYERS.items():
         capacity = TILE * TILE * size / pitch * free
+        layer_ratios = []
         for tile_row in range(tile_rows):
             for tile_column in range(tile_columns):
                 used = sum(demand[layer][row][column]
                            for row in range(tile_row * TILE, min(rows, (tile_row + 1) * TILE))
                            for column in range(tile_column * TILE, min(columns, (tile_column + 1) * TILE)))
                 ratio[tile_row][tile_column] = max(ratio[tile_row][tile_column], used / capacity)
+                layer_ratios.append(used / capacity)
+        print(f"congestion map: {layer} peak {100 * max(layer_ratios):.0f}%, mean {100 * sum(layer_ratios) / len(layer_ratios):.0f}%, "
+              f"{sum(value > 1.0 for value in layer_ratios)} tiles over 100%")
     rows, columns = tile_rows, tile_columns
     fullest = max(max(line) for line in ratio)
     over = sum(value > 1.0 for line in ratio for value in line)
     above_90 = sum(value > 0.9 for line in ratio for value in line)
     print(f"congestion map: fullest tile {100 * fullest:.0f}%, {above_90} tiles above 90%, {over} above 100%")
 
-    # Draw rows from the north edge down, black through blue, green and yellow to red, white when over
+    # Draw rows from the north edge down, black through blue (40%), green (60%) and yellow (80%)
+    # to red (100%), white when over
     scale = max(1, width // columns)
     image = []
     for row in reversed(range(rows)):
