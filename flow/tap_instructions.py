@@ -6,6 +6,36 @@ import sys
 # Data registers longer than the one-bit bypass register, by instruction
 REGISTER_LENGTH = {"IDCODE": "IDCODE_BITS", "MBIST_STATUS": "STATUS_BITS"}
 
+# IDCODE fields as IEEE 1149.1 lays them out, high bit first
+IDCODE_FIELDS = [("version", 31, 28), ("part_number", 27, 12), ("manufacturer", 11, 1)]
+
+
+def idcode_value(text, source_name):
+    """Return the 32-bit IDCODE constant, written as one sized literal or a concatenation of them."""
+    declared = re.search(r"localparam\s+logic\s*\[31:0\]\s+IDCODE\s*=\s*([^;]+);", text)
+    if not declared:
+        sys.exit(f"tap instructions: no 32-bit IDCODE localparam in {source_name}")
+    expression = declared.group(1).strip()
+    if expression.startswith("{") and expression.endswith("}"):
+        parts = expression[1:-1].split(",")
+    else:
+        parts = [expression]
+    value = 0
+    width = 0
+    for part in parts:
+        literal = re.fullmatch(r"(\d+)'([bdh])([0-9a-fA-F_]+)", part.strip())
+        if not literal:
+            sys.exit(f"tap instructions: cannot read {part.strip()} of the IDCODE in {source_name}")
+        bits = int(literal.group(1))
+        number = int(literal.group(3).replace("_", ""), {"b": 2, "d": 10, "h": 16}[literal.group(2)])
+        if number >= 2 ** bits:
+            sys.exit(f"tap instructions: {part.strip()} does not fit its width in {source_name}")
+        value = (value << bits) | number
+        width += bits
+    if width != 32 or value & 1 != 1:
+        sys.exit(f"tap instructions: IDCODE of {width} bits ending in {value & 1} in {source_name}, expected 32 ending in 1")
+    return value
+
 
 def main():
     source_name, output_name = sys.argv[1:3]
@@ -26,6 +56,10 @@ def main():
     if width is None or not codes:
         sys.exit(f"tap instructions: no instruction codes in {source_name}")
     print(f"tap instructions: {len(codes)} codes read, instruction register of {width} bits")
+    idcode = idcode_value(text, source_name)
+    fields = [(name, high, low, (idcode >> low) & (2 ** (high - low + 1) - 1)) for name, high, low in IDCODE_FIELDS]
+    print(f"tap instructions: IDCODE 0x{idcode:08X}, "
+          + ", ".join(f"{name.replace('_', ' ')} 0x{value:X}" for name, high, low, value in fields))
 
     # Write every code, the free ones as BYPASS
     with open(output_name, "w") as output:
@@ -36,6 +70,12 @@ def main():
             name = codes.get(value, "BYPASS")
             length = lengths[REGISTER_LENGTH[name]] if name in REGISTER_LENGTH else 1
             output.write(f"{value:0{width}b}\t{name}\t{length}\n")
+
+        # Write the IDCODE and its fields
+        output.write("\nfield\tbits\tvalue\n")
+        output.write(f"idcode\t31:0\t0x{idcode:08X}\n")
+        for name, high, low, value in fields:
+            output.write(f"{name}\t{high}:{low}\t0x{value:X}\n")
 
 
 if __name__ == "__main__":

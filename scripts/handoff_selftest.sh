@@ -8,6 +8,7 @@ views=$1
 work=$2
 flat_from=$3
 technology=$4
+sources=${5:-$root}
 python_exe=${PYTHON_EXE:-python3}
 
 say() {
@@ -104,12 +105,29 @@ cmp -s "$views/atu_scan_chains.tsv" "$work/swapped_chains.tsv" && fail "position
 expect_failure chains-swapped "chain 3 position 100: chain file" \
   python3 "$root/scripts/handoff_chains.py" "$views/atu.v" "$work/swapped_chains.tsv"
 
+# Hold a damaged TAP list to the RTL, specification and benches
+tap_check() {
+  python3 "$root/scripts/handoff_tap.py" "$1" "$sources/rtl/atu_tap.sv" "$sources/doc/interface.rst" \
+    "$sources"/tb/*.sv "$sources"/sim/*/*.sv
+}
+
 # Give MBIST_START the free code 110
 awk -F'\t' -v OFS='\t' '$2 == "MBIST_START" { $2 = "BYPASS"; print; next } $1 == "110" { $2 = "MBIST_START"; print; next } { print }' \
   "$views/atu_tap_instructions.tsv" > "$work/wrong_code.tsv"
 cmp -s "$views/atu_tap_instructions.tsv" "$work/wrong_code.tsv" && fail "MBIST_START not found in the TAP list"
-expect_failure tap-code "RTL: code 110 decodes to BYPASS" \
-  python3 "$root/scripts/handoff_tap.py" "$work/wrong_code.tsv" "$root/rtl/atu_tap.sv" "$root/doc/interface.rst" \
-  "$root"/tb/*.sv "$root"/sim/*/*.sv
+expect_failure tap-code "RTL: code 110 decodes to BYPASS" tap_check "$work/wrong_code.tsv"
+
+# Step the IDCODE version, with its field row, to the next value
+idcode=$(awk -F'\t' '$1 == "idcode" { print $3 }' "$views/atu_tap_instructions.tsv")
+[ -n "$idcode" ] || fail "no IDCODE in the TAP list"
+stepped=$(printf '0x%08X' $(( (idcode + 0x10000000) & 0xFFFFFFFF )))
+awk -F'\t' -v OFS='\t' -v idcode="$stepped" -v version="$(printf '0x%X' $(( stepped >> 28 )))" '
+  $1 == "idcode" { $3 = idcode } $1 == "version" { $3 = version } { print }' \
+  "$views/atu_tap_instructions.tsv" > "$work/wrong_idcode.tsv"
+expect_failure tap-idcode "RTL: IDCODE 0x[0-9A-F]{8}, list has $stepped" tap_check "$work/wrong_idcode.tsv"
+
+# Drop the IDCODE table
+awk -F'\t' '$1 == "field" { exit } { print }' "$views/atu_tap_instructions.tsv" > "$work/no_idcode.tsv"
+expect_failure tap-no-idcode "no IDCODE idcode" tap_check "$work/no_idcode.tsv"
 
 say "every damaged view failed its check"

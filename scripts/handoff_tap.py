@@ -7,6 +7,9 @@ import sys
 
 from handoff_report import Report
 
+# IDCODE fields as IEEE 1149.1 lays them out
+IDCODE_FIELDS = {"idcode": (31, 0), "version": (31, 28), "part_number": (27, 12), "manufacturer": (11, 1)}
+
 report = Report("handoff tap")
 failures = report.failures
 fail = report.fail
@@ -15,22 +18,38 @@ read_text = report.read_text
 
 
 def read_list(path):
-    """Return {code: (instruction, bits)} and the instruction register width."""
+    """Return {code: (instruction, bits)}, the instruction register width and {field: (bits, value)} of the IDCODE."""
     entries = {}
+    fields = {}
     width = None
+    table = None
     for line in read_text(path).splitlines():
-        if line.startswith("#") or line.startswith("code\t") or not line.strip():
+        if line.startswith("#") or not line.strip():
             continue
-        fields = line.split("\t")
-        if len(fields) != 3 or not re.fullmatch(r"[01]+", fields[0]) or not fields[2].isdigit():
+        if line == "code\tinstruction\tdata_register_bits":
+            table = entries
+            continue
+        if line == "field\tbits\tvalue":
+            table = fields
+            continue
+        columns = line.split("\t")
+        if table is entries and len(columns) == 3 and re.fullmatch(r"[01]+", columns[0]) and columns[2].isdigit():
+            if width is not None and len(columns[0]) != width:
+                stop(f"codes of different widths in {path}")
+            width = len(columns[0])
+            entries[columns[0]] = (columns[1], int(columns[2]))
+        elif table is fields and len(columns) == 3 and re.fullmatch(r"\d+:\d+", columns[1]) \
+                and re.fullmatch(r"0x[0-9A-Fa-f]+", columns[2]):
+            high, low = (int(bit) for bit in columns[1].split(":"))
+            fields[columns[0]] = ((high, low), int(columns[2], 16))
+        else:
             stop(f"unparsed line in {path}: {line}")
-        if width is not None and len(fields[0]) != width:
-            stop(f"codes of different widths in {path}")
-        width = len(fields[0])
-        entries[fields[0]] = (fields[1], int(fields[2]))
     if not entries:
         stop(f"no instructions in {path}")
-    return entries, width
+    missing = [name for name in IDCODE_FIELDS if name not in fields]
+    if missing:
+        stop(f"no IDCODE {', '.join(missing)} in {path}")
+    return entries, width, fields
 
 
 def evaluate(expression, constants):
@@ -126,6 +145,62 @@ def bench_uses(paths, names):
     return named, selections
 
 
+def bit_field(value, high, low):
+    return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def literal_bits(expression):
+    """Return the bits of a sized literal or a concatenation of them as a string, high bit first, or None."""
+    parts = expression.strip()
+    if parts.startswith("{") and parts.endswith("}"):
+        parts = parts[1:-1]
+    bits = ""
+    for part in parts.split(","):
+        literal = re.fullmatch(r"\s*(\d+)'([bdh])([0-9a-fA-F_]+)\s*", part)
+        if not literal:
+            return None
+        number = int(literal.group(3).replace("_", ""), {"b": 2, "d": 10, "h": 16}[literal.group(2)])
+        size = int(literal.group(1))
+        if number >= 1 << size:
+            return None
+        bits += format(number, f"0{size}b")
+    return bits
+
+
+def rtl_idcode(path):
+    """Return the IDCODE constant of the TAP."""
+    declared = re.search(r"localparam\s+logic\s*\[31:0\]\s*IDCODE\s*=\s*([^;]+);", read_text(path))
+    if not declared:
+        stop(f"no 32-bit IDCODE localparam in {path}")
+    bits = literal_bits(declared.group(1))
+    if bits is None or len(bits) != 32:
+        stop(f"cannot read the IDCODE {declared.group(1).strip()} in {path}")
+    return int(bits, 2)
+
+
+def bench_idcodes(paths):
+    """Return the bench's 32-bit IDCODE constants and the field comparisons that guard an IDCODE fields error."""
+    constants = []
+    comparisons = []
+    for path in paths:
+        lines = read_text(path).splitlines()
+        for number, line in enumerate(lines):
+            place = f"{os.path.basename(path)}:{number + 1}"
+            declared = re.search(r"localparam\s+logic\s*\[31:0\]\s*(IDCODE\w*)\s*=\s*([^;]+);", line)
+            if declared:
+                bits = literal_bits(declared.group(2))
+                if bits is None or len(bits) != 32:
+                    stop(f"cannot read {declared.group(1)} = {declared.group(2).strip()} at {place}")
+                constants.append((place, declared.group(1), int(bits, 2)))
+            if number + 1 < len(lines) and "IDCODE fields" in lines[number + 1]:
+                for high, low, size, base, digits in re.findall(
+                        r"\w+\[(\d+)(?::(\d+))?\]\s*!==\s*(\d+)'([bh])([0-9a-fA-F_]+)", line):
+                    low = low or high
+                    value = int(digits.replace("_", ""), {"b": 2, "h": 16}[base])
+                    comparisons.append((place, int(high), int(low), value))
+    return constants, comparisons
+
+
 def spec_table(path):
     """Return {code: (instruction, bits)} from the instruction table of the interface specification."""
     text = read_text(path)
@@ -144,8 +219,19 @@ def spec_table(path):
 def main():
     list_file, rtl_file, spec_file = sys.argv[1:4]
     bench_files = sys.argv[4:]
-    entries, width = read_list(list_file)
-    print(f"handoff tap: {len(entries)} codes of {width} bits in {list_file}")
+    entries, width, fields = read_list(list_file)
+    idcode = fields["idcode"][1]
+    print(f"handoff tap: {len(entries)} codes of {width} bits and IDCODE 0x{idcode:08X} in {list_file}")
+
+    # Hold the IDCODE fields of the list to its value
+    for name, (bits, value) in sorted(fields.items()):
+        high, low = bits
+        if name in IDCODE_FIELDS and bits != IDCODE_FIELDS[name]:
+            fail(f"list: IDCODE {name} at bits {high}:{low}, expected {IDCODE_FIELDS[name][0]}:{IDCODE_FIELDS[name][1]}")
+        elif bit_field(idcode, high, low) != value:
+            fail(f"list: IDCODE {name} 0x{value:X} differs from bits {high}:{low} of 0x{idcode:08X}")
+    if idcode & 1 != 1:
+        fail(f"list: IDCODE 0x{idcode:08X} must end in 1")
 
     # Hold the list to the RTL's decode
     rtl_width, codes, lengths = rtl_decode(rtl_file)
@@ -158,10 +244,14 @@ def main():
             fail(f"RTL: code {code} decodes to {expected} with {expected_bits} bits, list has {name} with {bits}")
     if entries.get("1" * width, ("",))[0] != "BYPASS":
         fail(f"list: code {'1' * width} must be BYPASS")
+    rtl_value = rtl_idcode(rtl_file)
+    if rtl_value != idcode:
+        fail(f"RTL: IDCODE 0x{rtl_value:08X}, list has 0x{idcode:08X}")
     rtl_failures = [text for text in failures if text.startswith("RTL") or text.startswith("list")]
     if not rtl_failures:
         print(f"PASS RTL: {len(codes)} decoded instructions, the rest BYPASS, data registers "
-              + ", ".join(f"{name} {bits}" for name, bits in sorted(lengths.items())))
+              + ", ".join(f"{name} {bits}" for name, bits in sorted(lengths.items()))
+              + f", IDCODE 0x{idcode:08X} (version 0x{fields['version'][1]:X})")
 
     # Hold the list to the bench's codes and shift lengths
     by_name = {}
@@ -195,6 +285,22 @@ def main():
     if len(failures) == count:
         print(f"PASS bench: {sum(len(uses) for uses in named.values())} instruction constants and "
               f"{len(selections)} instruction loads agree with the list")
+
+    # Hold the list's IDCODE to the values and fields that the bench expects
+    count = len(failures)
+    constants, comparisons = bench_idcodes(bench_files)
+    if not constants:
+        fail("bench: no 32-bit IDCODE constant in the bench files")
+    for place, name, value in constants:
+        if value != idcode:
+            fail(f"bench {place}: {name} is 0x{value:08X}, the list gives 0x{idcode:08X}")
+    for place, high, low, value in comparisons:
+        expected = bit_field(idcode, high, low)
+        if value != expected:
+            fail(f"bench {place}: expects 0x{value:X} at IDCODE bits {high}:{low}, the list gives 0x{expected:X}")
+    if len(failures) == count:
+        print(f"PASS bench: {len(constants)} IDCODE constants and {len(comparisons)} field checks "
+              f"agree with 0x{idcode:08X}")
 
     # Hold the list to the specification's table
     count = len(failures)

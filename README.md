@@ -88,7 +88,7 @@ figure above, and runs/release_signoff.rst records it.
 | `atu.v` | scan-inserted netlist |
 | `atu_func.sdc`, `atu_shift.sdc`, `atu_mbist.sdc` | constraints of the three modes |
 | `atu_scan_chains.tsv` | the 16 chains in shift order |
-| `atu_tap_instructions.tsv` | TAP instruction codes and data register lengths |
+| `atu_tap_instructions.tsv` | TAP instruction codes, data register lengths and the IDCODE with its fields |
 | `atu_clock_insertion.txt` | clock insertion delays at SS and FF |
 
 `make handoff` checks these views before it ends: the LEF against the GDS, both timing models
