@@ -88,13 +88,14 @@ scan-capture-final-selftest:
 # The proof's cell models have no tap, fill or decap cells, so it reads a copy without those
 # unconnected instances.
 MBIST_NETLIST := $(CHECK_DIR)/6_final_logic.v
+MBIST_WORK ?= build/mbist_proof/final
 
 mbist-final:
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(FINAL_NETLIST) || { echo "mbist-final: $(FINAL_NETLIST) not found"; exit 1; }
 	grep -Ev '^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$' $(FINAL_NETLIST) > $(MBIST_NETLIST)
 	@echo "mbist-final: $$(grep -cE '^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$' $(FINAL_NETLIST)) unconnected tap, fill and decap instances left out"
-	scripts/mbist_proof.sh --netlist $(MBIST_NETLIST) --work build/mbist_proof/final
+	scripts/mbist_proof.sh --netlist $(MBIST_NETLIST) $(SOURCE_OPTION) --work $(MBIST_WORK)
 
 # Timing report of the final layout: worst paths, clock arrivals, known risks and request pins
 # The seven sessions run side by side with one thread each, since reading the layout and the
@@ -112,8 +113,10 @@ TIMING_REPORT_ENV = TIMING_REPORT_DIR=$(TIMING_REPORT_DIR) TIMING_REPORT_DEF=$(F
   TIMING_REPORT_SIGNOFF=$(SIGNOFF_REPORT) TIMING_REPORT_CONGESTION=$(TIMING_REPORT_DIR)/congestion.txt
 
 # The congestion map needs the flow's global route; on a saved build folder that make must
-# not touch, add -o groute.
-timing-report: groute
+# not touch, add -o groute, or leave GROUTE_TARGET empty where the guides come from another build.
+GROUTE_TARGET ?= groute
+
+timing-report: $(GROUTE_TARGET)
 	@rm -rf $(TIMING_REPORT_DIR) && mkdir -p $(TIMING_REPORT_DIR)
 	@$(MAKE) --no-print-directory -j$(TIMING_REPORT_JOBS) $(addprefix timing-report-,$(TIMING_REPORT_SESSIONS)) \
 	  timing-report-congestion
@@ -194,7 +197,8 @@ CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftes
 HANDOFF_VIEWS ?= $(RESULTS_DIR)/handoff
 HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
-HANDOFF_BENCH := $(wildcard tb/*.sv sim/*/*.sv)
+HANDOFF_SOURCES := $(if $(SOURCE_DIR),$(SOURCE_DIR)/)
+HANDOFF_BENCH := $(wildcard $(HANDOFF_SOURCES)tb/*.sv $(HANDOFF_SOURCES)sim/*/*.sv)
 HANDOFF_CHECKS := handoff-check-pins handoff-check-chains handoff-check-tap handoff-check-timing
 
 handoff-check-pins:
@@ -209,8 +213,8 @@ handoff-check-chains:
 
 handoff-check-tap:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	python3 scripts/handoff_tap.py $(HANDOFF_VIEWS)/atu_tap_instructions.tsv rtl/atu_tap.sv doc/interface.rst \
-	  $(HANDOFF_BENCH) 2>&1 | tee $(HANDOFF_CHECK_DIR)/tap.log; exit $${PIPESTATUS[0]}
+	python3 scripts/handoff_tap.py $(HANDOFF_VIEWS)/atu_tap_instructions.tsv $(HANDOFF_SOURCES)rtl/atu_tap.sv \
+	  $(HANDOFF_SOURCES)doc/interface.rst $(HANDOFF_BENCH) 2>&1 | tee $(HANDOFF_CHECK_DIR)/tap.log; exit $${PIPESTATUS[0]}
 
 handoff-check-timing:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -231,7 +235,7 @@ handoff-check:
 # block's timing from the last handoff-check of the same views
 handoff-check-selftest:
 	scripts/handoff_selftest.sh $(HANDOFF_VIEWS) $(HANDOFF_CHECK_DIR)/selftest $(HANDOFF_CHECK_DIR)/timing \
-	  $(HANDOFF_LAYER_MAP)
+	  $(HANDOFF_LAYER_MAP) $(SOURCE_DIR)
 
 .PHONY: handoff-check handoff-check-selftest $(HANDOFF_CHECKS)
 

@@ -4,6 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source_dir=$root
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 netlist=""
 sources=""
@@ -15,9 +16,10 @@ while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --sources) sources=$2; shift 2 ;;
+    --source-dir) source_dir=$2; shift 2 ;;
     --cases) cases=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
-    *) echo "usage: $0 [--netlist FILE] [--sources FILE.f] [--cases FILE] [--work DIR]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--sources FILE.f] [--source-dir DIR] [--cases FILE] [--work DIR]" >&2; exit 2 ;;
   esac
 done
 
@@ -58,24 +60,24 @@ elif [ -n "$sources" ]; then
   printf '%s\n' "-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$design_list"
   say "sources from $sources"
 else
-  [ -f "$root/rtl/atu.sv" ] || fail "rtl/atu.sv not found"
+  [ -f "$source_dir/rtl/atu.sv" ] || fail "$source_dir/rtl/atu.sv not found"
   {
-    echo "$root/rtl/atu_pkg.sv"
-    ls "$root"/rtl/*.sv | grep -v '/atu_pkg\.sv$'
+    echo "$source_dir/rtl/atu_pkg.sv"
+    ls "$source_dir"/rtl/*.sv | grep -v '/atu_pkg\.sv$'
     echo "-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   } > "$design_list"
-  say "RTL of $root/rtl"
+  say "RTL of $source_dir/rtl"
 fi
 
 file_list=$work/files.f
 {
   cat "$design_list"
-  echo "$root/sim/macros/fakeram_256x64.sv"
-  echo "$root/sim/macros/fakeram7_64x28.sv"
-  echo "$root/sim/macros/fakeregfile_32x46.sv"
-  echo "$root/sim/macros/atu_macro_array.sv"
-  echo "$root/sim/common/atu_harness.sv"
-  echo "$root/sim/mbist/tb_mbist_proof.sv"
+  echo "$source_dir/sim/macros/fakeram_256x64.sv"
+  echo "$source_dir/sim/macros/fakeram7_64x28.sv"
+  echo "$source_dir/sim/macros/fakeregfile_32x46.sv"
+  echo "$source_dir/sim/macros/atu_macro_array.sv"
+  echo "$source_dir/sim/common/atu_harness.sv"
+  echo "$source_dir/sim/mbist/tb_mbist_proof.sv"
 } > "$file_list"
 
 # Place one stuck bit in each macro, rows spread over its depth. A case

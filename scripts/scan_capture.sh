@@ -4,6 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+sources=$root
 netlist="$root/build/atu/6_final.v"
 prescan="$root/build/atu/1_synth.v"
 chains="$root/build/atu/3_scan_chains.tsv"
@@ -20,10 +21,12 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --prescan) prescan=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
+    --source-dir) sources=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --selftest) selftest=1; shift ;;
-    *) echo "usage: $0 [--netlist FILE] [--prescan FILE] [--chains FILE.tsv] [--work DIR] [--seed N] [--selftest]" >&2
+    *) echo "usage: $0 [--netlist FILE] [--prescan FILE] [--chains FILE.tsv] [--source-dir DIR] [--work DIR] [--seed N]" \
+         "[--selftest]" >&2
        exit 2 ;;
   esac
 done
@@ -185,8 +188,8 @@ run() {
   rm -f "$dir/sim.log"
   prepare "$definition" "$reference" "$dir" | sed 's/^/  /'
   [ "${PIPESTATUS[0]}" = 0 ] || { say "$name: chain definition rejected"; return 1; }
-  write_file_list "$dir" "$work/netlist.v" "$reference" -- "$root/sim/scan/prescan_register.sv" \
-    "$root/sim/common/atu_harness.sv" "$root/sim/scan/tb_scan_capture.sv" > "$dir/files.f"
+  write_file_list "$dir" "$work/netlist.v" "$reference" -- "$sources/sim/scan/prescan_register.sv" \
+    "$sources/sim/common/atu_harness.sv" "$sources/sim/scan/tb_scan_capture.sv" > "$dir/files.f"
   simulate "$name" "$start" +min_bits="$min_bits"
 }
 

@@ -15,7 +15,7 @@ fail() {
 require_macro_models() {
   local model
   for model in $macro_models atu_macro_array; do
-    [ -f "$root/sim/macros/$model.sv" ] || fail "macro model $model not found"
+    [ -f "$sources/sim/macros/$model.sv" ] || fail "macro model $model not found"
   done
 }
 
@@ -33,7 +33,7 @@ write_file_list() {
   local model
   shift
   echo "+incdir+$dir"
-  echo "+incdir+$root/sim/scan"
+  echo "+incdir+$sources/sim/scan"
   while [ "$1" != -- ]; do
     echo "$1"
     shift
@@ -41,7 +41,7 @@ write_file_list() {
   shift
   echo "-v $work/cells.v"
   for model in $macro_models atu_macro_array; do
-    echo "$root/sim/macros/$model.sv"
+    echo "$sources/sim/macros/$model.sv"
   done
   printf '%s\n' "$@"
 }

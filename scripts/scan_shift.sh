@@ -4,6 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+sources=$root
 netlist="$root/build/atu/3_place.v"
 chains="$root/build/atu/3_scan_chains.tsv"
 work="$root/build/scan"
@@ -16,10 +17,12 @@ while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
+    --source-dir) sources=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --selftest) selftest=1; shift ;;
-    *) echo "usage: $0 [--netlist FILE] [--chains FILE.tsv] [--work DIR] [--seed N] [--selftest]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--chains FILE.tsv] [--source-dir DIR] [--work DIR] [--seed N] [--selftest]" >&2
+       exit 2 ;;
   esac
 done
 
@@ -122,7 +125,7 @@ run() {
   prepare "$definition" "$dir" || { say "$name: chain definition rejected"; return 1; }
   awk '{ flops += $2; lockups += $3; printf "  chain %2d: %d flops, %d lockup\n", $1, $2, $3 }
     END { printf "  %d flops, %d lockup latches\n", flops, lockups }' "$dir/chains.txt"
-  write_file_list "$dir" "$work/netlist.v" -- "$root/sim/common/atu_harness.sv" "$root/sim/scan/tb_scan_shift.sv" \
+  write_file_list "$dir" "$work/netlist.v" -- "$sources/sim/common/atu_harness.sv" "$sources/sim/scan/tb_scan_shift.sv" \
     > "$dir/files.f"
   simulate "$name" "$start" +chains="$dir/chains.txt"
 }

@@ -1,42 +1,50 @@
 # Simulation checks of the RTL and the netlists
 
+# Folder that holds the rtl/ and sim/ sources of the checks, the checkout when empty
+SOURCE_DIR ?=
+SOURCE_OPTION = $(if $(SOURCE_DIR),--source-dir $(SOURCE_DIR))
+
 XCHECK_NETLIST ?= $(CURDIR)/build/atu/1_synth.v
+XCHECK_WORK ?= build/xcheck
 
 # Check for unknown control outputs after reset, on the RTL and on the synthesized netlist
 xcheck-rtl:
-	scripts/xcheck.sh --work build/xcheck/rtl
+	scripts/xcheck.sh $(SOURCE_OPTION) --work $(XCHECK_WORK)/rtl
 
 xcheck-synth:
-	scripts/xcheck.sh --netlist $(XCHECK_NETLIST) --work build/xcheck/synth
+	scripts/xcheck.sh --netlist $(XCHECK_NETLIST) $(SOURCE_OPTION) --work $(XCHECK_WORK)/synth
 
 xcheck: xcheck-rtl xcheck-synth
 
 # Show that the check fails without either reset
 xcheck-selftest:
-	scripts/xcheck.sh --selftest --work build/xcheck/selftest
+	scripts/xcheck.sh --selftest $(SOURCE_OPTION) --work $(XCHECK_WORK)/selftest
 
 # Shift through every scan chain of the stitched netlist, against the chain definition of the flow
 SCAN_NETLIST ?= $(CURDIR)/build/atu/3_place.v
 SCAN_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
+SCAN_WORK ?= build/scan
 
 scan-shift:
-	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/check
+	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(SOURCE_OPTION) --work $(SCAN_WORK)/check
 
 # Show that the shift fails against a definition with one flop taken out
 scan-shift-selftest:
-	scripts/scan_shift.sh --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan/selftest
+	scripts/scan_shift.sh --selftest --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(SOURCE_OPTION) \
+	  --work $(SCAN_WORK)/selftest
 
 # Capture one edge per pattern through every chain of the final netlist, against the pre-scan netlist's next state
 CAPTURE_NETLIST ?= $(CURDIR)/build/atu/6_final.v
 CAPTURE_PRESCAN ?= $(CURDIR)/build/atu/1_synth.v
 CAPTURE_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
-CAPTURE_INPUTS = --netlist $(CAPTURE_NETLIST) --prescan $(CAPTURE_PRESCAN) --chains $(CAPTURE_CHAINS)
+CAPTURE_INPUTS = --netlist $(CAPTURE_NETLIST) --prescan $(CAPTURE_PRESCAN) --chains $(CAPTURE_CHAINS) $(SOURCE_OPTION)
+CAPTURE_WORK ?= build/scan_capture
 
 scan-capture:
-	scripts/scan_capture.sh $(CAPTURE_INPUTS) --work build/scan_capture/check
+	scripts/scan_capture.sh $(CAPTURE_INPUTS) --work $(CAPTURE_WORK)/check
 
 # Show that the capture fails against a pre-scan netlist with one gate changed and a definition with two flops swapped
 scan-capture-selftest:
-	scripts/scan_capture.sh --selftest $(CAPTURE_INPUTS) --work build/scan_capture/selftest
+	scripts/scan_capture.sh --selftest $(CAPTURE_INPUTS) --work $(CAPTURE_WORK)/selftest
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-shift scan-shift-selftest scan-capture scan-capture-selftest

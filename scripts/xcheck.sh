@@ -4,6 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+sources=$root
 netlist=""
 work="$root/build/xcheck"
 seed=1
@@ -14,11 +15,13 @@ plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
+    --source-dir) sources=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --selftest) selftest=1; shift ;;
     +*) plusargs+=("$1"); shift ;;
-    *) echo "usage: $0 [--netlist FILE] [--work DIR] [--seed N] [--selftest] [+PLUSARG ...]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--source-dir DIR] [--work DIR] [--seed N] [--selftest] [+PLUSARG ...]" >&2
+       exit 2 ;;
   esac
 done
 
@@ -43,24 +46,24 @@ if [ -n "$netlist" ]; then
   printf '%s\n' "$netlist" "-v $work/cells.v" > "$file_list"
   design="netlist $netlist"
 else
-  [ -f "$root/rtl/atu.sv" ] || fail "rtl/atu.sv not found"
+  [ -f "$sources/rtl/atu.sv" ] || fail "$sources/rtl/atu.sv not found"
   platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
   clock_gate_model=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   [ -f "$clock_gate_model" ] || fail "clock gate model $clock_gate_model not found"
   {
-    echo "$root/rtl/atu_pkg.sv"
-    ls "$root"/rtl/*.sv | grep -v '/atu_pkg\.sv$'
+    echo "$sources/rtl/atu_pkg.sv"
+    ls "$sources"/rtl/*.sv | grep -v '/atu_pkg\.sv$'
     echo "-v $clock_gate_model"
   } > "$file_list"
-  design="RTL of $root/rtl"
+  design="RTL of $sources/rtl"
 fi
 for model in fakeram_256x64 fakeram7_64x28 fakeregfile_32x46; do
-  [ -f "$root/sim/macros/$model.sv" ] || fail "macro model $model not found"
-  echo "$root/sim/macros/$model.sv" >> "$file_list"
+  [ -f "$sources/sim/macros/$model.sv" ] || fail "macro model $model not found"
+  echo "$sources/sim/macros/$model.sv" >> "$file_list"
 done
-echo "$root/sim/macros/atu_macro_array.sv" >> "$file_list"
-echo "$root/sim/common/atu_harness.sv" >> "$file_list"
-echo "$root/sim/xcheck/tb_xcheck.sv" >> "$file_list"
+echo "$sources/sim/macros/atu_macro_array.sv" >> "$file_list"
+echo "$sources/sim/common/atu_harness.sv" >> "$file_list"
+echo "$sources/sim/xcheck/tb_xcheck.sv" >> "$file_list"
 netlist_run=0
 [ -n "$netlist" ] && netlist_run=1
 
