@@ -12,24 +12,32 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-# Synthesis, with the stages that guide the equivalence check
+# Synthesis into a results folder, with the stages that guide the equivalence check
+define synthesis
+	@mkdir -p $(1)/reports $(1)/logs
+	rm -rf $(1)/stages
+	$(SYNTH_CMD) tools/synth.tcl $(1) $(FUNC_SDC) $(SYNTH_THREADS) $(2) \
+	  > $(1)/logs/1_synth.log 2>&1 || { tail -20 $(1)/logs/1_synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/logs/1_synth.log
+	cp $(FUNC_SDC) $(1)/1_synth.sdc
+endef
+
+# Reference for the equivalence check, without the scan outputs
+define equivalence_reference
+	@mkdir -p $(@D) $(dir $(2))
+	$(SYNTH_CMD) ref --top atu $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --threads $(SYNTH_THREADS) --findings $(@D)/ref.findings -o $@ $(1) \
+	  > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 $(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
 	@$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS))
 
 $(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sha
-	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
-	rm -rf $(RESULTS_DIR)/stages
-	$(SYNTH_CMD) tools/synth.tcl $(RESULTS_DIR) $(FUNC_SDC) $(SYNTH_THREADS) $(RTL_FILES) \
-	  > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(LOG_DIR)/1_synth.log
-	cp $(FUNC_SDC) $(RESULTS_DIR)/1_synth.sdc
+	$(call synthesis,$(RESULTS_DIR),$(RTL_FILES))
 
-# Reference for the equivalence check, without the scan outputs
 $(EQUIV_DIR)/ref/ref.v: $(STAMPS)/synth.sha
-	@mkdir -p $(@D)
-	$(SYNTH_CMD) ref --top atu $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  --threads $(SYNTH_THREADS) --findings $(EQUIV_DIR)/ref/ref.findings -o $@ $(RTL_FILES) \
-	  > $(LOG_DIR)/equiv_ref.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
+	$(call equivalence_reference,$(RTL_FILES),$(LOG_DIR)/equiv_ref.log)
 
 # Layout stages
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -172,7 +180,10 @@ define equivalence_job
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/$(1)/job.yaml
 	cd $(EQUIV_DIR)/$(1) && $(EQUIV_CMD) --config job.yaml > run.txt 2>&1; \
 	  status=$$?; grep 'Verdict' run.txt; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$status"; exit 1; fi
+	  if [ $$status -ne 0 ]; then \
+	    grep -E 'diagnosis: (points that differ|suspect)' run.txt | head -6; grep -o '"hints": *"[^"]*"' report.json || true; \
+	    echo "equivalence of $(1) failed with exit $$status"; exit 1; \
+	  fi
 endef
 
 equiv-synth: $(RESULTS_DIR)/1_synth.v $(EQUIV_DIR)/ref/ref.v
