@@ -22,6 +22,13 @@ BUILD_REAL := $(shell mkdir -p $(CURDIR)/build && cd $(CURDIR)/build && pwd -P)
 EQUIV_DIR := $(BUILD_REAL)/$(DESIGN)/equiv
 FLOW_DIR := $(CURDIR)/flow
 
+# Build folders of the metal-only revision
+ECO_DIR := build/eco
+ECO_SOURCE_DIR := $(CURDIR)/$(ECO_DIR)/src
+ECO_RESULTS_DIR := $(CURDIR)/$(ECO_DIR)/$(DESIGN)
+ECO_STAMPS := $(CURDIR)/$(ECO_DIR)/stamps
+ECO_EQUIV_DIR := $(BUILD_REAL)/eco/equiv
+
 # Settings by stage
 SYNTH_THREADS ?= 6
 NUM_CORES ?= 6
@@ -43,7 +50,7 @@ space := $(subst ,, )
 # A stage reruns when the contents of its inputs or its settings change, not their dates:
 # each stamp holds a hash of both and is rewritten only when that hash changes.
 define update_stamp
-mkdir -p $(STAMPS); \
+mkdir -p $(@D); \
 { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
 if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
@@ -86,6 +93,8 @@ ifeq ($(filter scripts/sim_checks.mk,$(MAKEFILE_LIST)),)
 -include scripts/sim_checks.mk
 endif
 include formal/mutants/mutants.mk
+include scripts/eco.mk
+include tools/eco.mk
 
 # Stages
 synth: $(RESULTS_DIR)/1_synth.v

@@ -113,6 +113,7 @@ most to a user of the block.
 | `make mutant-proofs`, `make test-mode-check` | the miter proofs of the surviving mutants and the white-box test mode check, outside CI |
 | `make model` | the Murphi models of the L2 protocol and the pipeline (needs the Debian package `rumur`) |
 | `tb/run.sh` | the testbench's ten runs on the RTL |
+| `make eco-sources`, `eco-synth`, `equiv-eco`, `eco-own`, `eco-handoff-check` | the metal-only revision: the patched copy of the sources in `build/eco/src/`, its synthesis, the equivalence proof of its layout netlist, and the own and hand-off checks of its build in `build/eco/atu/` |
 
 `build/` holds every result. Make it a link to a folder with room (a whole run needs a few
 gigabytes) before the first build.
@@ -131,3 +132,4 @@ them. OpenROAD draws the layout pictures and KLayout merges the GDS.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the test or run that covers each |
 | [doc/verification.rst](doc/verification.rst) | model, protocol models, testbench, mutants, coverage and the project's own checks |
 | [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something |
+| [eco/README.rst](eco/README.rst) | the metal-only revision with IDCODE version 2, its patch and its checks |
