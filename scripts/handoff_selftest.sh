@@ -117,14 +117,15 @@ awk -F'\t' -v OFS='\t' '$2 == "MBIST_START" { $2 = "BYPASS"; print; next } $1 ==
 cmp -s "$views/atu_tap_instructions.tsv" "$work/wrong_code.tsv" && fail "MBIST_START not found in the TAP list"
 expect_failure tap-code "RTL: code 110 decodes to BYPASS" tap_check "$work/wrong_code.tsv"
 
-# Step the IDCODE version, with its field row, to the next value
+# Flip the low bit of the IDCODE version, with its field row
+# A flip, unlike a step, never turns version 1 into the revision's 2.
 idcode=$(awk -F'\t' '$1 == "idcode" { print $3 }' "$views/atu_tap_instructions.tsv")
 [ -n "$idcode" ] || fail "no IDCODE in the TAP list"
-stepped=$(printf '0x%08X' $(( (idcode + 0x10000000) & 0xFFFFFFFF )))
-awk -F'\t' -v OFS='\t' -v idcode="$stepped" -v version="$(printf '0x%X' $(( stepped >> 28 )))" '
+flipped=$(printf '0x%08X' $(( idcode ^ 0x10000000 )))
+awk -F'\t' -v OFS='\t' -v idcode="$flipped" -v version="$(printf '0x%X' $(( flipped >> 28 )))" '
   $1 == "idcode" { $3 = idcode } $1 == "version" { $3 = version } { print }' \
   "$views/atu_tap_instructions.tsv" > "$work/wrong_idcode.tsv"
-expect_failure tap-idcode "RTL: IDCODE 0x[0-9A-F]{8}, list has $stepped" tap_check "$work/wrong_idcode.tsv"
+expect_failure tap-idcode "RTL: IDCODE 0x[0-9A-F]{8}, list has $flipped" tap_check "$work/wrong_idcode.tsv"
 
 # Drop the IDCODE table
 awk -F'\t' '$1 == "field" { exit } { print }' "$views/atu_tap_instructions.tsv" > "$work/no_idcode.tsv"
