@@ -4,6 +4,9 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
 ECO_FINAL_NETLIST ?= $(ECO_RESULTS_DIR)/6_final.v
 
 # Synthesize the patched RTL with the base's script and settings
+# The revision's check runs set RESULTS_DIR to its folder, where the base's rule already
+# names 1_synth.v, so the rules stand only outside those runs.
+ifneq ($(RESULTS_DIR),$(ECO_RESULTS_DIR))
 $(ECO_STAMPS)/synth.sha: $(ECO_SOURCE_DIR)/design.json $(FUNC_SDC) tools/synth.tcl FORCE
 	@$(call update_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS))
 
@@ -14,6 +17,7 @@ $(ECO_EQUIV_DIR)/ref/ref.v: $(ECO_STAMPS)/synth.sha
 	$(call equivalence_reference,$(ECO_RTL_FILES),$(ECO_RESULTS_DIR)/logs/equiv_ref.log)
 
 eco-synth: $(ECO_RESULTS_DIR)/1_synth.v
+endif
 
 # Prove the revision's layout netlist against the patched RTL
 # The base's job runs with the revision's folders, which the private settings give it
