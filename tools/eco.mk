@@ -28,4 +28,9 @@ equiv-eco: $(ECO_RESULTS_DIR)/1_synth.v $(ECO_EQUIV_DIR)/ref/ref.v
 	@test -f $(ECO_FINAL_NETLIST) || { echo "equiv-eco: $(ECO_FINAL_NETLIST) not found"; exit 1; }
 	$(call equivalence_job,final,$(ECO_FINAL_NETLIST))
 
-.PHONY: eco-synth equiv-eco
+# Hand-off views of the revision's layout, with the TAP list of the patched RTL
+# The layout is the revision's own, so make must not try to rebuild it from the base's stages.
+eco-handoff: eco-sources
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS_DIR)/6_final.odb $(ECO_CHECK_SETTINGS) handoff
+
+.PHONY: eco-synth equiv-eco eco-handoff

@@ -122,14 +122,9 @@ final-views:
 
 # Hand-off views: timing models and parasitics of each corner in a session of its own
 HANDOFF_DIR := $(RESULTS_DIR)/handoff
-TAP_RTL ?= rtl/atu_tap.sv
 MODEL_SDC := $(RESULTS_DIR)/6_final_model.sdc
 
 handoff: $(RESULTS_DIR)/6_final.odb
-	$(MAKE) --no-print-directory handoff-views
-
-# Views of the layout in RESULTS_DIR as it stands, also of a metal revision
-handoff-views:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	{ echo "# Derived from $(FUNC_SDC) by make handoff: the same constraints without set_driving_cell, for the timing models"; \
 	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $(MODEL_SDC)
@@ -144,7 +139,7 @@ handoff-views:
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/atu.v
 	cp constraints/atu_func.sdc constraints/atu_shift.sdc constraints/atu_mbist.sdc $(HANDOFF_DIR)/
 	cp $(RESULTS_DIR)/3_scan_chains.tsv $(HANDOFF_DIR)/atu_scan_chains.tsv
-	$(PYTHON_EXE) flow/tap_instructions.py $(TAP_RTL) $(HANDOFF_DIR)/atu_tap_instructions.tsv
+	$(PYTHON_EXE) flow/tap_instructions.py $(HANDOFF_SOURCES)rtl/atu_tap.sv $(HANDOFF_DIR)/atu_tap_instructions.tsv
 	cat $(REPORTS_DIR)/6_final_clock_ss.txt $(REPORTS_DIR)/6_final_clock_ff.txt > $(HANDOFF_DIR)/atu_clock_insertion.txt
 	ls -l $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(HANDOFF_DIR)
@@ -236,7 +231,4 @@ endif
 
 eco-layout: $(ECO_RESULTS)/6_final.odb
 
-eco-handoff: $(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory handoff-views RESULTS_DIR=$(ECO_RESULTS) TAP_RTL=build/eco/src/rtl/atu_tap.sv
-
-.PHONY: handoff-views eco-layout eco-handoff
+.PHONY: eco-layout
