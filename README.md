@@ -113,7 +113,7 @@ most to a user of the block.
 | `make mutant-proofs`, `make test-mode-check` | the miter proofs of the surviving mutants and the white-box test mode check, outside CI |
 | `make model` | the Murphi models of the L2 protocol and the pipeline (needs the Debian package `rumur`) |
 | `tb/run.sh` | the testbench's ten runs on the RTL |
-| `make eco-sources`, `eco-synth`, `equiv-eco`, `eco-own`, `eco-handoff-check` | the metal-only revision: the patched copy of the sources in `build/eco/src/`, its synthesis, the equivalence proof of its layout netlist, and the own and hand-off checks of its build in `build/eco/atu/` |
+| `make eco-sources`, `eco-synth`, `equiv-eco`, `eco-handoff`, `eco-handoff-check`, `eco-own` | the metal-only revision: the patched copy of the sources in `build/eco/src/`, its synthesis, the equivalence proof of its layout netlist, its hand-off views, and the hand-off and own checks of its build in `build/eco/atu/` |
 
 `build/` holds every result. Make it a link to a folder with room (a whole run needs a few
 gigabytes) before the first build.
