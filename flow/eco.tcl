@@ -47,14 +47,58 @@ proc cell_count {} {
   return $count
 }
 
+# Record the masters, to find the new and resized cells after a repair
+proc masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+# Legalize only the new and resized cells, route their nets again and fill the rows
+proc route_changed_cells {masters_before drc_report} {
+  set locked {}
+  set changed_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed_nets $net] < 0} {
+        lappend changed_nets $net
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [llength $changed_nets] nets of new or resized cells to route again"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+  filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+  connect_supplies
+  check_placement -verbose
+}
+
 # Repair on the global routes
 # Each repair runs only where the routed layout misses its limit. Setup repair on a layout that
 # meets setup resized cells all over it for area, and routing their nets again cost 3 ps of setup.
 set cells_before [cell_count]
-array set master_before {}
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-}
+set masters_before [masters]
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -65,48 +109,43 @@ if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
 if {[dict get $before setup] < 0} {
   repair_timing -setup
 }
+
+# Pad the data banks' inputs 6 ps more
+# Sign-off read the write of u_fill.fill_data[57] into bank 0 7 ps tighter than the flow's
+# extracted wires (-0.7 ps against +6.2 ps), so the repair takes a larger hold uncertainty
+# at the banks' clock pins.
+set bank_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"]] {
+  if {[string match */clk [get_full_name $pin]]} {
+    lappend bank_clock_pins $pin
+  }
+}
+set_clock_uncertainty -hold 14 $bank_clock_pins
 repair_hold_by_class ECO [expr {$hold_margin + 6.0}] $reports/5_eco_hold_classes.txt
-
-# Legalize only the new and resized cells, and clear the wires of their nets
-set locked {}
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed_nets $net] < 0} {
-      lappend changed_nets $net
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-puts "eco: [llength $changed_nets] nets of new or resized cells to route again"
-
-# Route the changed nets in detail, then fill again
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/5_eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
-  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
-connect_supplies
-check_placement -verbose
-
+route_changed_cells $masters_before $reports/5_eco_drc.rpt
 set after [violations]
+
+# Buffer the hold cells that drive past the slew limit
+# A delay cell that pads a column's shared write data drives the pins of both banks, and
+# on the extracted wires its slew passed the kit's 320 ps limit.
+set slow_nets {}
+foreach pin [get_pins -of_objects [get_cells hold*] -filter "direction == output"] {
+  if {[get_property $pin slew_max] > 320.0} {
+    lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+if {[llength $slow_nets] > 0} {
+  set masters_before [masters]
+  remove_fillers
+  global_route -start_incremental
+  foreach name $slow_nets {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name slew_buffer
+  }
+  puts "eco: [llength $slow_nets] hold cells past the slew limit buffered: [join $slow_nets {, }]"
+  route_changed_cells $masters_before $reports/5_eco_slew_drc.rpt
+  set after [violations]
+}
+
 report_hold_endpoints "routed ECO layout" $hold_margin $reports/5_eco_hold_classes.txt
 puts [format "eco: after: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d cells added" \
   {*}[dict values $after] [expr {[cell_count] - $cells_before}]]
