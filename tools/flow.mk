@@ -124,7 +124,7 @@ final-views:
 HANDOFF_DIR := $(RESULTS_DIR)/handoff
 MODEL_SDC := $(RESULTS_DIR)/6_final_model.sdc
 
-handoff: $(RESULTS_DIR)/6_final.odb
+handoff-views: $(RESULTS_DIR)/6_final.odb
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	{ echo "# Derived from $(FUNC_SDC) by make handoff: the same constraints without set_driving_cell, for the timing models"; \
 	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $(MODEL_SDC)
@@ -193,42 +193,3 @@ equiv-cts: $(RESULTS_DIR)/4_cts.odb $(EQUIV_DIR)/ref/ref.v
 equiv-final: $(RESULTS_DIR)/6_final.odb $(EQUIV_DIR)/ref/ref.v
 	$(call equivalence_job,final,$(RESULTS_DIR)/6_final.v)
 
-# Metal revision: the patched sources' new logic on the spare cells of the signed-off layout
-# The patched synthesis (build/eco/atu/1_synth.v) comes from eco-synth. Only wires and vias
-# change, so the revision keeps the base's scan chains.
-ECO_RESULTS := $(CURDIR)/build/eco/atu
-ECO_STAMPS := $(ECO_RESULTS)/stamps
-ECO_PLAN := $(ECO_RESULTS)/5_metal_plan.tsv
-ECO_TT_LIBS := $(foreach vt,LVT RVT SLVT,\
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz) $(MACRO_LIBS)
-ECO_INPUTS := $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/final.tcl \
-  flow/gds.py flow/eco_logic.py flow/eco_metal.tcl
-
-# A sub-make that writes the revision's final views names the same files as the base stages
-ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
-$(ECO_STAMPS)/metal.sha: $(ECO_INPUTS) FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@$(call update_stamp,$(ECO_INPUTS),)
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/metal.sha
-	@mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports
-	python3 flow/eco_logic.py --base $(RESULTS_DIR)/6_final.v --patched $(ECO_RESULTS)/1_synth.v \
-	  --liberty $(ECO_TT_LIBS) --work $(ECO_RESULTS)/logic --plan $(ECO_PLAN) \
-	  > $(ECO_RESULTS)/logs/5_1_metal_logic.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/5_1_metal_logic.log; exit 1; }
-	grep '^eco logic:' $(ECO_RESULTS)/logs/5_1_metal_logic.log
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports ECO_BASE_DIR=$(RESULTS_DIR) ECO_PLAN=$(ECO_PLAN) \
-	  ECO_REPORT=$(ECO_RESULTS)/reports/5_metal.txt $(PNR_CMD) flow/eco_metal.tcl \
-	  > $(ECO_RESULTS)/logs/5_2_metal.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/5_2_metal.log; exit 1; }
-	grep '^eco metal:' $(ECO_RESULTS)/logs/5_2_metal.log
-	cp $(RESULTS_DIR)/3_scan_chains.tsv $(ECO_RESULTS)/3_scan_chains.tsv
-	FINAL_SOURCE=5_metal $(MAKE) --no-print-directory final-views RESULTS_DIR=$(ECO_RESULTS)
-
-endif
-
-eco-layout: $(ECO_RESULTS)/6_final.odb
-
-.PHONY: eco-layout
