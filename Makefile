@@ -115,8 +115,12 @@ $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOG_DIR)/$*_image.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/$*_image.log; exit 1; }
 
-# Whole sign-off from the sources: layout to GDS, ECO, hand-off views, the sign-off
-# command and the project's own checks on the final netlist
+# Hand-off views of the base layout and of its metal revision, each checked
+handoff: handoff-views eco-handoff
+
+# Whole sign-off from the sources: the base layout to GDS, its timing ECO, the metal revision
+# on its spare cells, the hand-off views of both, the sign-off command on each and the
+# project's own checks on each
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --release or -j 4.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -124,10 +128,16 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
-	$(MAKE) final && $(MAKE) eco && $(MAKE) handoff || status=1; \
+	$(MAKE) final && $(MAKE) eco && $(MAKE) handoff-views || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  signoff run signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) signoff-own || status=1; \
+	  if $(MAKE) eco-handoff equiv-eco; then \
+	    signoff run signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) eco-own || status=1; \
+	  else \
+	    status=1; \
+	  fi; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
 	exit $$status
@@ -147,4 +157,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan scan place groute cts route final eco final-views handoff equiv equiv-synth equiv-place equiv-cts equiv-final signoff model ci clean FORCE
+.PHONY: synth floorplan scan place groute cts route final eco final-views handoff handoff-views equiv equiv-synth equiv-place equiv-cts equiv-final signoff model ci clean FORCE

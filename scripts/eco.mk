@@ -42,3 +42,12 @@ eco-handoff-check: eco-sources
 	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) handoff-check
 
 .PHONY: eco-sources eco-own eco-handoff-check
+
+# Lock, design and bench checks of the revision's sources, for CI
+eco-bench: eco-sources
+	@mkdir -p $(CHECK_DIR)
+	signoff run signoff/atu_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-eco-bench
+
+CI_CHECKS += eco-bench
+
+.PHONY: eco-bench

@@ -1,7 +1,6 @@
 # Topminnow-ATU sign-off configuration of the metal revision
 
 include = ["signoff/atu.limits.toml", "signoff/atu.power.toml", "signoff/atu_common.toml"]
-name = "atu-metal"
 design = "build/eco/src/design.json"
 
 [files]
