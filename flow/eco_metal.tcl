@@ -27,20 +27,13 @@ proc distance {a b} {
   return [um [expr {abs($ax - $bx) + abs($ay - $by)}]]
 }
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco metal: no instance $name in the layout"
+# Instance or net of the layout by name
+proc find_object {kind name} {
+  set object [[ord::get_db_block] [dict get {instance findInst net findNet} $kind] $name]
+  if {$object eq "NULL"} {
+    error "eco metal: no $kind $name in the layout"
   }
-  return $inst
-}
-
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "eco metal: no net $name in the layout"
-  }
-  return $net
+  return $object
 }
 
 # Setup and hold slack at a pin, in ps
@@ -157,7 +150,7 @@ proc plan_net {signal point} {
     net {
       set best ""
       foreach name [split $value "|"] {
-        set net [find_net $name]
+        set net [find_object net $name]
         set source ""
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} {
@@ -225,7 +218,7 @@ proc served_register {gate} {
 
 foreach gate $gates {
   set kind [lindex $gate 0]
-  set target [centre [find_inst [served_register $gate]]]
+  set target [centre [find_object instance [served_register $gate]]]
   if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
     error "eco metal: no unused spare $kind left"
   }
@@ -258,7 +251,7 @@ foreach gate $gates {
 set dead_nets {}
 foreach register $registers {
   lassign $register name pin signal
-  set inst [find_inst $name]
+  set inst [find_object instance $name]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   move_iterm $iterm [plan_net $signal [centre $inst]]
