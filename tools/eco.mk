@@ -46,6 +46,8 @@ $(ECO_RESULTS_DIR)/6_final.odb: $(ECO_STAMPS)/metal.sha
 	grep '^eco metal:' $(ECO_RESULTS_DIR)/logs/5_2_metal.log
 	cp $(RESULTS_DIR)/3_scan_chains.tsv $(ECO_RESULTS_DIR)/3_scan_chains.tsv
 	FINAL_SOURCE=5_metal $(MAKE) --no-print-directory final-views RESULTS_DIR=$(ECO_RESULTS_DIR)
+	python3 flow/eco_layers.py $(ECO_RESULTS_DIR)/6_final.def $(ECO_RESULTS_DIR)/reports/5_metal.txt \
+	  | tee $(ECO_RESULTS_DIR)/reports/5_metal_layers.txt
 
 eco-layout: $(ECO_RESULTS_DIR)/6_final.odb
 endif
