@@ -144,6 +144,8 @@ def main():
     over = sum(value > 1.0 for line in ratio for value in line)
     above_90 = sum(value > 0.9 for line in ratio for value in line)
     print(f"congestion map: fullest tile {100 * fullest:.0f}%, {above_90} tiles above 90%, {over} above 100%")
+    print(f"congestion map: each square is a tile of {TILE} x {TILE} gcells ({TILE * size / 1000:.2f} um) coloured by its "
+          "fullest layer: black 0%, blue 40%, green 60%, yellow 80%, red 100%, white above")
 
     # Draw rows from the north edge down, black through blue (40%), green (60%) and yellow (80%)
     # to red (100%), white when over
