@@ -208,14 +208,39 @@ proc run_session {} {
   if {[catch {read_spef $spef_file} message]} {
     fail "$label: cannot read $spef_file: $message"
   }
-  report_parasitic_annotation > $out/annotation.txt
+  report_parasitic_annotation -report_unannotated > $out/annotation.txt
   set handle [open $out/annotation.txt]
   set text [read $handle]
   close $handle
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
     fail "$label: no annotation count in $out/annotation.txt"
   }
+
+  # Leave out the outputs that drive no net, such as spare cells and unused carry outputs
+  set unannotated 0
+  set open_outputs 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set slash [string last "/" $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      fail "$label: unannotated driver $name is not a pin of the layout"
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $open_outputs != $listed} {
+    fail "$label: read $unannotated + $open_outputs unannotated drivers of the $listed listed in $out/annotation.txt"
+  }
   set net_count [llength [$block getNets]]
+  say "$label: $unannotated of $net_count nets without parasitics, $open_outputs outputs that drive no net left out"
   if {$unannotated > 0.01 * $net_count} {
     fail "$label: $unannotated of $net_count nets have no parasitics in $spef_file"
   }
