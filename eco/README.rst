@@ -25,7 +25,8 @@ the base database by rewiring spare cells on the metal layers.
      - 0xA7B0
      - 0x2A5
 
-The interface specification and the integration notes give the base's value.
+The interface specification gives the base's value, and the integration notes
+give both.
 
 Sources
 -------
@@ -47,9 +48,13 @@ file changes in content.
 Build and checks
 ----------------
 
-The layout ECO writes the revision's layout into ``build/eco/atu/``
-(``6_final.v``, ``.def``, ``.odb``, ``.spef``, ``.gds`` and the chain file).
-The targets below work on that folder and on the patched copy.
+``make eco-layout`` writes the revision's layout into ``build/eco/atu/``
+(``6_final.v``, ``.def``, ``.odb``, ``.spef``, ``.gds``, ``.lef`` and the chain
+file). It finds the registers whose next state the patch changes, builds their
+new logic from the spare cells of the signed-off base layout and routes the
+changed nets again, as the plan's section Spare cells and the run record of the
+metal ECO describe. The targets below work on that folder and on the patched
+copy.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +67,10 @@ The targets below work on that folder and on the patched copy.
    * - ``eco-synth``
      - synthesis of the patched RTL into ``build/eco/atu/1_synth.v`` with the
        base's script and settings, redone only when the patched RTL changes
+   * - ``eco-layout``
+     - the metal ECO on the base's ``build/atu/6_final.odb`` and the revision's
+       final views, redone only when the base layout, the patched synthesis or
+       the ECO scripts change
    * - ``equiv-eco``
      - the equivalence proof of ``build/eco/atu/6_final.v`` against the
        patched RTL, with scan held off, as for the base
