@@ -262,6 +262,22 @@ unpulsed clock changed. Its self-test failed, as it must, on a copy of the
 synthesized netlist with one inverter in front of a register made a buffer,
 and on a chain file with two flops swapped.
 
+Metal revision
+==============
+
+The metal revision (IDCODE version 2) is verified as the base is, on its own
+patched sources and layout. The patched testbench passes on the patched RTL,
+its synthesis and its layout netlist (sign-off's ``bench`` and ``gatesim``
+under ``signoff/atu_eco.toml``), and fails in its ``tap`` and ``min_resets``
+runs on the base. The equivalence checker proves the revision's layout netlist
+equal to the patched RTL (``make equiv-eco``), and sign-off's ``equiv`` and
+``rtl`` compare it with the patched synthesis and RTL. ``make eco-own`` runs
+every check of the previous section on the revision, with the patched
+synthesis as the scan capture reference and the patched MBIST proof bench.
+Sign-off's ``frozen`` check holds the revision to the base's cells, fill,
+pins, outline, clock tree and power layers. CI runs the lock, design and bench
+checks of the patched sources.
+
 Not covered
 ===========
 

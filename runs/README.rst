@@ -122,16 +122,51 @@ record of each run says what it decided.
      - 0
      - 8,317.6
      - `Release run <release_signoff.rst>`_
+   * - base with spare cells
+     - ff4b10c (working build)
+     - sign-off
+     - +40.1 (sign-off, every mode and corner)
+     - 0
+     - +2.8
+     - 0 (5 gcells in the router's report)
+     - 0
+     - 8,382.2 with 65 of spares
+     - `Base with spare cells <spare_cells.rst>`_
+   * - metal revision
+     - ff4b10c (working build)
+     - sign-off
+     - +40.1 (sign-off, every mode and corner)
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 8,382.2
+     - `Metal ECO <metal_eco.rst>`_
+   * - release 1.1 run
+     - ff4b10c
+     - sign-off of both layouts
+     - +40.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 8,382.2
+     - `Release 1.1 <release_1_1.rst>`_
 
-The layout picture of the release run's layout (commit 1d4efce) is ``atu_layout.png``. It shows the
-four bank columns, each with bank *j* above bank 4 + *j*, the tag and queue macros in
-the west band, and the M8 and M9 mesh over everything.
+The layout picture of release 1.1 (the base layout of commit ff4b10c, equal to that of the
+working build) is ``atu_layout.png``. It shows the four bank columns, each
+with bank *j* above bank 4 + *j*, the tag and queue macros in the west band, and the M8 and M9
+mesh over everything.
 
-`Final timing <final_timing.rst>`_ reads the timing of the final layout path by
-path, by unit and pipeline stage, with its clock figures and the known risks. Its pictures
-are ``atu_layout_large.png``, with the cells coloured by unit, and ``atu_congestion.png``,
-the flow's global-route congestion map.
+`Final timing <final_timing.rst>`_ reads the timing of the release 1.0 layout path by path, by
+unit and pipeline stage, with its clock figures and the known risks. Its pictures,
+``atu_layout_large.png`` with the cells coloured by unit and ``atu_congestion.png``, the flow's
+global-route congestion map, now show the release 1.1 base, where the spare islands stand as
+short grey rows. ``atu_congestion.txt`` gives the map's figures: its colour scale and tile size,
+each routing layer's peak and mean usage over the die's tiles, the M6 wires across each bank
+column and the gcells over capacity in the router's own report.
 
-``signoff.csv`` holds the main figures of the layout of commit 1d4efce, written by the
-sign-off command's ``--record`` option, and later whole runs are held within 2% of it.
-The pictures are drawn by ``flow/image.tcl`` (small) and ``make layout-pictures``.
+``signoff.csv`` holds the main figures of the release 1.1 base (``atu``) and of its metal
+revision (``atu_eco``), written by the sign-off command's ``--record`` option, and later whole
+runs are held within 2% of them. The pictures are drawn by ``flow/image.tcl`` (small) and
+``make layout-pictures``.

@@ -12,14 +12,14 @@ sources and scripts stay as they are.
 
 Unless a figure names another run, it comes from ``make eco-layout`` and the
 revision's whole sign-off run (``signoff run signoff/atu_eco.toml --record
--j 8``) on the working build of commit 3bf0ceb, whose base layout is the one
-that the base's sign-off record describes.
+-j 8``) on the working build, whose layouts the flow of commit ff4b10c rebuilds
+byte for byte from a fresh clone (release 1.1 run).
 
 Changed registers and new logic
 ===============================
 
 ``flow/eco_logic.py`` simulates the base layout's netlist and the patched
-synthesis (49,837 cells) over 4,096 random register states, inputs and macro
+synthesis (49,824 cells by sign-off's count) over 4,096 random register states, inputs and macro
 outputs, and compares the next state of each of the 9,737 registers that both
 hold. Two differ, bits 28 and 29 of the TAP's data shift register, which load
 the version field at Capture-DR:

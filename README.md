@@ -12,46 +12,50 @@ TAP.
 
 ## Targets and results
 
-Figures from the release run, `make signoff` on a fresh clone of commit 1d4efce, and from its
-`make signoff-own` on the same layout, unless a row names another source. Limits are the
-specification's.
+Release 1.1 is the base layout with spare cells and its metal revision, which changes the IDCODE
+version from 1 to 2 by rewiring spare cells only. Figures come from the release 1.1 run,
+`make signoff` on a fresh clone of commit ff4b10c (both layouts, both sign-off runs and the own
+checks on each), unless a row names another source. Limits are the specification's. Where the
+two layouts differ, the revision's figure follows the base's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) in `func` and `mbist`, 100 MHz in `shift` | met | sign-off timing |
-| Setup, every mode, SS 0.63 V 100 °C and FF | ≥ 0 with 5% OCV, 33 ps uncertainty | +49.5 ps | sign-off `slack` |
-| Hold, every mode, SS and FF | ≥ 0 with 8 ps uncertainty | +3.5 ps | sign-off `slack` |
+| Setup, every mode, SS 0.63 V 100 °C and FF | ≥ 0 with 5% OCV, 33 ps uncertainty | +40.1 ps, revision +40.1 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | ≥ 0 with 8 ps uncertainty | +2.8 ps, revision +2.8 ps | sign-off `slack` |
 | Port budgets | request 555 ps, response 500 ps, L2 445 ps, AXI 1,000 of 2,222 ps, TAP 16 ns | constrained as stated, met | sign-off `sdc`, `slack` |
 | Hit latency | ≤ 11 cycles, fixed | 7 cycles in every run, spread 0 | testbench, all runs |
 | Throughput on hits | ≤ 2.0 cycles per request | 2.0 | testbench `workload` run |
-| Cells | about 50,000 | 49,845 after synthesis | sign-off `size` |
-| SLVT share | ≤ 28% of instances | 3.81% | `make signoff-own` |
-| Utilization | 53% | 50.8% of the final layout | `make signoff-own` |
+| Cells | about 50,000 | 49,845 after synthesis (revision 49,824) | sign-off `size` |
+| SLVT share | ≤ 28% of instances | 3.21% | `make signoff-own` |
+| Utilization | 53% | 50.8% of the final layout, 51.0% with the spare cells | `make signoff-own`, sign-off `placement` |
+| Spare cells | none | 585 in 45 islands, 1.0% of the instances, 65 µm² | `make signoff-own` |
 | Static IR drop | ≤ 3% at 1.25 × workload power, so 2.4% at the workload | 1.77% on VDD, 1.81% on VSS | sign-off `ir` |
 | Scan | 16 chains within 2%, a lockup latch at every clock change | 16 chains of 600 flops, 1 lockup latch at the one change | `make signoff-own` |
-| Macro clock arrival (design review DR-14) | within 30 ps of their flops | within 19.2 ps at SS and FF | `make signoff-own` |
-| MBIST proof on the final netlist | every macro passes clean; each stuck bit flags its macro | clean run passes all 13 macros; each of 13 stuck bits flagged alone at its address | `make signoff-own` |
-| Scan capture on the final netlist | none | 115,200 captured bits equal to the pre-scan logic's next state, 12 patterns | `make signoff-own` |
-| DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
+| Macro clock arrival (design review DR-14) | within 30 ps of their flops | within 19.5 ps at SS and FF | `make signoff-own` |
+| MBIST proof on the final netlist | every macro passes clean; each stuck bit flags its macro | clean run passes all 13 macros; each of 13 stuck bits flagged alone, on both layouts | `make signoff-own`, `make eco-own` |
+| Scan capture on the final netlist | none | 115,200 captured bits equal to the pre-scan logic's next state, 12 patterns, on both layouts | `make signoff-own`, `make eco-own` |
+| Metal revision | only metal changes; M8, M9 and their vias kept | 0 cells added, removed, moved or resized; 28 nets rerouted on M1 to M6 | revision's sign-off `frozen`, `goals` |
+| Revision against its RTL | proved equal | equal | `make equiv-eco`, revision's sign-off `equiv`, `rtl` |
+| DRC, LVS | clean | pass, on both layouts | sign-off `drc`, `lvs` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.9%, 99.3% | sign-off `coverage` |
-| Workload power | none | 81.9 mW, macros at the specification's figures plus their Liberty power | sign-off `power` |
-| Hold cells | none | 2,366 (162.6 µm²), from 8,813 (728.6 µm²) on the fourth layout | flow reports, runs/hold_classes.rst |
+| Workload power | none | 82.0 mW, macros at the specification's figures plus their Liberty power | sign-off `power` |
+| Hold cells | none | 2,342 (162.4 µm²) | flow reports, runs/spare_cells.rst |
 
 ## Status
 
-RTL freeze is declared at commit a7c2285, and no RTL file has changed since.
+RTL freeze is declared at commit a7c2285, and no RTL file has changed since. The metal
+revision's RTL is the base's with `eco/idcode_v2.patch` applied by make to a copy.
 The outline is frozen with it, a core of 207.414 × 138.240 µm in a die of 209.574 × 140.400 µm
 (29,424 µm², within the specification's goal of 29,425 µm²).
 
-Sign-off: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of commit 1d4efce
-rebuilt the block to GDS and passed every project check of `make signoff-own`. Its sign-off
-command failed only the `record` check, because `runs/signoff.csv` then held an earlier layout's
-figures. Once this layout's figures were recorded (commit 8ceae5a, equal to the clone's), the
-sign-off command ran again on the clone's build with `--release` and gave **SIGNOFF PASS**, 29
-checks passed and nothing open. The design is signed off and released at commit 8ceae5a.
-`make ci` passed on a fresh clone of commit c78e478 in 21 minutes with three sign-off jobs,
-beside a whole sign-off run.
+Sign-off of release 1.1: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of
+commit ff4b10c rebuilt both layouts from the sources, wrote a base DEF byte for byte equal to the
+working build's, and ran the sign-off command with the release bars and the own checks on each.
+The figures in `runs/signoff.csv` were written by whole sign-off runs with `--record` on the
+working build of the same layouts, which gave **SIGNOFF PASS** for the base (28 checks) and for
+the revision (29 checks, `frozen` included). runs/release_1_1.rst records the clean run.
 
 The pending list (`signoff/pending`) is empty. These are not judged, each with its reason:
 
@@ -69,18 +73,26 @@ The pending list (`signoff/pending`) is empty. These are not judged, each with i
 - No ATPG is run, because none of the project's tools runs ATPG on a netlist of this size, so
   fault coverage is unknown. The scan capture simulation checks the capture paths for random
   states only. A reset edge inside a flop's setup window is covered by timing only.
-- Hold is met by 3.5 ps beyond the 8 ps of hold uncertainty. The flow reads the routed
-  layout's hold within about 3 ps of sign-off.
+- Hold is met by 2.8 ps beyond the 8 ps of hold uncertainty. The flow reads the routed layout's
+  hold within about 3 ps of sign-off, except at the data banks' write inputs, where the timing
+  ECO keeps 6 ps more.
+- The equivalence check of the revision gives no answer, rather than a counterexample, on a
+  netlist with the wrong IDCODE; such a netlist still fails it.
 
 Run records are in [runs/](runs/README.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 8ceae5a. Its layout is the one that the flow of commit 1d4efce
-builds, since the later commits change only records and documents. The release run gave every
-figure above, and runs/release_signoff.rst records it.
+Release 1.1 adds spare cells to the base layout and carries one functional change through the
+metal-only path: the IDCODE version advances from 1 (0x1A7B054B) to 2 (0x2A7B054B), so that a
+tester can tell the revisions apart at the TAP. The spare cells serve this fix path, not the
+block's function: 45 islands of 13 gates, a flop and a tie cell, spread over the standard-cell
+rows so that a later fix finds spares within about 10 µm (plan, section Spare cells).
+`make eco-layout` finds the registers that the patch changes, builds their new logic from the
+nearest unused spares, disconnects the gates that it replaces and routes the changed nets again;
+runs/metal_eco.rst records it. Its layout and views are in `build/eco/atu/`.
 
-| Hand-off file (`make handoff`, in `build/atu/handoff/`) | Content |
+| Hand-off file (`make handoff`: `build/atu/handoff/` base, `build/eco/atu/handoff/` revision) | Content |
 |---|---|
 | `atu.gds`, `atu.lef` | layout and abstract |
 | `atu_ss.lib`, `atu_ff.lib` | timing models at SS and FF, each written in a session of its own |
@@ -91,29 +103,35 @@ figure above, and runs/release_signoff.rst records it.
 | `atu_tap_instructions.tsv` | TAP instruction codes, data register lengths and the IDCODE with its fields |
 | `atu_clock_insertion.txt` | clock insertion delays at SS and FF |
 
-`make handoff` checks these views before it ends: the LEF against the GDS, both timing models
-against the flat block port by port, the chain file against the netlist's scan path, and the TAP
-list against the RTL, the testbench and the specification. doc/integration.rst is written for
-chip integration and test engineering.
+`make handoff` checks the views of both layouts before it ends: the LEF against the GDS, both
+timing models against the flat block port by port, the chain file against the netlist's scan
+path, and the TAP list against the RTL, the testbench and the specification. The two revisions
+have the same pins and outline, and their models' port arcs differ by less than 1 ps.
+doc/integration.rst is written for chip integration and test engineering, with both IDCODE
+values.
 
-Closed: sign-off of the block in all three modes at SS and FF, the MBIST proof and the scan shift
-and capture simulations on the final netlist, and the hand-off views with their checks. Open:
-the items listed under Status, of which the typical-only SRAM views and the missing ATPG matter
-most to a user of the block.
+Closed: the spare cells in the base layout, the metal revision with its frozen-layer sign-off,
+its equivalence proof and its own checks, and the hand-off views of both layouts. Open: the
+items listed under Status, of which the typical-only SRAM views and the missing ATPG matter most
+to a user of the block.
+
+Release 1.0 is commit 8ceae5a, without spare cells; its layout is the one that the flow of
+commit 1d4efce builds, and runs/release_signoff.rst records its run. It stays reproducible from
+that commit.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed design, and the floorplan and scan checks with their self-tests |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed design, the floorplan and scan checks with their self-tests, and the lock, design and bench checks of the metal revision's patched sources |
 | `make final` | synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS, each stage redone only when its inputs change |
-| `make handoff` | the hand-off views in `build/atu/handoff/`, then `make handoff-check`, which holds them to each other, the netlist, the RTL and the specification |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make handoff` | the hand-off views of the base in `build/atu/handoff/` and of the metal revision in `build/eco/atu/handoff/`, each followed by the hand-off checks, which hold them to each other, the netlist, the RTL and the specification |
+| `make signoff` | everything from a clean checkout: both layouts to GDS, the whole sign-off run of each (`signoff/atu.toml`, `signoff/atu_eco.toml`) and the project's own checks on each |
 | `make timing-report` | the worst paths, clock arrivals and known risks of the final layout (in `make signoff-own`) |
 | `make mutant-proofs`, `make test-mode-check` | the miter proofs of the surviving mutants and the white-box test mode check, outside CI |
 | `make model` | the Murphi models of the L2 protocol and the pipeline (needs the Debian package `rumur`) |
 | `tb/run.sh` | the testbench's ten runs on the RTL |
-| `make eco-sources`, `eco-synth`, `equiv-eco`, `eco-handoff`, `eco-handoff-check`, `eco-own` | the metal-only revision: the patched copy of the sources in `build/eco/src/`, its synthesis, the equivalence proof of its layout netlist, its hand-off views, and the hand-off and own checks of its build in `build/eco/atu/` |
+| `make eco-sources`, `eco-synth`, `eco-layout`, `equiv-eco`, `eco-handoff`, `eco-handoff-check`, `eco-own` | the metal-only revision: the patched copy of the sources in `build/eco/src/`, its synthesis, its layout on the base's spare cells, the equivalence proof of its layout netlist, its hand-off views, and the hand-off and own checks of its build in `build/eco/atu/` |
 
 `build/` holds every result. Make it a link to a folder with room (a whole run needs a few
 gigabytes) before the first build.
