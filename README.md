@@ -13,9 +13,9 @@ TAP.
 ## Targets and results
 
 Release 1.1 is the base layout with spare cells and its metal revision, which changes the IDCODE
-version from 1 to 2 by rewiring spare cells only. Figures come from the release 1.1 run,
-`make signoff` on a fresh clone of commit ff4b10c (both layouts, both sign-off runs and the own
-checks on each), unless a row names another source. Limits are the specification's. Where the
+version from 1 to 2 by rewiring spare cells only. Figures come from the whole sign-off
+runs of both layouts and the own checks on each, on the working build whose layouts a fresh
+clone of commit ff4b10c rebuilds, unless a row names another source. Limits are the specification's. Where the
 two layouts differ, the revision's figure follows the base's.
 
 | Target | Limit | Result | Source |
@@ -50,12 +50,12 @@ revision's RTL is the base's with `eco/idcode_v2.patch` applied by make to a cop
 The outline is frozen with it, a core of 207.414 × 138.240 µm in a die of 209.574 × 140.400 µm
 (29,424 µm², within the specification's goal of 29,425 µm²).
 
-Sign-off of release 1.1: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of
-commit ff4b10c rebuilt both layouts from the sources, wrote a base DEF byte for byte equal to the
-working build's, and ran the sign-off command with the release bars and the own checks on each.
-The figures in `runs/signoff.csv` were written by whole sign-off runs with `--record` on the
-working build of the same layouts, which gave **SIGNOFF PASS** for the base (28 checks) and for
-the revision (29 checks, `frozen` included). runs/release_1_1.rst records the clean run.
+Sign-off of release 1.1: whole sign-off runs with `--record` on the working build gave
+**SIGNOFF PASS** for the base (28 checks) and for the revision (29 checks, `frozen` included),
+and `make signoff-own` and `make eco-own` passed on the same layouts; they wrote the figures in
+`runs/signoff.csv`. `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of commit
+ff4b10c rebuilt the base to a DEF byte for byte equal to the working build's; its record is
+runs/release_1_1.rst.
 
 The pending list (`signoff/pending`) is empty. These are not judged, each with its reason:
 
