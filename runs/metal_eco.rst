@@ -193,6 +193,9 @@ added, removed, moved or resized, and at most 40 rerouted nets.
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS atu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The release 1.1 run repeated this from a fresh clone with the release bars, on a byte for byte
+equal layout, and gave ``SIGNOFF PASS atu_eco: 30 passed``, ``record`` included.
+
 Figures: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0,
 nets_rerouted 28; setup +40.1 ps and hold +2.8 ps over every mode and corner,
 82.0 mW, IR drop 1.81%. ``record`` was not applicable because the run wrote

@@ -58,7 +58,8 @@ Running ``repair_design`` after the hold repair mended the slew but cut hold at
 ``BUFx4`` behind each delay cell whose slew is over the limit on the extracted
 wires, three of them, and routes their nets again. Sign-off's ``slack`` and
 ``electrical`` then passed, and the whole run gave SIGNOFF PASS, 28 checks
-passed. It wrote the figures into ``runs/signoff.csv``.
+passed. It wrote the figures into ``runs/signoff.csv``. The release 1.1 run rebuilt the same
+layout from a fresh clone, byte for byte, and gave SIGNOFF PASS with the release bars.
 
 The project's timing report stopped on the new layout, because it counted
 every output without parasitics and the 530 open spare outputs passed its 1%

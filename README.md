@@ -13,9 +13,9 @@ TAP.
 ## Targets and results
 
 Release 1.1 is the base layout with spare cells and its metal revision, which changes the IDCODE
-version from 1 to 2 by rewiring spare cells only. Figures come from the whole sign-off
-runs of both layouts and the own checks on each, on the working build whose layouts a fresh
-clone of commit ff4b10c rebuilds, unless a row names another source. Limits are the specification's. Where the
+version from 1 to 2 by rewiring spare cells only. Figures come from the release 1.1 run,
+`make signoff` on a fresh clone of commit ff4b10c (both layouts, both sign-off runs and the own
+checks on each), unless a row names another source. Limits are the specification's. Where the
 two layouts differ, the revision's figure follows the base's.
 
 | Target | Limit | Result | Source |
@@ -50,12 +50,13 @@ revision's RTL is the base's with `eco/idcode_v2.patch` applied by make to a cop
 The outline is frozen with it, a core of 207.414 × 138.240 µm in a die of 209.574 × 140.400 µm
 (29,424 µm², within the specification's goal of 29,425 µm²).
 
-Sign-off of release 1.1: whole sign-off runs with `--record` on the working build gave
-**SIGNOFF PASS** for the base (28 checks) and for the revision (29 checks, `frozen` included),
-and `make signoff-own` and `make eco-own` passed on the same layouts; they wrote the figures in
-`runs/signoff.csv`. `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of commit
-ff4b10c rebuilt the base to a DEF byte for byte equal to the working build's; its record is
-runs/release_1_1.rst.
+Sign-off of release 1.1: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of
+commit ff4b10c rebuilt both layouts from the sources in 5,972 s, each DEF byte for byte equal to
+the working build's, and gave **SIGNOFF PASS** with the release bars for the base (29 checks)
+and for the metal revision (30 checks, `frozen` included), with every own check passing on each.
+The figures in `runs/signoff.csv` were recorded from the same layouts and equal the clean run's.
+runs/release_1_1.rst records the run. `make ci` passed on a fresh clone of commit 9de512c in
+22 minutes with three sign-off jobs, beside a whole sign-off run.
 
 The pending list (`signoff/pending`) is empty. These are not judged, each with its reason:
 
@@ -91,6 +92,10 @@ rows so that a later fix finds spares within about 10 µm (plan, section Spare c
 `make eco-layout` finds the registers that the patch changes, builds their new logic from the
 nearest unused spares, disconnects the gates that it replaces and routes the changed nets again;
 runs/metal_eco.rst records it. Its layout and views are in `build/eco/atu/`.
+
+Release 1.1 is the commit that records the release 1.1 run (runs/release_1_1.rst). Its layouts
+are those that the flow of commit ff4b10c builds, since the later commits change only records,
+pictures and documents; the release 1.1 run gave every figure above.
 
 | Hand-off file (`make handoff`: `build/atu/handoff/` base, `build/eco/atu/handoff/` revision) | Content |
 |---|---|
