@@ -55,8 +55,8 @@ commit ff4b10c rebuilt both layouts from the sources in 5,972 s, each DEF byte f
 the working build's, and gave **SIGNOFF PASS** with the release bars for the base (29 checks)
 and for the metal revision (30 checks, `frozen` included), with every own check passing on each.
 The figures in `runs/signoff.csv` were recorded from the same layouts and equal the clean run's.
-runs/release_1_1.rst records the run. `make ci` passed on a fresh clone of commit 9de512c in
-22 minutes with three sign-off jobs, beside a whole sign-off run.
+runs/release_1_1.rst records the run. `make ci` passed on a fresh clone of commit 01eef39 in
+552 s with eight sign-off jobs.
 
 The pending list (`signoff/pending`) is empty. These are not judged, each with its reason:
 
