@@ -37,11 +37,10 @@ Metal revision
 
 The metal ECO found the same two registers and wrote a DEF byte for byte equal to the working
 build's. The revision's hand-off checks passed, and the equivalence checker proved its netlist
-equal to the patched RTL.
+equal to the patched RTL (``make equiv-eco``, exit 0).
 
 .. code-block:: text
 
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
    PASS  lock         1 of 1 items passed, 0 s
    PASS  equiv        6 of 6 items passed, 293 s
    PASS  frozen       10 of 10 items passed, 308 s
