@@ -8,7 +8,7 @@ ECO_FINAL_NETLIST ?= $(ECO_RESULTS_DIR)/6_final.v
 # names 1_synth.v, so the rules stand only outside those runs.
 ifneq ($(RESULTS_DIR),$(ECO_RESULTS_DIR))
 $(ECO_STAMPS)/synth.sha: $(ECO_SOURCE_DIR)/design.json $(FUNC_SDC) tools/synth.tcl FORCE
-	@$(call update_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS))
+	@$(call update_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS) $(ATU_CORE_PERIOD))
 
 $(ECO_RESULTS_DIR)/1_synth.v: $(ECO_STAMPS)/synth.sha
 	$(call synthesis,$(ECO_RESULTS_DIR),$(ECO_RTL_FILES))

@@ -31,7 +31,7 @@ define equivalence_reference
 endef
 
 $(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
-	@$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS))
+	@$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS) $(ATU_CORE_PERIOD))
 
 $(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call synthesis,$(RESULTS_DIR),$(RTL_FILES))
@@ -137,7 +137,10 @@ handoff-views: $(RESULTS_DIR)/6_final.odb
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/atu.gds
 	cp $(RESULTS_DIR)/6_final.lef $(HANDOFF_DIR)/atu.lef
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/atu.v
-	cp constraints/atu_func.sdc constraints/atu_shift.sdc constraints/atu_mbist.sdc $(HANDOFF_DIR)/
+	for mode in func shift mbist; do \
+	  { echo "# Constraints of the $(GRADE) grade in $$mode mode, written by make handoff from constraints/atu_$$mode.sdc"; \
+	    echo "set ::env(ATU_CORE_PERIOD) $(ATU_CORE_PERIOD)"; cat constraints/atu_$$mode.sdc; } > $(HANDOFF_DIR)/atu_$$mode.sdc; \
+	done
 	cp $(RESULTS_DIR)/3_scan_chains.tsv $(HANDOFF_DIR)/atu_scan_chains.tsv
 	$(PYTHON_EXE) flow/tap_instructions.py $(HANDOFF_SOURCES)rtl/atu_tap.sv $(HANDOFF_DIR)/atu_tap_instructions.tsv
 	cat $(REPORTS_DIR)/6_final_clock_ss.txt $(REPORTS_DIR)/6_final_clock_ff.txt > $(HANDOFF_DIR)/atu_clock_insertion.txt
