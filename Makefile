@@ -13,13 +13,28 @@ RTL_FILES := rtl/atu_pkg.sv $(filter-out rtl/atu_pkg.sv,$(sort $(wildcard rtl/*.
 FUNC_SDC := constraints/atu_func.sdc
 TIMING_MODES := func mbist
 
+# Speed grade
+# Both grades build from the same sources and constraints, the 900 MHz grade in build/atu and
+# the 1 GHz grade in build/1ghz/atu. The constraints take the core period in ps from
+# ATU_CORE_PERIOD.
+GRADE ?= 900mhz
+ifeq ($(GRADE),900mhz)
+ATU_CORE_PERIOD := 1111
+GRADE_DIR :=
+else ifeq ($(GRADE),1ghz)
+ATU_CORE_PERIOD := 1000
+GRADE_DIR := 1ghz/
+else
+$(error GRADE must be 900mhz or 1ghz)
+endif
+
 # Build folders
-RESULTS_DIR := $(CURDIR)/build/$(DESIGN)
+RESULTS_DIR := $(CURDIR)/build/$(GRADE_DIR)$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
 BUILD_REAL := $(shell mkdir -p $(CURDIR)/build && cd $(CURDIR)/build && pwd -P)
-EQUIV_DIR := $(BUILD_REAL)/$(DESIGN)/equiv
+EQUIV_DIR := $(BUILD_REAL)/$(GRADE_DIR)$(DESIGN)/equiv
 FLOW_DIR := $(CURDIR)/flow
 
 # Build folders of the metal-only revision
@@ -40,7 +55,7 @@ EQUIV_THREADS ?= 6
 EQUIV_WALL_S ?= 1800
 PYTHON_EXE ?= python3
 
-export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
+export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ATU_CORE_PERIOD
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
 
 comma := ,
@@ -58,34 +73,34 @@ endef
 FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl
 SCAN_INPUTS := $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl \
-  flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/timing.tcl
+  flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/timing.tcl flow/path_classes.tcl
 GROUTE_INPUTS := $(RESULTS_DIR)/3_place.odb flow/setup.tcl flow/groute.tcl flow/congestion_map.py
 CTS_INPUTS := $(RESULTS_DIR)/3_place.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/cts.tcl \
-  flow/timing.tcl flow/hold_classes.tcl
+  flow/timing.tcl flow/hold_classes.tcl flow/path_classes.tcl
 ROUTE_INPUTS := $(RESULTS_DIR)/4_cts.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl flow/route.tcl \
-  flow/timing.tcl flow/hold_classes.tcl
+  flow/timing.tcl flow/hold_classes.tcl flow/path_classes.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/5_route.odb $(FUNC_SDC) flow/setup.tcl flow/final.tcl flow/gds.py
 
 $(STAMPS)/floorplan.sha: $(FLOOR_INPUTS) FORCE
-	@$(call update_stamp,$(FLOOR_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(NUM_CORES))
+	@$(call update_stamp,$(FLOOR_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(NUM_CORES) $(ATU_CORE_PERIOD))
 
 $(STAMPS)/scan.sha: $(SCAN_INPUTS) FORCE
 	@$(call update_stamp,$(SCAN_INPUTS),)
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
-	@$(call update_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(NUM_CORES))
+	@$(call update_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(NUM_CORES) $(ATU_CORE_PERIOD))
 
 $(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
 	@$(call update_stamp,$(GROUTE_INPUTS),)
 
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
-	@$(call update_stamp,$(CTS_INPUTS),)
+	@$(call update_stamp,$(CTS_INPUTS),$(ATU_CORE_PERIOD))
 
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
-	@$(call update_stamp,$(ROUTE_INPUTS),)
+	@$(call update_stamp,$(ROUTE_INPUTS),$(ATU_CORE_PERIOD))
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
-	@$(call update_stamp,$(FINAL_INPUTS),)
+	@$(call update_stamp,$(FINAL_INPUTS),$(ATU_CORE_PERIOD))
 
 include tools/flow.mk
 -include scripts/checks.mk
@@ -95,6 +110,7 @@ endif
 include formal/mutants/mutants.mk
 include scripts/eco.mk
 include tools/eco.mk
+include scripts/grade.mk
 
 # Stages
 synth: $(RESULTS_DIR)/1_synth.v
@@ -115,12 +131,12 @@ $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOG_DIR)/$*_image.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/$*_image.log; exit 1; }
 
-# Hand-off views of the base layout and of its metal revision, each checked
-handoff: handoff-views eco-handoff
+# Hand-off views of the base layout, its metal revision and the 1 GHz grade, each checked
+handoff: handoff-views eco-handoff grade-1ghz
 
 # Whole sign-off from the sources: the base layout to GDS, its timing ECO, the metal revision
-# on its spare cells, the hand-off views of both, the sign-off command on each and the
-# project's own checks on each
+# on its spare cells, the 1 GHz grade, the hand-off views of all three, the sign-off command
+# on each and the project's own checks on each
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --release or -j 4.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -138,6 +154,12 @@ signoff:
 	  else \
 	    status=1; \
 	  fi; \
+	fi; \
+	if $(MAKE) grade-1ghz; then \
+	  signoff run signoff/atu_1ghz.toml --out $(GRADE_1GHZ_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) grade-1ghz-own || status=1; \
+	else \
+	  status=1; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
 	exit $$status

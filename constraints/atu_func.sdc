@@ -9,8 +9,17 @@ if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role all
 }
 
-# Core clock, 900 MHz
-create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
+# Core period of the speed grade
+# One set of constraints serves both grades, 1111 ps at 900 MHz and 1000 ps at 1 GHz. Sign-off sets
+# ATU_CORE_PERIOD in each mode of a grade, and make exports it to the flow and the project's scripts.
+if {![info exists ::env(ATU_CORE_PERIOD)]} {
+    error "ATU_CORE_PERIOD is not set: 1111 for the 900 MHz grade, 1000 for the 1 GHz grade"
+}
+set core_period $::env(ATU_CORE_PERIOD)
+set half_core_period [expr {$core_period / 2}]
+
+# Core clock
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
 
 # AXI clock, clk divided by two
 # The partition divides clk outside this block and feeds the result to the axi_clk port. The clock is
@@ -18,7 +27,7 @@ create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
 # registers are timed together and exchange data without synchronizers. The divider has no cells here to
 # generate the clock through, so its clock-to-output delay (37 ps at the fast corner to 89 ps at the slow
 # one) is given as source latency.
-create_clock -name axi_clk -period 2222 -waveform {0 1111} [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports axi_clk]
 
 # Split that range by corner
 # The flow loads slow and fast together and repairs hold at the fast corner, so it takes the fast
@@ -110,9 +119,9 @@ set_output_delay {*}$tap_reference -min 0 [get_ports tdo]
 
 # Scan ports, south
 # Scan flops keep their scan-input setup arcs with scan_en low, so the chains' ends are timed here too.
-set_input_delay {*}$core_reference -max 555 [get_ports scan_in*]
+set_input_delay {*}$core_reference -max $half_core_period [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 555 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max $half_core_period [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 
 # Asynchronous resets
@@ -125,7 +134,7 @@ set_input_delay 0 -clock tck [get_ports trst_n]
 # rst_n and axi_rst_n reach their reset synchronizers and the release of the registers that hold each domain
 # in reset after test mode. Bound each wire to one core period and leave out hold, which the synchronizers
 # cover.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # trst_n clears the TAP registers directly. Bound it to its minimum low time of 10 ns, so that the clear
@@ -136,11 +145,11 @@ set_false_path -hold -from [get_ports trst_n]
 # TAP and core crossings
 # mbist_go enters the core through a two-flop synchronizer. Bound the wire to one core period and leave out
 # hold, which the synchronizer covers.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # The MBIST done flag enters the TAP through a two-flop synchronizer, and the TAP reads the pass, fail and
 # address fields only after the synchronized flag is set. Bound these wires to one core period and leave
 # out hold.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

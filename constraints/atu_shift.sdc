@@ -9,6 +9,14 @@ if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role all
 }
 
+# Core period of the speed grade
+# One set of constraints serves both grades, 1111 ps at 900 MHz and 1000 ps at 1 GHz. Sign-off sets
+# ATU_CORE_PERIOD in each mode of a grade, and make exports it to the flow and the project's scripts.
+if {![info exists ::env(ATU_CORE_PERIOD)]} {
+    error "ATU_CORE_PERIOD is not set: 1111 for the 900 MHz grade, 1000 for the 1 GHz grade"
+}
+set core_period $::env(ATU_CORE_PERIOD)
+
 # Shift clocks, 100 MHz
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
 
@@ -115,11 +123,11 @@ set_false_path -hold -from [get_ports trst_n]
 # TAP and core crossings
 # mbist_go enters the core through a two-flop synchronizer. Bound the wire to one functional core period, as
 # in the other modes, and leave out hold, which the synchronizer covers.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # The MBIST done flag enters the TAP through a two-flop synchronizer, and the TAP reads the pass, fail and
 # address fields only after the synchronized flag is set. Bound these wires to one functional core period
 # and leave out hold.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

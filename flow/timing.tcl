@@ -30,6 +30,11 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold_paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
 check_setup -verbose > $prefix.check_setup.txt
 
+# Failing setup endpoints by path class
+source $::env(FLOW_DIR)/path_classes.tcl
+file delete $prefix.classes.txt
+report_setup_classes "$stage $mode" 0 $prefix.classes.txt
+
 # Stop on an unclocked register or an unconstrained endpoint
 # Input ports that nothing reads count as endpoints once their buffers are gone; they
 # are left out here.

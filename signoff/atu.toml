@@ -1,6 +1,6 @@
 # Topminnow-ATU sign-off configuration
 
-include = ["signoff/atu.limits.toml", "signoff/atu.power.toml", "signoff/atu_common.toml"]
+include = ["signoff/atu.limits.toml", "signoff/atu.power.toml", "signoff/atu_common.toml", "signoff/grade_900mhz.toml"]
 design = "design.json"
 
 [vars]

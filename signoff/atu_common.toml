@@ -1,4 +1,4 @@
-# Topminnow-ATU sign-off settings shared by the base layout and its metal revisions
+# Topminnow-ATU sign-off settings shared by both speed grades and the metal revision
 
 patience = 2
 
@@ -12,13 +12,7 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan ports: half the core period in the functional modes, 3 ns of the 10 ns cycle in shift
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-
+# Scan ports: 3 ns of the 10 ns cycle in shift; each grade gives the functional modes' share
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
@@ -31,19 +25,6 @@ name = ["req_*", "rsp_*", "l2_*", "s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/atu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/atu_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/atu_mbist.sdc"]
 
 # Macros, with the project's own simulation models
 [[macro]]

@@ -1,6 +1,6 @@
 # Topminnow-ATU sign-off configuration of the metal revision
 
-include = ["signoff/atu.limits.toml", "signoff/atu.power.toml", "signoff/atu_common.toml"]
+include = ["signoff/atu.limits.toml", "signoff/atu.power.toml", "signoff/atu_common.toml", "signoff/grade_900mhz.toml"]
 design = "build/eco/src/design.json"
 
 [files]

@@ -1,0 +1,40 @@
+# 1 GHz grade: design description, own checks and bench checks
+
+GRADE_1GHZ_DIR := build/1ghz
+GRADE_1GHZ_DESIGN := $(GRADE_1GHZ_DIR)/design.json
+GRADE_1GHZ_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1ghz
+GRADE_1GHZ_CHECK_DIR := $(GRADE_1GHZ_DIR)/checks
+
+# Write the grade's design description, with its clock periods, when its content changes
+grade-design:
+	@mkdir -p $(GRADE_1GHZ_DIR)
+	$(PYTHON_EXE) scripts/grade_design.py design.json 1.0 > $(GRADE_1GHZ_DESIGN).new
+	@if cmp -s $(GRADE_1GHZ_DESIGN).new $(GRADE_1GHZ_DESIGN); then rm $(GRADE_1GHZ_DESIGN).new; \
+	  else mv $(GRADE_1GHZ_DESIGN).new $(GRADE_1GHZ_DESIGN); fi
+
+# Settings that turn the own and hand-off checks to the grade's build
+GRADE_1GHZ_SETTINGS = GRADE=1ghz CHECK_DIR=$(GRADE_1GHZ_CHECK_DIR) SIGNOFF_CONFIG=signoff/atu_1ghz.toml \
+  XCHECK_WORK=$(GRADE_1GHZ_CHECK_DIR)/xcheck SCAN_WORK=$(GRADE_1GHZ_CHECK_DIR)/scan \
+  CAPTURE_WORK=$(GRADE_1GHZ_CHECK_DIR)/scan_capture MBIST_WORK=$(GRADE_1GHZ_CHECK_DIR)/mbist_proof \
+  SIGNOFF_REPORT=$(GRADE_1GHZ_SIGNOFF_OUT)/report.json OWN_REPORT=$(CURDIR)/$(GRADE_1GHZ_CHECK_DIR)/own_figures.txt \
+  OWN_SIGNOFF_DIRS=$(CURDIR)/$(GRADE_1GHZ_SIGNOFF_OUT)
+
+# Build the grade's layout to its final views and hand-off views
+grade-1ghz: grade-design
+	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) final eco handoff-views
+
+# Own checks of the grade's layout
+grade-1ghz-own: grade-design
+	@echo "grade-1ghz-own: own checks of $(GRADE_1GHZ_DIR)/$(DESIGN)"
+	@$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) signoff-own
+
+# Hand-off checks of the grade's views
+grade-1ghz-handoff-check:
+	@$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) handoff-check
+
+# Lock, design and bench checks of the grade's configuration, for CI
+grade-1ghz-bench: grade-design
+	@mkdir -p $(CHECK_DIR)
+	signoff run signoff/atu_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-1ghz-bench
+
+.PHONY: grade-design grade-1ghz grade-1ghz-own grade-1ghz-handoff-check grade-1ghz-bench
