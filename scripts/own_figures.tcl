@@ -183,6 +183,8 @@ set macro_area 0.0
 set spare_area 0.0
 set spare_count 0
 set macros {}
+set unit_cells [dict create]
+set unit_slvt [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -209,8 +211,18 @@ foreach inst [$block getInsts] {
   }
   incr logic_count
   set cell_area [expr {$cell_area + $area}]
+  set levels [split [string map {\\ ""} [$inst getName]] .]
+  if {[llength $levels] == 1} {
+    set unit "(top level)"
+  } elseif {[regexp {^g_} [lindex $levels 0]] && [llength $levels] > 2} {
+    set unit [join [lrange $levels 0 1] .]
+  } else {
+    set unit [lindex $levels 0]
+  }
+  dict incr unit_cells $unit
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_count
+    dict incr unit_slvt $unit
   }
 }
 
@@ -220,6 +232,15 @@ set slvt_pct [expr {100.0 * $slvt_count / $logic_count}]
 figure [expr {$slvt_pct <= $slvt_max_pct}] slvt-share \
   [format "%.2f%% (%d of %d instances, fill, decap and taps left out), limit %.1f%%" \
     $slvt_pct $slvt_count $logic_count $slvt_max_pct]
+
+# Show where the SLVT cells sit, by unit
+# Cells that repair and the clock tree add at the top level count under (top level).
+foreach unit [lsort [dict keys $unit_cells]] {
+  set cells [dict get $unit_cells $unit]
+  set slvt [expr {[dict exists $unit_slvt $unit] ? [dict get $unit_slvt $unit] : 0}]
+  info_line slvt-by-unit [format "%-24s %6d of %6d cells SLVT (%5.1f%%), %5.2f%% of all instances" \
+    $unit $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100.0 * $slvt / $logic_count}]]
+}
 
 # Check the utilization: cells, taps and macros over the core
 # The core is sized for 53% from the synthesized netlist; repair, the clock trees and hold
