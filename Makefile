@@ -24,6 +24,7 @@ GRADE_DIR :=
 else ifeq ($(GRADE),1ghz)
 ATU_CORE_PERIOD := 1000
 GRADE_DIR := 1ghz/
+PIN_SOURCE_DEF := $(CURDIR)/build/$(DESIGN)/2_floorplan.def
 else
 $(error GRADE must be 900mhz or 1ghz)
 endif
@@ -55,7 +56,7 @@ EQUIV_THREADS ?= 6
 EQUIV_WALL_S ?= 1800
 PYTHON_EXE ?= python3
 
-export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ATU_CORE_PERIOD
+export PLATFORM_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR NUM_CORES CORE_WIDTH CORE_HEIGHT PLACE_DENSITY ATU_CORE_PERIOD PIN_SOURCE_DEF
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
 
 comma := ,
@@ -70,7 +71,7 @@ mkdir -p $(@D); \
 if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl
+FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(PIN_SOURCE_DEF)
 SCAN_INPUTS := $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/3_scan.odb $(FUNC_SDC) constraints/atu_mbist.sdc flow/setup.tcl \
   flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/timing.tcl flow/path_classes.tcl

@@ -151,10 +151,46 @@ proc ports_matching {patterns} {
   }
   return $found
 }
-set_io_pin_constraint -region left:* -pin_names [ports_matching {req_*}]
-set_io_pin_constraint -region right:* -pin_names [ports_matching {rsp_*}]
-set_io_pin_constraint -region top:* -pin_names [ports_matching {l2_*}]
-set_io_pin_constraint -region bottom:* -pin_names [ports_matching {s_axi_* tck trst_n tms tdi tdo scan_* clk axi_clk rst_n axi_rst_n}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$blocked
+
+# Copy every pin of another floorplan's DEF, shape for shape
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS [0-9]+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: no PINS section in $def_file"
+  }
+  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {all name layer_name x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $section] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $def_file is not a port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "floorplan: $copied pins copied from $def_file, the design has [llength [$block getBTerms]]"
+  }
+  puts "floorplan: $copied pins copied from $def_file"
+}
+
+# Place the pins, or take those of the 900 MHz floorplan
+# A speed grade must drop into the partition floorplan of the 900 MHz layout, and the pin
+# placer's result follows the netlist, so another grade copies that floorplan's pins.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+  copy_pins $::env(PIN_SOURCE_DEF)
+} else {
+  set_io_pin_constraint -region left:* -pin_names [ports_matching {req_*}]
+  set_io_pin_constraint -region right:* -pin_names [ports_matching {rsp_*}]
+  set_io_pin_constraint -region top:* -pin_names [ports_matching {l2_*}]
+  set_io_pin_constraint -region bottom:* -pin_names [ports_matching {s_axi_* tck trst_n tms tdi tdo scan_* clk axi_clk rst_n axi_rst_n}]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$blocked
+}
 
 write_db $results/2_1_floorplan.odb

@@ -20,7 +20,9 @@ GRADE_1GHZ_SETTINGS = GRADE=1ghz CHECK_DIR=$(GRADE_1GHZ_CHECK_DIR) SIGNOFF_CONFI
   OWN_SIGNOFF_DIRS=$(CURDIR)/$(GRADE_1GHZ_SIGNOFF_OUT)
 
 # Build the grade's layout to its final views and hand-off views
+# The grade copies the pins of the 900 MHz floorplan, which is built first.
 grade-1ghz: grade-design
+	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) final eco handoff-views
 
 # Own checks of the grade's layout
