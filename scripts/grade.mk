@@ -24,6 +24,28 @@ GRADE_1GHZ_SETTINGS = GRADE=1ghz CHECK_DIR=$(GRADE_1GHZ_CHECK_DIR) SIGNOFF_CONFI
 grade-1ghz: grade-design
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) final eco handoff-views
+	$(MAKE) --no-print-directory grade-1ghz-footprint grade-1ghz-footprint-selftest
+
+# The grade's abstract against the 900 MHz one: the same outline and signal pins
+GRADE_1GHZ_LEF := $(GRADE_1GHZ_DIR)/$(DESIGN)/handoff/atu.lef
+BASE_LEF := build/$(DESIGN)/handoff/atu.lef
+
+grade-1ghz-footprint:
+	@mkdir -p $(GRADE_1GHZ_CHECK_DIR)
+	$(PYTHON_EXE) scripts/lef_footprint.py $(BASE_LEF) $(GRADE_1GHZ_LEF) | tee $(GRADE_1GHZ_CHECK_DIR)/footprint.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a copy of the grade's abstract with the clk pin moved by 100 um
+grade-1ghz-footprint-selftest:
+	@mkdir -p $(GRADE_1GHZ_CHECK_DIR)
+	awk '$$0 == "  PIN clk" { moved = 1 } moved && index($$0, "RECT  ") > 0 { sub(/RECT  /, "RECT  1"); moved = 0 } { print }' \
+	  $(GRADE_1GHZ_LEF) > $(GRADE_1GHZ_CHECK_DIR)/footprint_moved.lef
+	@if $(PYTHON_EXE) scripts/lef_footprint.py $(BASE_LEF) $(GRADE_1GHZ_CHECK_DIR)/footprint_moved.lef \
+	  > $(GRADE_1GHZ_CHECK_DIR)/footprint_selftest.log; then \
+	  echo "grade footprint self-test: FAIL: a moved clk pin was not found"; exit 1; fi
+	@grep -q "^FAIL pins: 0 not in both, 1 changed, such as \['clk'\]" $(GRADE_1GHZ_CHECK_DIR)/footprint_selftest.log \
+	  || { echo "grade footprint self-test: FAIL: the comparison did not name the moved pin"; exit 1; }
+	@echo "grade footprint self-test: PASS: the moved clk pin fails the comparison"
 
 # Own checks of the grade's layout
 grade-1ghz-own: grade-design
@@ -39,4 +61,5 @@ grade-1ghz-bench: grade-design
 	@mkdir -p $(CHECK_DIR)
 	signoff run signoff/atu_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-1ghz-bench
 
-.PHONY: grade-design grade-1ghz grade-1ghz-own grade-1ghz-handoff-check grade-1ghz-bench
+.PHONY: grade-design grade-1ghz grade-1ghz-footprint grade-1ghz-footprint-selftest grade-1ghz-own grade-1ghz-handoff-check \
+  grade-1ghz-bench
