@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 load_stage $results/3_place.odb $::env(FLOW_SDC)
+time_mbist_paths
 set block [ord::get_db_block]
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -116,6 +117,7 @@ detailed_placement
 # Read the constraints again, so that the port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+time_mbist_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -125,6 +127,7 @@ estimate_parasitics -placement
 # corner's divider delay, which the flow's constraints otherwise give at the fast corner.
 set ::SIGNOFF_ROLE slow
 read_sdc $::env(FLOW_SDC)
+time_mbist_paths
 set_propagated_clock [all_clocks]
 set core_arrival [mean_clock_arrival clk slow]
 set axi_port_net [[$block findBTerm axi_clk] getNet]
@@ -141,6 +144,7 @@ puts [format "cts: %d delay buffers on axi_clk; mean arrival clk %.1f ps, axi_cl
   $delay_count $core_arrival [mean_clock_arrival axi_clk slow]]
 unset ::SIGNOFF_ROLE
 read_sdc $::env(FLOW_SDC)
+time_mbist_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

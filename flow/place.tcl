@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 load_stage $results/3_scan.odb $::env(FLOW_SDC)
+time_mbist_paths
 set block [ord::get_db_block]
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7

@@ -101,7 +101,19 @@ proc repair_hold_by_class {stage margin file} {
 # mean of the routed layout and hid input hold misses that sign-off found.
 proc read_constraints_again {} {
   read_sdc $::env(FLOW_SDC)
+  time_mbist_paths
   set_propagated_clock [all_clocks]
+}
+
+# Time the memory wrappers' MBIST inputs beside the functional ones, where the grade asks for it
+# The functional constraints hold MBIST off, so repair never sees the MBIST controller's nets
+# to every bank pin. On the first 1 GHz layout with the 900 MHz pins they missed setup by
+# 143 ps in the MBIST mode. With TIME_MBIST_PATHS=1 the wrappers' multiplexers keep both
+# inputs live, and repair covers both modes at once.
+proc time_mbist_paths {} {
+  if {[info exists ::env(TIME_MBIST_PATHS)] && $::env(TIME_MBIST_PATHS) eq "1"} {
+    unset_case_analysis [get_pins {*.mbist_active$*/QN}]
+  }
 }
 
 # Macros of the design, found by master name
