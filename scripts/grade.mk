@@ -56,10 +56,22 @@ grade-1ghz-own: grade-design
 grade-1ghz-handoff-check:
 	@$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) handoff-check
 
+# The grade's flow through placement, the equivalence of its placed netlist, the floorplan and
+# scan check and the early sign-off run, for CI
+grade-1ghz-early: grade-design
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory GRADE=1ghz place equiv-place
+	$(MAKE) --no-print-directory GRADE=1ghz CHECK_DIR=$(GRADE_1GHZ_CHECK_DIR) check-floorplan
+	@mkdir -p $(CHECK_DIR)
+	signoff run signoff/atu_1ghz.toml --early $(GRADE_1GHZ_DIR)/$(DESIGN)/3_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(CHECK_DIR)/signoff-1ghz-early
+
 # Lock, design and bench checks of the grade's configuration, for CI
 grade-1ghz-bench: grade-design
 	@mkdir -p $(CHECK_DIR)
 	signoff run signoff/atu_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-1ghz-bench
 
 .PHONY: grade-design grade-1ghz grade-1ghz-footprint grade-1ghz-footprint-selftest grade-1ghz-own grade-1ghz-handoff-check \
-  grade-1ghz-bench
+  grade-1ghz-early grade-1ghz-bench
+
+CI_CHECKS += grade-1ghz-early grade-1ghz-bench
