@@ -17,3 +17,23 @@ module harness (
   );
 
 endmodule
+
+// Reset of a single unit in the first cycle
+
+module harness_unit (
+  input clock
+);
+
+  reg started = 1'b0;
+  (* anyseq *) wire reset_later;
+
+  always @(posedge clock) begin
+    started <= 1'b1;
+  end
+
+  unit u_unit (
+    .clk (clock),
+    .rst (!started || reset_later)
+  );
+
+endmodule

@@ -4,7 +4,9 @@ MUTANT_WORK ?= build/mutants
 MUTANT_TIMEOUT ?= 300
 MUTANT_JOBS ?= 4
 
-# Each proof as patch:unit:expected outcome
+# Each proof as patch:unit:expected outcome, where the patch original leaves the RTL as it is
+MUTANT_INVARIANTS := original:retry-invariants:hold
+MUTANT_INVARIANT_SELFTEST := selftest_queue_limit:retry-invariants:fail
 MUTANT_PROOFS := response_write_pointer:response:equal \
   response_write_pointer:response-alone:different \
   queue_retry_op:retry:equal \
@@ -18,27 +20,34 @@ mutant_field = $(word $(2),$(subst :, ,$(1)))
 mutant_name = $(call mutant_field,$(1),1)-$(call mutant_field,$(1),2)
 mutant_targets = $(foreach proof,$(1),mutant-proof-$(call mutant_name,$(proof)))
 
+mutant_patch = $(if $(filter original,$(1)),,--patch formal/mutants/$(1).patch)
+
 define mutant_proof_rule
 mutant-proof-$(call mutant_name,$(1)):
 	formal/mutants/prove.sh --unit $(call mutant_field,$(1),2) --expect $(call mutant_field,$(1),3) \
-	  --patch formal/mutants/$(call mutant_field,$(1),1).patch --work $(MUTANT_WORK)/$(call mutant_name,$(1)) \
+	  $(call mutant_patch,$(call mutant_field,$(1),1)) --work $(MUTANT_WORK)/$(call mutant_name,$(1)) \
 	  --timeout $(MUTANT_TIMEOUT)
 .PHONY: mutant-proof-$(call mutant_name,$(1))
 endef
-$(foreach proof,$(MUTANT_PROOFS) $(MUTANT_SELFTEST),$(eval $(call mutant_proof_rule,$(proof))))
+$(foreach proof,$(MUTANT_INVARIANTS) $(MUTANT_INVARIANT_SELFTEST) $(MUTANT_PROOFS) $(MUTANT_SELFTEST),$(eval $(call mutant_proof_rule,$(proof))))
 
-# Run the proofs side by side with one thread each, then the test mode check on the
-# original and on the mutated RTL with two build threads each
+# Prove the invariants of the retry unit first, two at a time because the base
+# case and the induction step each take a thread. Then run the proofs side by side with one
+# thread each, and the test mode check on the original and on the mutated RTL with two build
+# threads each.
 mutant-proofs:
 	status=0; \
+	$(MAKE) --no-print-directory -k -j2 $(call mutant_targets,$(MUTANT_INVARIANTS) $(MUTANT_INVARIANT_SELFTEST)) \
+	  || status=1; \
 	$(MAKE) --no-print-directory -k -j$(MUTANT_JOBS) $(call mutant_targets,$(MUTANT_PROOFS) $(MUTANT_SELFTEST)) \
 	  || status=1; \
 	$(MAKE) --no-print-directory -k -j2 test-mode-check test-mode-check-selftest || status=1; \
 	if [ $$status -ne 0 ]; then echo "mutant-proofs: failed, see the proofs and checks above"; fi; \
 	exit $$status
 
-# Show that the response and retry proofs fail on mutations that change their outputs
-mutant-proofs-selftest: $(call mutant_targets,$(MUTANT_SELFTEST))
+# Show that the invariant proof and the response and retry proofs fail on mutations that
+# break an invariant or change the outputs
+mutant-proofs-selftest: $(call mutant_targets,$(MUTANT_INVARIANT_SELFTEST) $(MUTANT_SELFTEST))
 
 # Check the AXI reset in test mode with a checker bound into the design
 test-mode-check:

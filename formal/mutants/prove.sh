@@ -7,6 +7,7 @@ root=$(pwd)
 
 usage() {
     echo "usage: $0 --unit response|response-alone|retry|retry-functional|bypass --patch FILE --expect equal|different --work DIR [--timeout S]"
+    echo "       $0 --unit retry-invariants [--patch FILE] --expect hold|fail --work DIR [--timeout S]"
     exit 2
 }
 
@@ -25,15 +26,15 @@ while [ $# -gt 0 ]; do
         *) usage ;;
     esac
 done
-[ -n "$unit" ] && [ -n "$patch_file" ] && [ -n "$work" ] || usage
-case "$expect" in
-    equal|different) ;;
-    *) usage ;;
-esac
+[ -n "$unit" ] && [ -n "$work" ] || usage
 
-# Pick the modules of the unit, its wrapper and its clock and reset harness
+# Pick the modules of the unit, its wrapper, its clock and reset harness and the engine
 here=formal/mutants
-parameters=""
+kind=miter
+gold_parameters=""
+gate_parameters=""
+options="aigsmt z3"
+engine="abc &get; &scorr; &put; pdr"
 case "$unit" in
     response)
         top=response_unit
@@ -58,7 +59,20 @@ case "$unit" in
         modules="atu_slot_ctrl atu_request_stage atu_queue atu_clock_gate"
         wrapper=$here/retry_unit.sv
         harness=$here/harness.sv
-        parameters="-G MBIST_READS=0"
+        gold_parameters="-G MBIST_READS=0"
+        gate_parameters="-G MBIST_READS=0"
+        ;;
+    retry-invariants)
+        kind=single
+        top=retry_unit
+        modules="atu_slot_ctrl atu_request_stage atu_queue atu_clock_gate"
+        wrapper=$here/retry_unit.sv
+        harness=$here/harness.sv
+        gate_parameters="-G ASSERT_INVARIANTS=1"
+        # Check 16 cycles from reset, deep enough for the self-test, then induct from any state
+        # in which every invariant holds
+        options="depth 16"
+        engine="smtbmc z3"
         ;;
     bypass)
         top=atu_reset_bypass
@@ -70,23 +84,36 @@ case "$unit" in
         usage
         ;;
 esac
+case "$kind,$expect" in
+    miter,equal|miter,different|single,hold|single,fail) ;;
+    *) usage ;;
+esac
+[ -n "$patch_file" ] || [ "$kind" = single ] || usage
 
-name="$(basename "$patch_file" .patch) ($unit)"
+if [ -n "$patch_file" ]; then
+    name="$(basename "$patch_file" .patch) ($unit)"
+else
+    name="original ($unit)"
+fi
 echo "proof $name: unit $top, expected $expect"
 
 # Apply the patch to a copy of the RTL
 rm -rf "$work"
-mkdir -p "$work/gate"
-cp -r rtl "$work/gate/"
-if ! patch -s -p1 -d "$work/gate" < "$patch_file"; then
-    echo "proof $name: FAIL, the patch does not apply"
-    exit 1
+mkdir -p "$work"
+gate_dir=$root
+if [ -n "$patch_file" ]; then
+    mkdir -p "$work/gate"
+    cp -r rtl "$work/gate/"
+    if ! patch -s -p1 -d "$work/gate" < "$patch_file"; then
+        echo "proof $name: FAIL, the patch does not apply"
+        exit 1
+    fi
+    if diff -rq rtl "$work/gate/rtl" > /dev/null; then
+        echo "proof $name: FAIL, the patch changes nothing"
+        exit 1
+    fi
+    gate_dir=$(cd "$work/gate" && pwd)
 fi
-if diff -rq rtl "$work/gate/rtl" > /dev/null; then
-    echo "proof $name: FAIL, the patch changes nothing"
-    exit 1
-fi
-gate_dir=$(cd "$work/gate" && pwd)
 
 # Read one copy, map its clock gates to enables and rename its top
 read_copy() {
@@ -95,7 +122,7 @@ read_copy() {
         list="$list $2/rtl/$module.sv"
     done
     cat <<EOF
-read_slang --top $top $parameters $list $root/$here/icg_model.sv ${wrapper:+$root/$wrapper}
+read_slang --top $top $3 $list $root/$here/icg_model.sv ${wrapper:+$root/$wrapper}
 hierarchy -top $top
 setattr -mod -unset keep_hierarchy
 proc
@@ -113,28 +140,37 @@ design -stash $1
 EOF
 }
 
-# Build the miter of both copies under the harness
-if [ -n "$harness" ]; then
-    finish="read_verilog -formal $root/$harness
-hierarchy -top harness"
+# Build the miter of both copies, or the single copy, under the harness
+if [ "$kind" = single ]; then
+    build="$(read_copy unit "$gate_dir" "$gate_parameters")
+design -copy-from unit -as unit unit
+read_verilog -formal $root/$harness
+hierarchy -top harness_unit"
 else
-    finish="hierarchy -top miter"
+    build="$(read_copy gold "$root" "$gold_parameters")
+$(read_copy gate "$gate_dir" "$gate_parameters")
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_assert gold gate miter"
+    if [ -n "$harness" ]; then
+        build="$build
+read_verilog -formal $root/$harness
+hierarchy -top harness"
+    else
+        build="$build
+hierarchy -top miter"
+    fi
 fi
 cat > "$work/proof.sby" <<EOF
 [options]
 mode prove
-aigsmt z3
+$options
 
 [engines]
-abc &get; &scorr; &put; pdr
+$engine
 
 [script]
-$(read_copy gold "$root")
-$(read_copy gate "$gate_dir")
-design -copy-from gold -as gold gold
-design -copy-from gate -as gate gate
-miter -equiv -flatten -make_assert gold gate miter
-$finish
+$build
 proc
 flatten
 setundef -undriven -anyseq
@@ -153,21 +189,31 @@ if [ $code -eq 124 ]; then
     status=TIMEOUT
 fi
 [ -n "$status" ] || status=ERROR
-grep -E "summary: (engine|Elapsed)|Assert failed|reached" "$work/sby.log" | sed 's/^/  /' | tail -n 4
+grep -E "summary: (engine|Elapsed)|summary: +failed|Assert failed|reached|successful proof" "$work/sby.log" | sed 's/^/  /' | tail -n 5
 
 # Judge the outcome: only a decided proof counts
 case "$status,$expect" in
     PASS,equal)
         echo "proof $name: PASS, equal at every output from reset ($seconds s)"
         ;;
+    PASS,hold)
+        echo "proof $name: PASS, every invariant holds from reset ($seconds s)"
+        ;;
     FAIL,different)
         echo "proof $name: PASS, a difference was found as expected ($seconds s), trace in $work/sby/engine_0"
+        ;;
+    FAIL,fail)
+        echo "proof $name: PASS, an invariant fails as expected ($seconds s), trace in $work/sby/engine_0"
         ;;
     PASS,different)
         echo "proof $name: FAIL, proven equal but a difference was expected ($seconds s)"
         exit 1
         ;;
-    FAIL,equal)
+    PASS,fail)
+        echo "proof $name: FAIL, the invariants hold but a failure was expected ($seconds s)"
+        exit 1
+        ;;
+    FAIL,equal|FAIL,hold)
         echo "proof $name: FAIL, counterexample in $work/sby/engine_0 ($seconds s)"
         exit 1
         ;;

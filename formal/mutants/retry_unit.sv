@@ -1,7 +1,9 @@
 // Slot choice, request stages and conflict queue
 
 module retry_unit #(
-  parameter bit MBIST_READS = 1'b1
+  parameter bit MBIST_READS = 1'b1,
+  parameter bit ASSERT_INVARIANTS = 1'b0,
+  parameter bit ASSUME_INVARIANTS = 1'b0
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -266,5 +268,120 @@ module retry_unit #(
     .ram_raddr     (queue_raddr),
     .ram_rdata     (queue_rdata)
   );
+
+  // Invariants of the conflict queue and its retry buffer
+  // Prove them on the original RTL with ASSERT_INVARIANTS before a miter assumes them of its
+  // original copy. They name registers inside the units, which a mutant need not keep.
+  localparam int INVARIANTS = 17;
+
+  logic [INVARIANTS-1:0] invariant;
+  logic [11:0]           head_tag_before;
+  logic [4:0]            head;
+  logic [4:0]            tail;
+  logic [4:0]            queue_loaded;
+  logic [6:0]            queue_booked;
+  logic [15:0]           entry_last;
+  logic [15:0][3:0]      take_expected;
+  logic                  load_busy;
+  logic                  windows_closed;
+  logic                  last_in_read;
+
+  // Keep the head entry's tag of the cycle before
+  always_ff @(posedge clk) begin
+    head_tag_before <= u_queue.entry_tag[u_queue.head[3:0]];
+  end
+
+  assign head = u_queue.head;
+  assign tail = u_queue.tail;
+  assign entry_last = u_queue.entry_last;
+  assign load_busy = u_queue.load_active || u_queue.retry_loaded;
+  assign queue_loaded = u_queue.load_ptr - head;
+
+  // Count the words booked in the queue: its own, the park in S2, the request in S0 and four
+  // for a request admitted in this slot
+  assign queue_booked = 7'(queue_used) + 7'(s2_alloc_words) + 7'(in_words) + (req_ready ? 7'd4 : 7'd0);
+
+  // Expect each entry to take the lane that the parked request numbers for it
+  for (genvar entry = 0; entry < 16; entry++) begin : g_take
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign take_expected[entry][lane] = u_queue.alloc_write && s2_mask[lane]
+                                          && u_queue.lane_entry[lane][3:0] == 4'(entry);
+    end
+  end
+
+  // Check every four words from the head for a last word
+  always_comb begin
+    windows_closed = 1'b1;
+    for (int offset = 0; offset <= 12; offset++) begin
+      if (5'(offset + 4) <= queue_used
+          && entry_last[4'(head[3:0] + 4'(offset))] == 1'b0
+          && entry_last[4'(head[3:0] + 4'(offset + 1))] == 1'b0
+          && entry_last[4'(head[3:0] + 4'(offset + 2))] == 1'b0
+          && entry_last[4'(head[3:0] + 4'(offset + 3))] == 1'b0) begin
+        windows_closed = 1'b0;
+      end
+    end
+  end
+
+  // Check that the words read so far hold no last word but the final one
+  always_comb begin
+    last_in_read = 1'b0;
+    for (int offset = 0; offset < 4; offset++) begin
+      if (5'(offset) + 5'(u_queue.load_issued) < queue_loaded
+          && entry_last[4'(head[3:0] + 4'(offset))]) begin
+        last_in_read = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    // slot phase and owners
+    invariant[0] = slot_last_copy == {5{u_slot_ctrl.slot_last}};
+    invariant[1] = slot_last_copy[0] || !(req_ready || retry_go);
+    invariant[2] = u_queue.alloc_write == (slot_last_copy[0] && s2_alloc)
+                   && (!u_queue.alloc_write || u_queue.alloc_written == s2_alloc_words);
+    invariant[3] = !(st_new && st_retry) && !(req_ready && retry_go)
+                   && !(retry_go && (st_retry || s2_retry)) && !(st_retry && s2_retry);
+    invariant[4] = !(slot_last_copy[0] && st_new) || s1_mask == u_request_stage.in_mask;
+    // admission and allocation
+    invariant[5] = queue_booked <= 7'd16;
+    invariant[6] = u_queue.entry_take == take_expected;
+    invariant[7] = queue_empty || entry_last[4'(tail[3:0] - 4'd1)];
+    invariant[8] = windows_closed;
+    // load of the retry buffer
+    invariant[9] = !u_queue.load_start || (!load_busy && !queue_empty);
+    invariant[10] = !load_busy || (!queue_empty && !(u_queue.load_active && u_queue.retry_loaded));
+    invariant[11] = !u_queue.read_pending
+                    || (u_queue.load_active && u_queue.read_last == u_queue.load_issued
+                        && u_queue.read_last == entry_last[4'(u_queue.load_ptr[3:0] - 4'd1)]);
+    invariant[12] = !load_busy
+                    || (5'(u_queue.retry_count) + 5'(u_queue.read_pending) == queue_loaded
+                        && queue_loaded <= queue_used && queue_loaded <= 5'd4 && !last_in_read
+                        && (!u_queue.load_issued
+                            || (queue_loaded != 5'd0 && entry_last[4'(u_queue.load_ptr[3:0] - 4'd1)]))
+                        && (u_queue.load_issued || queue_loaded < queue_used)
+                        && (!u_queue.retry_loaded || (u_queue.load_issued && !u_queue.read_pending)));
+    invariant[13] = !(retry_go || st_retry || (s2_retry && !slot_last_copy[0])) || u_queue.retry_loaded;
+    // retry buffer contents
+    invariant[14] = !(u_queue.load_start || load_busy)
+                    || u_queue.entry_tag[head[3:0]] == head_tag_before;
+    invariant[15] = !load_busy || u_queue.retry_tag == u_queue.entry_tag[head[3:0]];
+    invariant[16] = !u_queue.retry_loaded
+                    || (started && !read_before && !empty_before
+                        && u_queue.retry_op == rdata_before[130:128]);
+  end
+
+  // Assert or assume each invariant
+  for (genvar check = 0; check < INVARIANTS; check++) begin : g_invariant
+    if (ASSUME_INVARIANTS) begin : g_assume
+      always_comb begin
+        holds: assume (invariant[check]);
+      end
+    end else if (ASSERT_INVARIANTS) begin : g_assert
+      always_comb begin
+        holds: assert (invariant[check]);
+      end
+    end
+  end
 
 endmodule
