@@ -10,11 +10,11 @@ MUTANT_INVARIANT_SELFTEST := selftest_queue_limit:retry-invariants:fail
 MUTANT_PROOFS := response_write_pointer:response:equal \
   response_write_pointer:response-alone:different \
   queue_retry_op:retry:equal \
-  queue_retry_op:retry-functional:equal \
   queue_retry_tag:retry:equal \
   reset_bypass_axi_pin:bypass:different
 MUTANT_SELFTEST := selftest_response_count:response:different \
-  selftest_queue_retry_op:retry-functional:different
+  selftest_queue_retry_op:retry:different \
+  selftest_queue_retry_tag:retry:different
 
 mutant_field = $(word $(2),$(subst :, ,$(1)))
 mutant_name = $(call mutant_field,$(1),1)-$(call mutant_field,$(1),2)
@@ -31,7 +31,7 @@ mutant-proof-$(call mutant_name,$(1)):
 endef
 $(foreach proof,$(MUTANT_INVARIANTS) $(MUTANT_INVARIANT_SELFTEST) $(MUTANT_PROOFS) $(MUTANT_SELFTEST),$(eval $(call mutant_proof_rule,$(proof))))
 
-# Prove the invariants of the retry unit first, two at a time because the base
+# Prove the invariants that the retry proofs assume first, two at a time because the base
 # case and the induction step each take a thread. Then run the proofs side by side with one
 # thread each, and the test mode check on the original and on the mutated RTL with two build
 # threads each.

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 
 usage() {
-    echo "usage: $0 --unit response|response-alone|retry|retry-functional|bypass --patch FILE --expect equal|different --work DIR [--timeout S]"
+    echo "usage: $0 --unit response|response-alone|retry|bypass --patch FILE --expect equal|different --work DIR [--timeout S]"
     echo "       $0 --unit retry-invariants [--patch FILE] --expect hold|fail --work DIR [--timeout S]"
     exit 2
 }
@@ -53,14 +53,10 @@ case "$unit" in
         modules="atu_slot_ctrl atu_request_stage atu_queue atu_clock_gate"
         wrapper=$here/retry_unit.sv
         harness=$here/harness.sv
-        ;;
-    retry-functional)
-        top=retry_unit
-        modules="atu_slot_ctrl atu_request_stage atu_queue atu_clock_gate"
-        wrapper=$here/retry_unit.sv
-        harness=$here/harness.sv
-        gold_parameters="-G MBIST_READS=0"
-        gate_parameters="-G MBIST_READS=0"
+        gold_parameters="-G ASSUME_INVARIANTS=1"
+        # Unfold the assumptions into constraints again, so that signal correspondence can use
+        # them. The copies agree only in states where the invariants hold.
+        engine="abc unfold -s; scorr -c; fold; pdr"
         ;;
     retry-invariants)
         kind=single

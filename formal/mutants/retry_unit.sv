@@ -1,7 +1,6 @@
 // Slot choice, request stages and conflict queue
 
 module retry_unit #(
-  parameter bit MBIST_READS = 1'b1,
   parameter bit ASSERT_INVARIANTS = 1'b0,
   parameter bit ASSUME_INVARIANTS = 1'b0
 ) (
@@ -106,8 +105,8 @@ module retry_unit #(
   logic [11:0]  retry_tag;
 
   // Constrain the queue macro outputs.
-  // The read data changes only at an edge after a read or, with MBIST_READS, while the queue
-  // is empty, which is the only time that MBIST owns the macros.
+  // The read data changes only at an edge after a read or while the queue is empty, which is
+  // the only time that MBIST owns the macros.
   logic [137:0] rdata_before;
   logic         read_before;
   logic         empty_before;
@@ -121,7 +120,7 @@ module retry_unit #(
   end
 
   always_comb begin
-    if (started && !read_before && !(MBIST_READS && empty_before)) begin
+    if (started && !read_before && !empty_before) begin
       assume (queue_rdata == rdata_before);
     end
   end
