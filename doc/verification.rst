@@ -131,10 +131,10 @@ below are from ``make mutant-proofs`` on commit 11673b4, which took 7 minutes
      - equal at every output, proven in 165 s
    * - ``atu_queue.sv`` line 326, retry operation
      - slot control, request stages and conflict queue
-     - undecided after 300 s, equal in 26 s with MBIST excluded
+     - equal at every output with the queue invariants assumed, proven in 63 s
    * - ``atu_queue.sv`` line 320, retry tag
      - slot control, request stages and conflict queue
-     - undecided after 300 s
+     - equal at every output with the queue invariants assumed, proven in 66 s
    * - ``atu_reset_bypass.sv`` line 13, AXI reset pin in test mode
      - reset bypass
      - differs, caught by the test mode check
@@ -156,25 +156,53 @@ S1. Their unit therefore contains the slot control and the request stages, so
 that retries are started as at the top. The queue macros are outside the unit,
 and their read data is constrained. It changes only at an edge after a queue
 read, or while the queue is empty, which is the only time that MBIST can own
-the macros (specification, section MBIST). With this environment neither proof
-is decided within 300 s, nor within ten minutes in a longer trial. The
-operation proof is decided when MBIST is excluded, that is, when the read data
-changes only after a queue read (``retry-functional`` unit), and the copies
-are then equal. Both mutants stay survivors, for these reasons:
+the macros (specification, section MBIST).
 
-* The retry operation is reloaded from the last word read in both copies,
-  since the read data holds until the next queue read. MBIST runs only after
-  the drain, when no retry is loaded, and the next retry reads all its words
-  again. This case is not covered by the proof.
-* The retry tag follows the head entry, which cannot change between the load
-  of the retry buffer and the retry. The head moves only when a retry
-  completes, and admission keeps four queue entries free for every new
-  request, so no allocation reaches the head entry. Proving this needs the
-  admission arithmetic as an invariant, which ABC did not find in time.
+The two copies agree only in the states that the queue's bookkeeping allows,
+and ABC does not find that bookkeeping by itself. Without it, neither miter is
+decided within 300 s. The unit therefore states 17 invariants of the original
+RTL (``formal/mutants/retry_unit.sv``), which are proven on their own and then
+assumed of the original copy in both retry miters. The mutants depend on these:
 
-A copy of the RTL that computed each mutated register beside the real one and
-flagged any difference where it is read showed none in any of the ten runs.
-This supports the reasoning above but is not a proof.
+* Admission keeps at most 16 queue words booked, counting the queue, the park
+  in S2, the request in S0 and four words for a request admitted in the current
+  slot. No allocation can therefore write the head entry while the queue holds
+  a request.
+* Every four entries from the head contain a last word, and so does the entry
+  before the tail. The load of the retry buffer therefore reads the head request
+  only, at most four words, and a completed retry moves the head to the next
+  request.
+* From the start of the load to the retry, the head entry keeps its tag and the
+  retry tag equals it. Once the buffer is loaded, the queue is not empty and no
+  read is issued, so the read data holds, and the retry operation equals its
+  operation field.
+
+The mutated tag follows the head entry, and the mutated operation follows the
+read data, in every cycle but the one that starts the load. With the invariants
+both hold the RTL's values whenever a retry enters S1.
+
+``make mutant-proof-original-retry-invariants`` proves the invariants by
+k-induction with z3. No invariant fails in the 16 cycles after reset, and all of
+them hold after any cycle that starts in a state where they all hold. A copy
+with a queue limit of 13 words instead of 12 (``selftest_queue_limit.patch``, a
+deliberate test bug) must fail this proof, and it fails the admission invariant
+14 cycles after reset. The base case and the induction step take a thread each,
+so ``make mutant-proofs`` runs these two proofs first, two at a time.
+
+Assuming the invariants in the miter is sound, because its original copy gets
+the same inputs and the same read data constraint as in the invariant proof,
+and the mutated copy constrains the read data in the same way. ABC unfolds the
+assumptions into constraints again (``unfold -s``) and computes signal
+correspondence under them (``scorr -c``). That leaves a constant miter output,
+which ``pdr`` then proves. Both mutants are thus equal to the RTL at every
+output of the unit from reset, with MBIST included, and no test can kill them
+while the macros behave as constrained. They stay survivors of the sign-off
+check for that reason.
+
+The figures for these proofs are from ``make mutant-proofs`` on commit 0872601,
+which passed as a whole in 332 s on four threads. The invariant proof took
+54 s and its self-test 27 s, and the tag and operation proofs took 66 s and
+63 s.
 
 The AXI reset pin mutant really differs. The proof of ``atu_reset_bypass``
 finds it at once, with ``test_mode`` and the pin reset high, and that input is
@@ -192,12 +220,13 @@ checked, and fails on the mutated copy with 16 errors. The sign-off benches
 must not reach inside the design, so the checker is not part of them, and the
 sign-off check still counts this mutant as a survivor.
 
-Both checks have self-tests, which ``make mutant-proofs`` runs too. Two
-mutations that change the outputs must make the proofs fail: a mutant that the
-testbench kills, the response FIFO count rising in every cycle, fails the
-response proof in 6 s, and the retry operation taken from the wrong bits of a
-queue row fails the proof without MBIST in 35 s. The test mode check must fail
-on the mutated copy, as above.
+Both checks have self-tests, which ``make mutant-proofs`` runs too. Mutations
+that change the outputs must make the proofs fail. A mutant that the testbench
+kills, the response FIFO count rising in every cycle, fails the response proof
+in 6 s. The retry operation taken from the wrong bits of a queue row and the
+retry tag taken from the entry after the head fail the retry proof, with the
+invariants assumed, in 78 s and 69 s on commit 0872601. The test mode check must
+fail on the mutated copy, as above.
 
 Code that no run reaches
 ------------------------
