@@ -10,8 +10,9 @@ applies the operation in four lanes, writes the new words back into the store
 and returns the old values. Misses are filled from the L2 slice, and dirty
 lines are written back to it.
 
-The block is one flat level named ``atu`` in ASAP7. It runs at 900 MHz and
-holds about 50,000 cell instances and 13 SRAM macros. Its ports, registers and
+The block is one flat level named ``atu`` in ASAP7. It runs at 900 MHz, with a
+1 GHz speed grade from the same RTL (section Speed grades), and holds about
+50,000 cell instances and 13 SRAM macros. Its ports, registers and
 the order of events at each of them are given in the interface specification.
 This document gives the function, the pipeline, the test features, the
 floorplan, the power grid and the timing budgets, and derives the main sizes.
@@ -1000,3 +1001,130 @@ macro pins also need about 50 ps of hold at every corner, which the hold
 repair supplies with a few buffers on each input.
 
 At most 28% of the instances may be SLVT cells, for the leakage budget.
+
+Speed grades
+============
+
+The block is built in two speed grades, 900 MHz and 1 GHz, because the L2
+clock of the GPU is binned. Both grades come from the same RTL and the same
+constraint files, and the 1 GHz grade drops into the floorplan of the 900 MHz
+grade. Every target of this specification applies to both. The metal revision
+(integration notes, section Revisions) exists for the 900 MHz grade only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - 900 MHz grade
+     - 1 GHz grade
+     - Note
+   * - ``clk``
+     - 1.111 ns
+     - 1.000 ns
+     - core clock in ``func`` and ``mbist``
+   * - ``axi_clk``
+     - 2.222 ns
+     - 2.000 ns
+     - ``clk`` divided by two
+   * - ``clk``, ``axi_clk`` in ``shift``
+     - 10 ns
+     - 10 ns
+     - tester clock
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+     - asynchronous
+
+The constraints take the core period from the variable ``ATU_CORE_PERIOD``
+(1111 or 1000 ps). The AXI period, the scan ports' share of the core period
+and the bounds on the TAP and reset crossings follow from it. Sign-off sets
+the variable in each mode of a grade, and make exports it to the flow. The
+outside delays of the ports keep their picosecond values, because the
+crossbar's and the L2's wires do not shorten with the grade.
+
+Port budgets at 1.000 ns
+------------------------
+
+The table gives what is left for the block's own logic on each port path at
+the slow corner. The derates take 5% of the path and about 13 ps of the
+capture clock, which stands about 260 ps after the edge (5% of that). The
+figures in brackets are those of the 900 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Path
+     - Outside delay
+     - Uncertainty
+     - Derates
+     - Left for the block
+   * - request input to its register
+     - 555 ps
+     - 33 ps
+     - 34 ps
+     - 378 ps (484 ps)
+   * - response register to output
+     - 500 ps
+     - 33 ps
+     - 36 ps
+     - 431 ps (536 ps)
+   * - L2 port, both ways
+     - 445 ps
+     - 33 ps
+     - 39 ps
+     - 483 ps (588 ps)
+   * - scan ports in ``func`` and ``mbist``
+     - 500 ps, half the period
+     - 33 ps
+     - 36 ps
+     - 431 ps (484 ps)
+   * - AXI4-Lite ports
+     - 1,000 ps
+     - 33 ps
+     - 61 ps
+     - 906 ps (1,117 ps)
+   * - TAP ports
+     - 16 ns
+     - 33 ps
+     - under 1 ns
+     - about 23 ns (the same)
+
+A register-to-register stage leaves about 900 ps of nominal delay at 1.000 ns,
+against about 1,008 ps at 1.111 ns. The worst paths of the 900 MHz layout run
+through the lanes' float adders and from the lanes to the bank write data.
+
+Power and drop
+--------------
+
+The macros' workload power scales with the clock. Each data bank is taken at
+3.89 mW, each tag macro at 1.12 mW and each queue macro at 1.34 mW, 37.4 mW in
+all against 33.6 mW at 900 MHz. The logic's estimate grows by the same ratio to
+about 22 mW. Static drop is linear in current, so the grid-only estimate of
+the floorplan (1.52% on VDD, 1.59% on VSS) rises by about 11%, to about 1.7%
+and 1.8%, within the 2.4% limit. These are estimates on the typical-only SRAM
+model, and the run records give sign-off's figure.
+
+What the grades share
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Shared by both grades
+     - RTL, pipeline and hit latency (7 cycles), constraint files, die and
+       core outline, macro placement, power grid and bumps, pins and pin
+       order, the spare-cell plan, the scan structure (16 chains of 600
+       flops, one lockup latch) and the test procedure
+   * - Own to each grade
+     - synthesis, placement, clock tree, repair, hold cells and threshold
+       mix, hence the netlist, the order of the flops in the chains, the
+       timing models and the clock insertion
+
+The 1 GHz grade is synthesized for 1.000 ns. Its floorplan copies the pins of
+the 900 MHz floorplan shape for shape, because the pin placer follows the
+netlist. Its repairs also time the memory wrappers' MBIST inputs, which the
+functional constraints hold off. In the 900 MHz grade these paths meet
+without repair, and its layout is kept as release 1.1 built it.

@@ -106,7 +106,7 @@ Surviving mutants
 
 The sign-off mutants check leaves four survivors, the same four before and
 after the test mode run below was added. ``make mutant-proofs`` settles them
-where it can, outside CI, in about seven minutes on four threads, and fails
+where it can, outside CI, in about six minutes on four threads, and fails
 while any proof is undecided. Each proof is a miter of one unit built twice,
 from the RTL and from a copy with the mutation applied
 (``formal/mutants/*.patch``). Yosys builds it with ``miter -equiv``, and SBY
@@ -115,9 +115,10 @@ for traces. Both copies start from all-zero registers with reset asserted in
 the first cycle, undefined values in the RTL are taken as zero in both, and
 every other input is free unless an assumption below says otherwise. Clock
 gates are mapped to enables, and ``scan_en`` is held low, as in every
-functional mode. A proof that is not decided within 300 s fails. The times
-below are from ``make mutant-proofs`` on commit 11673b4, which took 7 minutes
-15 seconds.
+functional mode. A proof that is not decided within 300 s fails. The response
+time below is from ``make mutant-proofs`` on commit 11673b4 (7 minutes 15
+seconds in all), and the retry times from the same target on commit 0872601
+(332 s in all, every proof and self-test passing).
 
 .. list-table::
    :header-rows: 1
