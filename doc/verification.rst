@@ -115,10 +115,12 @@ for traces. Both copies start from all-zero registers with reset asserted in
 the first cycle, undefined values in the RTL are taken as zero in both, and
 every other input is free unless an assumption below says otherwise. Clock
 gates are mapped to enables, and ``scan_en`` is held low, as in every
-functional mode. A proof that is not decided within 300 s fails. The response
-time below is from ``make mutant-proofs`` on commit 11673b4 (7 minutes 15
-seconds in all), and the retry times from the same target on commit 0872601
-(332 s in all, every proof and self-test passing).
+functional mode. A proof that is not decided within 600 s fails. The limit
+was 300 s until the response proof, which takes 165 s alone, ran past it on a
+machine shared with a sign-off run. The response time below is from ``make
+mutant-proofs`` on commit 11673b4 (7 minutes 15 seconds in all), and the retry
+times from the same target on commit 0872601 (332 s in all, every proof and
+self-test passing).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # Proofs and checks of the surviving mutants
 
 MUTANT_WORK ?= build/mutants
-MUTANT_TIMEOUT ?= 300
+MUTANT_TIMEOUT ?= 600
 MUTANT_JOBS ?= 4
 
 # Each proof as patch:unit:expected outcome, where the patch original leaves the RTL as it is
