@@ -15,6 +15,22 @@ atu,setup_slack_ns,0.04006
 atu,synth_cells,49845
 atu,timed_endpoints,63012
 atu,wire_length_um,459451
+atu_1ghz,bench_cycles_per_request,2
+atu_1ghz,bench_hit_latency_cycles,7
+atu_1ghz,cell_area_um2,8494
+atu_1ghz,core_area_um2,28672.9
+atu_1ghz,die_area_um2,29424.2
+atu_1ghz,excepted_endpoints,2372
+atu_1ghz,exceptions,32
+atu_1ghz,hit_latency_spread,0
+atu_1ghz,hold_slack_ns,0.004483
+atu_1ghz,max_delays_ns,16
+atu_1ghz,period_ns,1
+atu_1ghz,power_mw,91.053
+atu_1ghz,setup_slack_ns,0.035021
+atu_1ghz,synth_cells,50997
+atu_1ghz,timed_endpoints,63010
+atu_1ghz,wire_length_um,472134
 atu_eco,bench_cycles_per_request,2
 atu_eco,bench_hit_latency_cycles,7
 atu_eco,cell_area_um2,8382.25
