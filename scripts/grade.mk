@@ -52,6 +52,11 @@ grade-1ghz-own: grade-design
 	@echo "grade-1ghz-own: own checks of $(GRADE_1GHZ_DIR)/$(DESIGN)"
 	@$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) signoff-own
 
+# Pictures of the grade's final layout and congestion map, and the map's figures, for the run record
+grade-1ghz-pictures: grade-design
+	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) layout-pictures LARGE_PICTURE=runs/atu_1ghz_layout.png \
+	  CONGESTION_PICTURE=runs/atu_1ghz_congestion.png CONGESTION_FIGURES=runs/atu_1ghz_congestion.txt
+
 # Hand-off checks of the grade's views
 grade-1ghz-handoff-check:
 	@$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) handoff-check
@@ -71,7 +76,7 @@ grade-1ghz-bench: grade-design
 	@mkdir -p $(CHECK_DIR)
 	signoff run signoff/atu_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-1ghz-bench
 
-.PHONY: grade-design grade-1ghz grade-1ghz-footprint grade-1ghz-footprint-selftest grade-1ghz-own grade-1ghz-handoff-check \
+.PHONY: grade-design grade-1ghz grade-1ghz-footprint grade-1ghz-footprint-selftest grade-1ghz-own grade-1ghz-pictures grade-1ghz-handoff-check \
   grade-1ghz-early grade-1ghz-bench
 
 CI_CHECKS += grade-1ghz-early grade-1ghz-bench
