@@ -1123,6 +1123,22 @@ What the grades share
        mix, hence the netlist, the order of the flops in the chains, the
        timing models and the clock insertion
 
+Threshold flavours
+------------------
+
+At most 28% of the instances may be SLVT cells, in either grade. The repairs
+choose the flavour of each cell by its slack, and the own figures report the
+share by unit. In the 1 GHz grade's layout (run record of the grade) the share
+is 3.67%: the four lanes hold 1,801 SLVT cells (6 to 8% of each lane, 3.06% of
+all instances), the cells that repair added at the top level 297 (0.50%), and
+the error counters 55 (0.09%). The rest of the share is under 0.01% per unit.
+The 900 MHz grade uses 3.21%, nearly all of it in the lanes as well. The
+ceiling leaves room for about 14,000 more SLVT cells, enough to take every
+lane's adders to SLVT if a later grade needs it.
+
+Implementation
+--------------
+
 The 1 GHz grade is synthesized for 1.000 ns. Its floorplan copies the pins of
 the 900 MHz floorplan shape for shape, because the pin placer follows the
 netlist. Its repairs also time the memory wrappers' MBIST inputs, which the

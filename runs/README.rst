@@ -152,6 +152,46 @@ record of each run says what it decided.
      - 0
      - 8,382.2
      - `Release 1.1 <release_1_1.rst>`_
+   * - release 1.1 layout timed at 1 GHz
+     - ff4b10c
+     - timing of the routed layout
+     - −78.5 (flow)
+     - −30,803
+     - +4.0 (flow)
+     - not run
+     - not run
+     - 8,382.2
+     - `1 GHz grade <grade_1ghz.rst>`_
+   * - 1 GHz run A
+     - f62ae4c
+     - sign-off
+     - +23.4 (sign-off, every mode and corner)
+     - 0
+     - +4.3
+     - 1 gcell
+     - 0
+     - 8,524.7
+     - `1 GHz grade <grade_1ghz.rst>`_
+   * - 1 GHz run B
+     - 9996d93
+     - GDS
+     - −142.9 in ``mbist`` (flow)
+     - −4,402.9 in ``mbist``
+     - −1.3 (flow)
+     - not recorded
+     - 0
+     - 8,357 placed
+     - `1 GHz grade <grade_1ghz.rst>`_
+   * - 1 GHz run C
+     - 6074428
+     - sign-off
+     - +35.0 (sign-off, every mode and corner)
+     - 0
+     - +4.5
+     - 1 gcell
+     - 0
+     - 8,494.0
+     - `1 GHz grade <grade_1ghz.rst>`_
 
 The layout picture of release 1.1 (the base layout of commit ff4b10c, equal to that of the
 working build) is ``atu_layout.png``. It shows the four bank columns, each
@@ -166,7 +206,11 @@ short grey rows. ``atu_congestion.txt`` gives the map's figures: its colour scal
 each routing layer's peak and mean usage over the die's tiles, the M6 wires across each bank
 column and the gcells over capacity in the router's own report.
 
-``signoff.csv`` holds the main figures of the release 1.1 base (``atu``) and of its metal
-revision (``atu_eco``), written by the sign-off command's ``--record`` option, and later whole
-runs are held within 2% of them. The pictures are drawn by ``flow/image.tcl`` (small) and
+The 1 GHz grade's pictures are ``atu_1ghz_layout.png`` and ``atu_1ghz_congestion.png``,
+with the map's figures in ``atu_1ghz_congestion.txt``, all of run C (``make
+grade-1ghz-pictures``).
+
+``signoff.csv`` holds the main figures of the release 1.1 base (``atu``), of its metal
+revision (``atu_eco``) and of the 1 GHz grade's run C (``atu_1ghz``), written by the sign-off
+command's ``--record`` option, and later whole runs are held within 2% of them. The pictures are drawn by ``flow/image.tcl`` (small) and
 ``make layout-pictures``.
