@@ -310,6 +310,24 @@ Sign-off's ``frozen`` check holds the revision to the base's cells, fill,
 pins, outline, clock tree and power layers. CI runs the lock, design and bench
 checks of the patched sources.
 
+1 GHz grade
+===========
+
+The 1 GHz grade has the RTL and testbench of the 900 MHz grade, so the
+testbench, coverage and mutant figures above hold for it. Its own netlists are
+checked as the base's are: sign-off's ``gatesim`` runs every testbench run on
+its synthesized and final netlists, ``make grade-1ghz-own`` runs every check of
+the netlist and layout section on its layout, and ``make
+grade-1ghz-footprint`` holds its abstract to the base's outline and signal pins.
+All of these pass, except one start of the gate-level simulation. From the
+first of sign-off's random starts the synthesized netlist comes up with
+``l2_wb_valid`` high, and the testbench's L2 model takes and rejects a beat at
+1.5 ns, before the reset synchronizer has asserted the core reset. The
+interface specification leaves the outputs undefined until then, and the
+testbench checks write-back beats from the first clock edge. The testbench is
+frozen with the RTL for this grade, so the run stays a listed miss in
+``signoff/pending``. The final netlist passes from every start.
+
 Not covered
 ===========
 
