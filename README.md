@@ -53,11 +53,15 @@ revision's RTL is the base's with `eco/idcode_v2.patch` applied by make to a cop
 is frozen with it, a core of 207.414 × 138.240 µm in a die of 209.574 × 140.400 µm (29,424 µm²,
 within the specification's goal of 29,425 µm²), and the 1 GHz grade keeps it.
 
-Sign-off of release 1.2, working build: the 900 MHz base and revision layouts at commit
-9996d93 and later are byte for byte release 1.1's (DEF compared), so release 1.1's **SIGNOFF
-PASS** with the release bars stands for them. The 1 GHz grade's whole sign-off run (run C)
-gave **SIGNOFF OPEN**: 28 checks passed and one item open (below), and `make grade-1ghz-own`
-passed every own check on it. A clean run of `make signoff` on a fresh clone is in progress.
+Sign-off of release 1.2: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of commit
+438aa2e rebuilt the three layouts from the sources in 9,770 s. The base and revision DEFs are
+byte for byte release 1.1's and the grade's equals run C's. The base and the revision gave
+**SIGNOFF PASS** with the release bars (29 and 30 checks) and passed every own check. The 1 GHz
+grade passed 29 sign-off checks and every own check, and failed one, `gatesim`, on the item that
+`signoff/pending` lists and the release bars refuse, so the make target failed. The 1 GHz grade
+is therefore not signed off; without the release bars its verdict is **SIGNOFF OPEN**.
+runs/release_1_2.rst records the run. `make ci` passed on a fresh clone of commit 9d3dba3 in
+1,690 s with three sign-off jobs, beside the whole sign-off run.
 
 The pending list (`signoff/pending`) has one row, for the 1 GHz grade: from one of sign-off's
 four random starts the grade's synthesized netlist shows a write-back beat on the L2 port 1.5 ns
@@ -100,8 +104,9 @@ memory wrappers' MBIST inputs. Starting from the release 1.1 layout, which misse
 The plan's section Speed grades gives the grade's clocks, port budgets, power and what the
 grades share.
 
-The release 1.2 figures above come from the working build of commit 438aa2e; the clean run
-that is to confirm them is recorded when it ends.
+Release 1.2 is the commit that records the release 1.2 run (runs/release_1_2.rst); its layouts
+are those that the flow of commit 438aa2e builds, since the later commits change only records,
+pictures and documents, and that run and run C gave every figure above.
 
 | Hand-off file (`make handoff`: `build/atu/handoff/` base, `build/eco/atu/handoff/` revision, `build/1ghz/atu/handoff/` 1 GHz grade) | Content |
 |---|---|
