@@ -120,7 +120,9 @@ was 300 s until the response proof, which takes 165 s alone, ran past it on a
 machine shared with a sign-off run. The response time below is from ``make
 mutant-proofs`` on commit 11673b4 (7 minutes 15 seconds in all), and the retry
 times from the same target on commit 0872601 (332 s in all, every proof and
-self-test passing).
+self-test passing). On commit ec918d7, beside a CI run, the whole target passed
+again in 448 s, with the response proof at 216 s and the retry proofs at 106
+and 108 s.
 
 .. list-table::
    :header-rows: 1

@@ -81,8 +81,8 @@ These are not judged, each with its reason:
 - Four mutants survive in sign-off's count. `make mutant-proofs` proves the response FIFO
   pointer mutant and both retry buffer mutants equal from reset, the latter with 17 queue
   invariants that are proven first, and a white-box check (`make test-mode-check`) catches the
-  AXI reset pin mutant, which only the scan chains could show. doc/verification.rst gives the
-  proofs and their times.
+  AXI reset pin mutant, which only the scan chains could show. `make mutant-proofs` passed on
+  commit ec918d7 in 448 s; doc/verification.rst gives the proofs and their times.
 - No ATPG is run, because none of the project's tools runs ATPG on a netlist of this size, so
   fault coverage is unknown. The scan capture simulation checks the capture paths for random
   states only. A reset edge inside a flop's setup window is covered by timing only.
