@@ -60,8 +60,9 @@ byte for byte release 1.1's and the grade's equals run C's. The base and the rev
 grade passed 29 sign-off checks and every own check, and failed one, `gatesim`, on the item that
 `signoff/pending` lists and the release bars refuse, so the make target failed. The 1 GHz grade
 is therefore not signed off; without the release bars its verdict is **SIGNOFF OPEN**.
-runs/release_1_2.rst records the run. `make ci` passed on a fresh clone of commit 9d3dba3 in
-1,690 s with three sign-off jobs, beside the whole sign-off run.
+runs/release_1_2.rst records the run. `make ci`, now with the 1 GHz grade through placement,
+passed on a fresh clone of commit ec918d7 in 1,197 s with eight sign-off jobs, and on a fresh
+clone of commit 9d3dba3 in 1,690 s with three, beside the whole sign-off run.
 
 The pending list (`signoff/pending`) has one row, for the 1 GHz grade: from one of sign-off's
 four random starts the grade's synthesized netlist shows a write-back beat on the L2 port 1.5 ns
