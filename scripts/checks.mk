@@ -13,6 +13,13 @@ signoff-bench:
 	@mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-bench
 
+# The testbench must fail on a copy of the RTL whose write-back beat counter keeps its value
+# through a core reset: a beat out of order after a reset is still reported
+bench-selftest:
+	@mkdir -p $(CHECK_DIR)
+	scripts/bench_selftest.sh tests/bench_selftest/writeback_beat_reset.patch $(CHECK_DIR)/bench-selftest \
+	  test=core_reset "out of order"
+
 # Constraints and taps of the placed design in every mode and corner
 signoff-early: place
 	@mkdir -p $(CHECK_DIR)
@@ -177,7 +184,7 @@ layout-pictures: groute
 
 OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
   scan-shift-final-selftest scan-capture-final scan-capture-final-selftest mbist-final timing-report \
-  timing-report-selftest
+  timing-report-selftest bench-selftest
 
 # Run every own check, and fail at the end if any failed
 signoff-own:
@@ -190,9 +197,9 @@ signoff-own:
 	echo "signoff-own: every own check passed"
 
 # Checks that CI runs after the flow and the equivalence check
-CI_CHECKS := signoff-bench signoff-early check-floorplan check-floorplan-selftest
+CI_CHECKS := signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest
 
-.PHONY: signoff-bench signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
+.PHONY: signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
   signoff-own $(OWN_CHECKS) timing-report-layout timing-report-congestion layout-pictures
 
 # Hand-off views: abstract against layout, timing models against the flat block, chain file against
