@@ -730,3 +730,37 @@ Reset timing
   fourth ``axi_clk`` edge after ``axi_rst_n`` rises, depending on how the
   synchronizer resolves the first, and the first transfer can be taken at the
   edge after that.
+
+Reset entry
+  ``rst_n`` and ``axi_rst_n`` are synchronized in their own clock by two
+  flip-flops, for assertion as for release, so a domain does not enter reset
+  at once. After its pin falls, the domain keeps running at the first two
+  rising edges of its clock (``clk`` for the core ports, ``axi_clk`` for the
+  AXI ports), or at the first three when the first edge comes so close to the
+  fall that the synchronizer resolves it as high. Its synchronized reset is high
+  just after the last of these edges, its ports are forced low then, and the
+  next edge clears its registers. A handshake at one of these edges is an
+  ordinary one: a request taken then is dropped without a response, a
+  response taken then is complete, a read taken then is served by the L2 and
+  its beats are dropped, and the write-back beats taken then count as taken
+  (Core reset and L2 transfers). An AXI transfer whose response is taken at
+  one of these edges is complete, and one still in progress after them is
+  dropped (AXI and core reset). A partner that stays out of
+  reset may therefore complete handshakes at these edges. A partner whose own
+  reset is asserted with the domain's must, while its reset is asserted, hold
+  its ready outputs low (``l2_rd_ready``, ``l2_wb_ready``, ``rsp_ready``,
+  ``s_axi_bready``, ``s_axi_rready``) or ignore the domain's valid outputs.
+
+Power-up
+  Until a domain's synchronized reset is first high, its ports are
+  undefined: any valid or ready output may be high, and a handshake means
+  nothing. With the pin low from power-up and the clock running, the
+  synchronized reset is high just after the second rising edge of the domain's
+  clock, or earlier. Every partner must hold its ready outputs low or ignore
+  the domain's valid outputs until then. A partner that is reset with the
+  unit does so by holding its ready outputs low while its own reset is
+  asserted, provided that reset lasts until the unit's pin has been low for
+  two edges of the domain's clock. The TAP has no such window: ``trst_n`` resets it
+  asynchronously, and ``tdo`` is low while the TAP is in reset. In SCAN_MODE
+  the reset pins reach their domains without the synchronizers, so neither
+  window applies there.
