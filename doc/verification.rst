@@ -76,6 +76,178 @@ runs each of its ten runs.
 
 The design review table names the run that covers each finding.
 
+Reset windows
+-------------
+
+A reset does not act at once (interface specification, sections Reset entry
+and Power-up). At power-up the core and AXI ports are undefined until the
+domain's synchronized reset is first high, just after the second edge of its
+clock with the pin low. After a later fall of ``rst_n`` or ``axi_rst_n`` the
+domain keeps running normally at the first two edges of its clock, and its
+ports are forced low after that. The TAP has no window, since ``trst_n`` acts
+without a clock, and neither has a domain in SCAN_MODE, whose reset pins
+bypass the synchronizers. A check may therefore judge the ports at power-up
+only once the synchronized reset has been high, and after a later fall it may
+judge the two running edges as ordinary ones, or leave them out.
+
+The bench counts reset epochs (``reset_count``): each edge of ``rst_n`` starts
+one, counting from the first release, so the count is zero through the whole
+power-up reset. ``RESET_EFFECT_EDGES`` (2) is the number of ``clk`` or
+``axi_clk`` edges after a fall at which the domain still runs. The table gives,
+for every check of the bench and its port models, when it judges, read from
+``tb/`` of commit f13ee50. "Changed" marks the one check whose window release
+1.2 got wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Check (message) and model
+     - At power-up
+     - After a later fall of its domain's pin
+     - Against the specification
+   * - ``request accepted while none was presented``, request driver
+     - judges only with ``req_valid`` high, which the bench raises after
+       ``req_ready`` has first risen
+     - at every edge; a request taken at the two running edges is accepted
+       and then dropped with the others
+     - right: these handshakes are ordinary
+   * - ``request accepted after a core reset before l2_idle was high``,
+       request driver
+     - not armed: the first request comes after the reset, with the L2
+       model's ``l2_idle`` high throughout
+     - armed at the second edge with the pin low, until ``l2_idle`` is seen
+       from the third edge after the release
+     - right
+   * - ``bench reused tag``, ``vector ... differs from the bench's``
+       (status, old word, model word), request driver
+     - judge the bench and the vectors, not the unit
+     - the same
+     - not a port check
+   * - ``response changed before rsp_ready``, response monitor
+     - from the first release of ``rst_n``
+     - not for a response waiting at the fall; judged again for responses
+       raised after the release
+     - right, and leaves out the two running edges
+   * - ``response with tag ... that no outstanding request has``,
+       ``status ..., expected``, ``old word ... expected``, ``uncontended
+       hit answered after ... cycles``, response monitor
+     - from the first release of ``rst_n``; until then no response is taken
+     - at every response taken, also at the two running edges, whose
+       responses are complete
+     - right
+   * - ``core port active in reset``, port monitor
+     - from the third ``clk`` edge with ``rst_n`` low, and in SCAN_MODE at
+       once
+     - from the third ``clk`` edge with ``rst_n`` low
+     - right: the ports are forced low after the second edge
+   * - ``AXI port active while it must be held in reset``, port monitor
+     - only in SCAN_MODE, where the ports are held low at once
+     - the same
+     - right
+   * - ``write-back before any line was written since the core reset``,
+       port monitor
+     - from the third ``clk`` edge after the first release
+     - not while ``rst_n`` is low; from the third edge after the release
+     - right
+   * - ``read of line ... while its write-back awaits l2_wb_done``, L2 read
+     - release 1.2: from the second ``clk`` edge, on reads taken from a
+       unit still in its undefined state. Now: no read is taken before the
+       first release, since the model holds ``l2_rd_ready`` low
+     - at every read taken, also at the two running edges, where reads are
+       ordinary
+     - changed; right now
+   * - ``l2_rd_valid or l2_rd_addr changed before l2_rd_ready``, L2 read
+     - from the first release of ``rst_n``
+     - not for a read waiting at the fall
+     - right
+   * - ``l2_fill_ready still low in the second cycle after a dropped beat``,
+       L2 fill
+     - only in the stray-beat phase of ``misses``, long after the reset
+     - not for a beat dropped before the fall
+     - right
+   * - ``write-back beat changed before l2_wb_ready``, L2 write-back
+     - from the first release of ``rst_n``
+     - not for a beat waiting at the fall
+     - right
+   * - ``write-back beat ... of line ... arrived while line ... had beats``,
+       L2 write-back
+     - release 1.2: from the second ``clk`` edge. Now: no beat is taken
+       before the first release, since the model holds ``l2_wb_ready`` low
+     - only for a write-back opened after the fall; a write-back cut by
+       the reset is discarded when another line or a repeated beat arrives
+     - changed; right now, and lenient at the two running edges
+   * - ``write-back beat ... of line ... out of order``, L2 write-back
+     - release 1.2: from the second ``clk`` edge, which failed the 1 GHz
+       grade's synthesized netlist from one random start. Now: no beat is
+       taken before the first release
+     - at every beat taken, also at the two running edges, where the
+       write-back continues in order
+     - changed; right now
+   * - ``s_axi_bvalid without an open write``, ``s_axi_rvalid without an
+       open read``, AXI master
+     - from the release of ``axi_rst_n``, when the ports are still held low
+       for two or three edges
+     - not while ``axi_rst_n`` is low
+     - right, and leaves out the running edges
+   * - ``AXI port active while the AXI domain is in reset``, AXI master
+     - from the third ``axi_clk`` edge with ``axi_rst_n`` low
+     - the same
+     - right
+   * - ``write response before both address and data``, ``read data before
+       the address was accepted``, ``write to ... not accepted``, ``no write
+       response for ...``, ``read of ... not answered``, AXI master
+     - no transfer is started before the release
+     - a transfer is abandoned at the first edge with ``axi_rst_n`` low
+     - right
+   * - ``... of ...: response ..., expected ...``, ``read of ...: ...,
+       expected ...``, ``... did not complete``, AXI master
+     - on checked transfers only, which the runs start after the reset
+     - the runs reset the AXI domain only during unchecked transfers
+     - right
+   * - ``tdo is ... outside a shift state``, ``instruction register
+       captured ..., expected 001``, TAP driver
+     - from the release of ``trst_n``; ``tck`` starts later
+     - ``trst_n`` resets the TAP and the model's state at once
+     - right: no window
+   * - ``axi_rst is ... with test_mode high and axi_rst_n low``, ``AXI
+       registers not at reset``, test mode check (``make test-mode-check``
+       only)
+     - only in SCAN_MODE
+     - at every ``axi_clk`` edge in SCAN_MODE with the pin low
+     - right: no window in SCAN_MODE
+   * - scenario checks of the runs: L2 contents after a flush, L2 read
+       counts, counters, FLUSH_BUSY, MBIST status and MBIST_ACTIVE, IDCODE,
+       BYPASS, throughput, timeouts of the waits
+     - at points that each run chooses after its resets have ended
+     - the same; ``axi`` reads and writes registers 8 cycles into a core
+       reset, and ``min_resets`` takes OKAY or SLVERR for a counter write
+       cut by a core reset
+     - right
+
+The L2 model now behaves at power-up as an L2 slice held in the core's reset:
+its ready outputs stay low until ``rst_n`` is first released, so it takes no
+read and no write-back beat from a unit whose state is still undefined. It
+draws its random ready values in every cycle as before, so the stimulus after
+the reset is the same, and every check after the window is unchanged. After
+later resets the model stays out of reset, as an L2 slice does, and judges
+the two running edges as ordinary handshakes, which the specification allows.
+
+Two weaknesses remain and are left as they are: the response and read
+stability checks and the write-back line check do not judge the two running
+edges after a fall, where the unit still runs, and the ``l2_idle`` rule is not
+armed for the first request after power-up, where the model's ``l2_idle`` is
+high anyway.
+
+``make bench-selftest`` (in CI and the own checks) shows that the write-back
+order check still judges after a reset. It copies the sources, applies
+``tests/bench_selftest/writeback_beat_reset.patch``, a wrong write-back unit
+whose beat counter keeps its value through a core reset, and runs the bench on
+the copy. The ``core_reset`` run must fail with a beat out of order after the
+first reset, and it does (``write-back beat 3 of line 04003b13 out of order``
+at 23,491 ns); the other nine runs pass. With a harmless change in place of
+the patch, the self-test fails, as it must, because the bench passes.
+
 Sign-off figures
 ----------------
 
@@ -321,14 +493,19 @@ checked as the base's are: sign-off's ``gatesim`` runs every testbench run on
 its synthesized and final netlists, ``make grade-1ghz-own`` runs every check of
 the netlist and layout section on its layout, and ``make
 grade-1ghz-footprint`` holds its abstract to the base's outline and signal pins.
-All of these pass, except one start of the gate-level simulation. From the
-first of sign-off's random starts the synthesized netlist comes up with
-``l2_wb_valid`` high, and the testbench's L2 model takes and rejects a beat at
-1.5 ns, before the reset synchronizer has asserted the core reset. The
-interface specification leaves the outputs undefined until then, and the
-testbench checks write-back beats from the first clock edge. The testbench is
-frozen with the RTL for this grade, so the run stays a listed miss in
-``signoff/pending``. The final netlist passes from every start.
+In release 1.2 all of these passed except one start of the gate-level
+simulation: from the first of sign-off's random starts the synthesized netlist
+came up with ``l2_wb_valid`` high, and the testbench's L2 model took and
+rejected a beat at 1.5 ns, before the reset synchronizer had asserted the core
+reset. The interface specification leaves the ports undefined until then
+(section Power-up), and the L2 model judged write-back beats from the second
+clock edge. With the L2 model holding its ready outputs low until the first
+release of ``rst_n`` (section Reset windows above), all ten runs pass on that
+netlist from that start, and sign-off's ``gatesim`` passes all 20 of its
+items for the grade, the ten runs on each of the two netlists, each from three
+random starts and from all ones (``signoff run signoff/atu_1ghz.toml --only
+gatesim`` on the layout of run C, testbench of commit f13ee50; the one other
+item then failed only because the pending row had nothing left to cover).
 
 Not covered
 ===========
