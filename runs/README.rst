@@ -202,6 +202,16 @@ record of each run says what it decided.
      - 0
      - 8,382.2, 8,494.0
      - `Release 1.2 <release_1_2.rst>`_
+   * - release 1.2.1 run
+     - f7853e4
+     - sign-off of the three layouts
+     - +40.1 (900 MHz), +35.0 (1 GHz)
+     - 0
+     - +2.8, +4.5
+     - 0, 1 gcell
+     - 0
+     - 8,382.2, 8,494.0
+     - `Release 1.2.1 <release_1_2_1.rst>`_
 
 The layout picture of release 1.1 (the base layout of commit ff4b10c, equal to that of the
 working build) is ``atu_layout.png``. It shows the four bank columns, each

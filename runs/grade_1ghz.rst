@@ -1,6 +1,6 @@
-==========
+===========
 1 GHz grade
-==========
+===========
 
 The 1 GHz grade of ``atu`` is built from the same RTL and constraint files as
 the 900 MHz grade, with ``clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns, and it
@@ -182,6 +182,11 @@ asks a testbench to judge no output before reset has acted. The testbench and
 the RTL are frozen for this grade, so the item stands in ``signoff/pending``.
 The 900 MHz netlists pass from the same starts, where the registers of each
 netlist draw other values.
+
+Release 1.2.1 closed the item in the testbench: its L2 model now holds its
+ready outputs low until ``rst_n`` is first released, and all ten runs pass on
+this netlist from ``seed1``. The grade's layout is unchanged, and it gives
+SIGNOFF PASS with the release bars (runs/release_1_2_1.rst).
 
 Worst paths at the end
 ======================
