@@ -253,6 +253,9 @@ Sign-off figures
 
 The mutant figures below come from ``signoff run --only mutants`` on commit
 e01dda5, and the coverage figures from ``--only coverage`` on commit 708018c.
+The release 1.2.1 run, on the testbench whose L2 model holds its ready outputs
+low at power-up, gave the same figures with the same four survivors, for the
+base and for the metal revision.
 
 .. list-table::
    :header-rows: 1

@@ -12,13 +12,16 @@ macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
 ## Targets and results
 
-Release 1.2 holds three layouts: the 900 MHz base with spare cells, its metal revision (IDCODE
-version 2, spare cells rewired in metal only) and the 1 GHz grade, which drops into the base's
-outline and pins. The 900 MHz figures come from the release 1.1 run (`make signoff` on a fresh
-clone of commit ff4b10c), whose layouts the flow still builds byte for byte, and the 1 GHz
-figures from run C of the grade (runs/grade_1ghz.rst), unless a row names another source.
-Limits are the specification's, and the 1 GHz grade is held to the same ones at its own
-clock. Where the revision differs from the base, its figure follows the base's.
+Release 1.2.1 holds three layouts: the 900 MHz base with spare cells, its metal revision
+(IDCODE version 2, spare cells rewired in metal only) and the 1 GHz grade, which drops into the
+base's outline and pins. All three are byte for byte release 1.2's, and release 1.2.1 changes
+only the testbench's L2 model at power-up, so that the 1 GHz grade is signed off too. The
+900 MHz figures come from the release 1.1 run (`make signoff` on a fresh clone of commit
+ff4b10c), whose layouts the flow still builds byte for byte, and the 1 GHz figures from run C of
+the grade (runs/grade_1ghz.rst), unless a row names another source. The release 1.2.1 run gave
+the same figures for all three. Limits are the specification's, and the 1 GHz grade is held to
+the same ones at its own clock. Where the revision differs from the base, its figure follows the
+base's.
 
 | Target | Limit | 900 MHz base (revision) | 1 GHz grade | Source |
 |---|---|---|---|---|
@@ -41,7 +44,7 @@ clock. Where the revision differs from the base, its figure follows the base's.
 | Metal revision | only metal changes; M8, M9 and their vias kept | 0 cells added, removed, moved or resized; 28 nets rerouted on M1 to M6 | — | revision's sign-off `frozen`, `goals` |
 | Revision against its RTL | proved equal | equal | — | `make equiv-eco`, revision's sign-off `equiv`, `rtl` |
 | DRC, LVS | clean | pass, on both layouts | pass | sign-off `drc`, `lvs` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | the same RTL | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, also on the release 1.2.1 testbench | the same RTL and bench | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.9%, 99.3% | the same | sign-off `coverage` |
 | Workload power | none | 82.0 mW, 1.73 mW of it leakage | 91.1 mW, 1.73 mW of it leakage | sign-off `power` |
 | Hold cells | none | 2,342 (162.4 µm²) | 2,067 (147.6 µm²) | flow reports |
@@ -53,23 +56,32 @@ revision's RTL is the base's with `eco/idcode_v2.patch` applied by make to a cop
 is frozen with it, a core of 207.414 × 138.240 µm in a die of 209.574 × 140.400 µm (29,424 µm²,
 within the specification's goal of 29,425 µm²), and the 1 GHz grade keeps it.
 
-Sign-off of release 1.2: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of commit
-438aa2e rebuilt the three layouts from the sources in 9,770 s. The base and revision DEFs are
-byte for byte release 1.1's and the grade's equals run C's. The base and the revision gave
-**SIGNOFF PASS** with the release bars (29 and 30 checks) and passed every own check. The 1 GHz
-grade passed 29 sign-off checks and every own check, and failed one, `gatesim`, on the item that
-`signoff/pending` lists and the release bars refuse, so the make target failed. The 1 GHz grade
-is therefore not signed off; without the release bars its verdict is **SIGNOFF OPEN**.
-runs/release_1_2.rst records the run. `make ci`, now with the 1 GHz grade through placement,
-passed on a fresh clone of commit ec918d7 in 1,197 s with eight sign-off jobs, and on a fresh
-clone of commit 9d3dba3 in 1,690 s with three, beside the whole sign-off run.
+Sign-off of release 1.2.1: `make signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone of
+commit f7853e4 rebuilt the three layouts from the sources in 11,876 s. All three DEFs are byte
+for byte release 1.2's. The base, the revision and the 1 GHz grade gave **SIGNOFF PASS** with the
+release bars (29, 30 and 30 checks) and passed every own check, so the 1 GHz grade is now signed
+off. runs/release_1_2_1.rst records the run. `make ci`, now with the bench self-test, passed on a
+fresh clone of commit 235129e in 2,224 s with three sign-off jobs, beside the whole sign-off
+run.
 
-The pending list (`signoff/pending`) has one row, for the 1 GHz grade: from one of sign-off's
-four random starts the grade's synthesized netlist shows a write-back beat on the L2 port 1.5 ns
-after power-up, before the reset synchronizer has asserted the core reset. The interface
-specification leaves the ports undefined until then, but the testbench, which is frozen with
-the RTL for this grade, judges them from the first edge. The final netlist passes from every
-start. The grade is therefore not signed off with the release bars (runs/grade_1ghz.rst).
+The pending list (`signoff/pending`) is empty. Release 1.2 listed the 1 GHz grade's gate-level
+simulation there: from one random start the synthesized netlist showed a write-back beat 1.5 ns
+after power-up, before the reset synchronizer had acted, and the testbench's L2 model took it.
+The L2 model now holds its ready outputs low until `rst_n` is first released, as an L2 slice held
+in the core's reset would, and the verification notes (section Reset windows) give when every
+check of the bench judges after a reset.
+
+A risk for the next rebuild of the base: the 900 MHz flow's repairs never time the memory
+wrappers' MBIST inputs, since its functional constraints hold MBIST off. The nets from the MBIST
+controller to the 13 macros' pins (write data, address, chip and write enables; 838 pins) meet in
+the base by placement alone. The base's sign-off reports in mode `mbist` (release 1.2.1 run, the
+per-endpoint slacks of `timing/mbist/SS` and `FF`) give their worst setup slack as +149.8 ps at
+SS (`mbist_wbit` to bank 7 `wd_in[62]`) and their worst hold slack as +36.6 ps at FF
+(`mbist_addr[6]` to bank 0 `addr_in[6]`). The flow reports these paths in mode `mbist` but does
+not repair them, so a rebuild that moves the MBIST controller or the banks can leave them failing
+until sign-off. The 1 GHz grade's run B missed on exactly these nets by 142.9 ps, and the grade
+therefore times them in every repair (`TIME_MBIST_PATHS=1`); the base does not, since its
+layout is kept byte for byte.
 
 These are not judged, each with its reason:
 
@@ -90,8 +102,33 @@ These are not judged, each with its reason:
 - Hold is met by 2.8 ps (900 MHz) and 4.5 ps (1 GHz) beyond the 8 ps of hold uncertainty.
 - The equivalence check of the revision gives no answer, rather than a counterexample, on a
   netlist with the wrong IDCODE; such a netlist still fails it.
+- The testbench does not judge every handshake at the two edges after a reset pin falls, where
+  the unit still runs: its response and read stability checks and its write-back line check
+  leave them out (doc/verification.rst, section Reset windows).
 
 Run records are in [runs/](runs/README.rst).
+
+## Release 1.2.1
+
+Release 1.2.1 signs off the 1 GHz grade. Its layouts are release 1.2's, byte for byte; what
+changed is the testbench's L2 model at power-up, which no longer takes a read or a write-back
+beat before `rst_n` is first released, and what the documents say about reset entry. The
+interface specification (sections Reset entry and Power-up) and the integration notes (section
+Resets) now give each domain's window: after its reset pin falls the core and AXI ports keep
+running for two edges of their own clock (three if the synchronizer takes the first), they are
+undefined at power-up until the synchronized reset is high, and a partner reset with the block
+holds its ready outputs low or ignores the block's valid outputs while its own reset is
+asserted. `make bench-selftest` (in CI and the own checks) shows that a beat out of order after
+a reset still fails the testbench, on a wrong copy of the write-back unit kept outside the
+design sources.
+
+Release 1.2.1 is commit d16571b, the commit that records the release 1.2.1 run
+(runs/release_1_2_1.rst); its layouts are those that the flow of commit f7853e4 builds, and the
+later commits change only records and documents.
+
+Closed: the 1 GHz grade's sign-off with the release bars, the testbench's reset windows and its
+self-test. Open: the items listed under Status, of which the typical-only SRAM views and the
+missing ATPG matter most to a user of the block.
 
 ## Release 1.2
 
@@ -105,9 +142,10 @@ memory wrappers' MBIST inputs. Starting from the release 1.1 layout, which misse
 The plan's section Speed grades gives the grade's clocks, port budgets, power and what the
 grades share.
 
-Release 1.2 is the commit that records the release 1.2 run (runs/release_1_2.rst); its layouts
-are those that the flow of commit 438aa2e builds, since the later commits change only records,
-pictures and documents, and that run and run C gave every figure above.
+Release 1.2 is commit ec918d7, the commit that records the release 1.2 run
+(runs/release_1_2.rst); its layouts are those that the flow of commit 438aa2e builds, since the
+later commits change only records, pictures and documents, and that run and run C gave every
+figure above. It stays reproducible from that commit.
 
 | Hand-off file (`make handoff`: `build/atu/handoff/` base, `build/eco/atu/handoff/` revision, `build/1ghz/atu/handoff/` 1 GHz grade) | Content |
 |---|---|
@@ -127,10 +165,10 @@ also held to the base's outline and signal pins. The two 900 MHz revisions have 
 and outline, and their models' port arcs differ by less than 1 ps. doc/integration.rst is
 written for chip integration and test engineering, with both IDCODE values and both grades.
 
-Closed: the 1 GHz grade's layout, timing in every mode and corner, footprint, drop and own
-checks, its hand-off views, and the decided retry mutant proofs. Open: the grade's one pending
-item above, and the items listed under Status, of which the typical-only SRAM views and the
-missing ATPG matter most to a user of the block.
+Release 1.2 closed the 1 GHz grade's layout, timing in every mode and corner, footprint, drop
+and own checks, its hand-off views, and the decided retry mutant proofs; it left the grade's
+gate-level simulation from one random start open in `signoff/pending`, which release 1.2.1
+closed.
 
 Release 1.1 is commit 01eef39 (its layouts are those of the flow of commit ff4b10c), and release
 1.0 is commit 8ceae5a, without spare cells, whose layout the flow of commit 1d4efce builds
@@ -140,7 +178,7 @@ Release 1.1 is commit 01eef39 (its layouts are those of the flow of commit ff4b1
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed design, the floorplan and scan checks with their self-tests, and the lock, design and bench checks of the metal revision's patched sources, and for the 1 GHz grade its flow through placement, the equivalence proof of its placed netlist, its floorplan check, its early sign-off run and its lock, design and bench checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the bench self-test, the flow through placement, the equivalence proof of the placed netlist, sign-off's early run on the placed design, the floorplan and scan checks with their self-tests, and the lock, design and bench checks of the metal revision's patched sources, and for the 1 GHz grade its flow through placement, the equivalence proof of its placed netlist, its floorplan check, its early sign-off run and its lock, design and bench checks |
 | `make final` | synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS, each stage redone only when its inputs change |
 | `make handoff` | the hand-off views of the base in `build/atu/handoff/`, of the metal revision in `build/eco/atu/handoff/` and of the 1 GHz grade in `build/1ghz/atu/handoff/`, each followed by the hand-off checks, which hold them to each other, the netlist, the RTL and the specification |
 | `make signoff` | everything from a clean checkout: the three layouts to GDS, the whole sign-off run of each (`signoff/atu.toml`, `signoff/atu_eco.toml`, `signoff/atu_1ghz.toml`) and the project's own checks on each |
@@ -148,6 +186,7 @@ Release 1.1 is commit 01eef39 (its layouts are those of the flow of commit ff4b1
 | `make mutant-proofs`, `make test-mode-check` | the miter proofs of the surviving mutants and the white-box test mode check, outside CI |
 | `make model` | the Murphi models of the L2 protocol and the pipeline (needs the Debian package `rumur`) |
 | `tb/run.sh` | the testbench's ten runs on the RTL |
+| `make bench-selftest` | the testbench's ten runs on a copy of the RTL with a wrong write-back unit (`tests/bench_selftest/`), which must fail with a beat out of order after a reset (in `make ci` and `make signoff-own`) |
 | `make GRADE=1ghz final`, `make grade-1ghz`, `grade-1ghz-own`, `grade-1ghz-footprint`, `grade-1ghz-pictures` | the 1 GHz grade: its layout in `build/1ghz/atu/`, with its hand-off views and footprint check, its own checks, its abstract against the base's, and its pictures for the run record |
 | `make eco-sources`, `eco-synth`, `eco-layout`, `equiv-eco`, `eco-handoff`, `eco-handoff-check`, `eco-own` | the metal-only revision: the patched copy of the sources in `build/eco/src/`, its synthesis, its layout on the base's spare cells, the equivalence proof of its layout netlist, its hand-off views, and the hand-off and own checks of its build in `build/eco/atu/` |
 
