@@ -30,6 +30,7 @@ define equivalence_reference
 	  > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+ifeq ($(NETLIST_SOURCE),)
 $(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
 	@$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_THREADS) $(ATU_CORE_PERIOD))
 
@@ -38,6 +39,21 @@ $(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sha
 
 $(EQUIV_DIR)/ref/ref.v: $(STAMPS)/synth.sha
 	$(call equivalence_reference,$(RTL_FILES),$(LOG_DIR)/equiv_ref.log)
+else
+# Another outline of the same netlist: copy the synthesized netlist with its proof stages, and
+# the equivalence reference, from the layout that synthesized them
+$(RESULTS_DIR)/1_synth.v: $(NETLIST_SOURCE)/1_synth.v
+	@mkdir -p $(RESULTS_DIR)/reports $(RESULTS_DIR)/logs
+	rm -rf $(RESULTS_DIR)/stages
+	cp -r $(NETLIST_SOURCE)/stages $(RESULTS_DIR)/stages
+	cp $(NETLIST_SOURCE)/1_synth.sdc $(RESULTS_DIR)/1_synth.sdc
+	cp $(NETLIST_SOURCE)/1_synth.v $@
+
+$(EQUIV_DIR)/ref/ref.v: $(NETLIST_SOURCE_EQUIV)/ref/ref.v
+	@mkdir -p $(@D)
+	cp $(NETLIST_SOURCE_EQUIV)/ref/ref.v.boxes $(@D)/
+	cp $< $@
+endif
 
 # Layout stages
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -71,13 +87,21 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	    sed -n '1,16p' $(REPORTS_DIR)/3_place_$$mode.endpoints.txt; \
 	  done; } > $(REPORTS_DIR)/3_place_summary.txt
 
+# The router writes its list of gcells over capacity only when some are left, so an old list is
+# removed first, and a missing one stands for none only where the final report totals zero.
 $(RESULTS_DIR)/3_groute.odb: $(STAMPS)/groute.sha
+	rm -f $(REPORTS_DIR)/groute_congestion.rpt
 	$(PNR_CMD) flow/groute.tcl > $(LOG_DIR)/3_4_groute.log 2>&1 || { tail -20 $(LOG_DIR)/3_4_groute.log; exit 1; }
 	grep -iE 'GRT-9038|GRT-9011|^wns|^tns' $(LOG_DIR)/3_4_groute.log
 	python3 flow/congestion_map.py $(RESULTS_DIR)/3_groute.guide $(RESULTS_DIR)/3_place.def \
 	  $(REPORTS_DIR)/3_groute_congestion.png 1200 | tee $(REPORTS_DIR)/3_groute_congestion.txt
-	echo "global route: $$(grep -c '^violation type' $(REPORTS_DIR)/groute_congestion.rpt) gcells over capacity in the router's congestion report" \
-	  | tee -a $(REPORTS_DIR)/3_groute_congestion.txt
+	set -o pipefail; { if [ -f $(REPORTS_DIR)/groute_congestion.rpt ]; then \
+	    echo "global route: $$(grep -c '^violation type' $(REPORTS_DIR)/groute_congestion.rpt) gcells over capacity in the router's congestion report"; \
+	  elif grep -A12 'GRT-0096' $(LOG_DIR)/3_4_groute.log | grep -qE '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0$$'; then \
+	    echo "global route: 0 gcells over capacity; the router's final congestion report totals 0, and it wrote no list"; \
+	  else \
+	    echo "global route: FAIL: no list of gcells over capacity and no final total of 0 in the log"; exit 1; \
+	  fi; } | tee -a $(REPORTS_DIR)/3_groute_congestion.txt
 
 $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	$(PNR_CMD) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_1_cts.log; exit 1; }
