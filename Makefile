@@ -30,13 +30,39 @@ else
 $(error GRADE must be 900mhz or 1ghz)
 endif
 
+# Outline
+# The base outline is the frozen 1.5:1 die of the block. The square derivative lays out the
+# base's synthesized netlist, with the same constraints, on a square die of no more area, in
+# build/square/atu; it places its own pins and takes the tiered bank arrangement that the
+# floorplan script chooses for a square core.
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+OUTLINE_DIR :=
+# Frozen core outline in um: (7,668 um2 of cells after scan + 17% for repair and clock trees + 130 of taps + 6,100 of macros) / 53%, at 1.5:1
+CORE_WIDTH := 207.414
+CORE_HEIGHT := 138.240
+else ifeq ($(OUTLINE),square)
+ifneq ($(GRADE),900mhz)
+$(error the square outline is a derivative of the 900 MHz grade)
+endif
+OUTLINE_DIR := square/
+# Square core of the base's core area less the pin margins: a die of 171.180 um a side, 29,302.6 um2
+CORE_WIDTH := 169.020
+CORE_HEIGHT := 169.020
+NETLIST_SOURCE := $(CURDIR)/build/$(DESIGN)
+TIME_MBIST_PATHS := 1
+else
+$(error OUTLINE must be base or square)
+endif
+
 # Build folders
-RESULTS_DIR := $(CURDIR)/build/$(GRADE_DIR)$(DESIGN)
+RESULTS_DIR := $(CURDIR)/build/$(GRADE_DIR)$(OUTLINE_DIR)$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
 BUILD_REAL := $(shell mkdir -p $(CURDIR)/build && cd $(CURDIR)/build && pwd -P)
-EQUIV_DIR := $(BUILD_REAL)/$(GRADE_DIR)$(DESIGN)/equiv
+EQUIV_DIR := $(BUILD_REAL)/$(GRADE_DIR)$(OUTLINE_DIR)$(DESIGN)/equiv
+NETLIST_SOURCE_EQUIV := $(BUILD_REAL)/$(DESIGN)/equiv
 FLOW_DIR := $(CURDIR)/flow
 
 # Build folders of the metal-only revision
@@ -49,9 +75,6 @@ ECO_EQUIV_DIR := $(BUILD_REAL)/eco/equiv
 # Settings by stage
 SYNTH_THREADS ?= 6
 NUM_CORES ?= 6
-# Frozen core outline in um: (7,668 um2 of cells after scan + 17% for repair and clock trees + 130 of taps + 6,100 of macros) / 53%, at 1.5:1
-CORE_WIDTH := 207.414
-CORE_HEIGHT := 138.240
 PLACE_DENSITY ?= 0.62
 EQUIV_THREADS ?= 6
 EQUIV_WALL_S ?= 1800
@@ -113,6 +136,7 @@ include formal/mutants/mutants.mk
 include scripts/eco.mk
 include tools/eco.mk
 include scripts/grade.mk
+include scripts/square.mk
 
 # Stages
 synth: $(RESULTS_DIR)/1_synth.v
@@ -133,37 +157,67 @@ $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOG_DIR)/$*_image.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/$*_image.log; exit 1; }
 
-# Hand-off views of the base layout, its metal revision and the 1 GHz grade, each checked
-handoff: handoff-views eco-handoff grade-1ghz
+# Hand-off views of the base layout, its metal revision, the 1 GHz grade and the square
+# derivative, each checked
+handoff: handoff-views eco-handoff grade-1ghz square
 
-# Whole sign-off from the sources: the base layout to GDS, its timing ECO, the metal revision
-# on its spare cells, the 1 GHz grade, the hand-off views of all three, the sign-off command
-# on each and the project's own checks on each
-# Every part runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS passes options to the sign-off command, such as --release or -j 4.
+# Whole sign-off from the sources: the base layout to GDS with its timing ECO, then two streams
+# side by side, each level's hand-off views, sign-off command and own checks in turn: the base
+# and its metal revision on the spare cells in one, the 1 GHz grade and the square derivative
+# in the other. The base is finished first, since the other layouts start from it.
+# Every part runs even when an earlier one fails, and the target fails if any did. Each
+# stream's lines are prefixed with its name. SIGNOFF_ARGS passes options to the sign-off
+# command, such as --release or -j 4.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
-	$(MAKE) final && $(MAKE) eco && $(MAKE) handoff-views || status=1; \
+	$(MAKE) final && $(MAKE) eco && $(MAKE) floorplan || status=1; \
 	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory -j2 signoff-stream-base signoff-stream-derivatives || status=1; \
+	fi; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/signoff.log $(ECO_SIGNOFF_OUT)/signoff.log \
+	  $(GRADE_1GHZ_SIGNOFF_OUT)/signoff.log $(SQUARE_SIGNOFF_OUT)/signoff.log 2>/dev/null || true; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
+	exit $$status
+
+signoff-stream-base:
+	set -o pipefail; $(MAKE) --no-print-directory signoff-base 2>&1 | sed -u 's/^/base | /'
+
+signoff-stream-derivatives:
+	set -o pipefail; $(MAKE) --no-print-directory signoff-derivatives 2>&1 | sed -u 's/^/derivatives | /'
+
+signoff-base:
+	status=0; \
+	if $(MAKE) handoff-views; then \
 	  signoff run signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) signoff-own || status=1; \
-	  if $(MAKE) eco-handoff equiv-eco; then \
-	    signoff run signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) eco-own || status=1; \
-	  else \
-	    status=1; \
-	  fi; \
+	else \
+	  status=1; \
 	fi; \
-	if $(MAKE) grade-1ghz; then \
+	if $(MAKE) eco-handoff equiv-eco; then \
+	  signoff run signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-own || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
+
+signoff-derivatives:
+	status=0; \
+	if $(MAKE) grade-1ghz-layout; then \
 	  signoff run signoff/atu_1ghz.toml --out $(GRADE_1GHZ_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) grade-1ghz-own || status=1; \
 	else \
 	  status=1; \
 	fi; \
-	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
+	if $(MAKE) square-layout; then \
+	  signoff run signoff/atu_square.toml --out $(SQUARE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) square-own || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # Protocol models
@@ -181,4 +235,5 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan scan place groute cts route final eco final-views handoff handoff-views equiv equiv-synth equiv-place equiv-cts equiv-final signoff model ci clean FORCE
+.PHONY: synth floorplan scan place groute cts route final eco final-views handoff handoff-views equiv equiv-synth equiv-place equiv-cts equiv-final signoff \
+  signoff-stream-base signoff-stream-derivatives signoff-base signoff-derivatives model ci clean FORCE

@@ -104,10 +104,15 @@ foreach item $macro_clocks {
   $iterm connect $net
   lappend macro_leaves [list $iterm $leaf $buffer]
 
-  # Place it just east of the macro, level with the pin
+  # Place it just outside the macro's pin edge (east, or west for an unmirrored bank), level with the pin
   set pin_box [$iterm getBBox]
   set macro_box [[$iterm getInst] getBBox]
-  $buffer setLocation [expr {[$macro_box xMax] + [dbu 2.5]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMax] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMin]} {
+    set buffer_x [expr {[$macro_box xMin] - [dbu 2.5] - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + [dbu 2.5]}]
+  }
+  $buffer setLocation $buffer_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   incr macro_buffer_count
 }

@@ -78,39 +78,98 @@ set bank_master [$bank_of(0) getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
-# Divide the width into the west band, four columns with their lane strips and the east band
-set west_band 35.0
-set east_band 10.0
-set lane_strip [expr {($width - $west_band - $east_band - 4 * $bank_width) / 4.0}]
-if {$lane_strip < 16.0} {
-  error [format "lane strips of %.1f um are too narrow" $lane_strip]
-}
-puts [format "floorplan: west band %.1f, columns %.2f, lane strips %.2f, east band %.1f um" \
-  $west_band $bank_width $lane_strip $east_band]
-
-# Stack each column's banks between a south strip and a deeper north strip for the L2 side
-set bank_gap 2.16
-set stack [expr {2 * $bank_height + $bank_gap}]
-set south_strip [expr {0.4 * ($height - $stack)}]
-set stack_y0 [expr {$core_y0 + $south_strip}]
-
-# Place column j with bank 4+j below bank j, mirrored so that the pins face lane strip j
-for {set j 0} {$j < 4} {incr j} {
-  set x [expr {$core_x0 + $west_band + $j * ($bank_width + $lane_strip)}]
-  place_macro -macro_name [$bank_of([expr {4 + $j}]) getName] \
-    -location [list $x $stack_y0] -orientation MY
-  place_macro -macro_name [$bank_of($j) getName] \
-    -location [list $x [expr {$stack_y0 + $bank_height + $bank_gap}]] -orientation MY
-}
-
-# Stack the queue and tag macros against the west edge, tags in the middle, pins facing east
+# Height of the queue and tag stack against the west edge, tags in the middle
 set west_order [list $queue_of(0) $queue_of(1) $tag_of(0) $tag_of(1) $queue_of(2)]
 set west_gap 2.16
 set west_height [expr {-$west_gap}]
 foreach inst $west_order {
   set west_height [expr {$west_height + [um [[$inst getMaster] getHeight]] + $west_gap}]
 }
-set y [expr {$stack_y0 + ($stack - $west_height) / 2.0}]
+
+# Choose the bank arrangement from the outline
+# A wide core (the 900 MHz block, 1.5:1) takes four columns of two banks in one row. A square
+# core is too narrow for four lane strips beside four columns, so it takes two tiers: lanes 0
+# and 1 in the north tier, lanes 2 and 3 in the south one, each lane's strip between its two
+# banks, whose pins face it.
+set west_band 35.0
+set east_band 10.0
+set lane_floor 16.0
+if {$width / $height >= 1.2} {
+  set arrangement columns
+} else {
+  set arrangement tiers
+}
+
+if {$arrangement eq "columns"} {
+  # Divide the width into the west band, four columns with their lane strips and the east band
+  set lane_strip [expr {($width - $west_band - $east_band - 4 * $bank_width) / 4.0}]
+  if {$lane_strip < $lane_floor} {
+    error [format "lane strips of %.1f um are too narrow" $lane_strip]
+  }
+  puts [format "floorplan: columns; west band %.1f, columns %.2f, lane strips %.2f, east band %.1f um" \
+    $west_band $bank_width $lane_strip $east_band]
+
+  # Stack each column's banks between a south strip and a deeper north strip for the L2 side
+  set bank_gap 2.16
+  set stack [expr {2 * $bank_height + $bank_gap}]
+  set south_strip [expr {0.4 * ($height - $stack)}]
+  set stack_y0 [expr {$core_y0 + $south_strip}]
+
+  # Place column j with bank 4+j below bank j, mirrored so that the pins face lane strip j
+  for {set j 0} {$j < 4} {incr j} {
+    set x [expr {$core_x0 + $west_band + $j * ($bank_width + $lane_strip)}]
+    place_macro -macro_name [$bank_of([expr {4 + $j}]) getName] \
+      -location [list $x $stack_y0] -orientation MY
+    place_macro -macro_name [$bank_of($j) getName] \
+      -location [list $x [expr {$stack_y0 + $bank_height + $bank_gap}]] -orientation MY
+  }
+
+  # Centre the west stack on the banks
+  set west_y0 [expr {$stack_y0 + ($stack - $west_height) / 2.0}]
+} else {
+  # Each tier, from west to east: bank j mirrored with its pins east, lane strip j, bank 4+j
+  # unmirrored with its pins west; then, back to back with it across a gap, the same for lane
+  # j+1. Both tiers stand at the same x, so the core holds four columns of two banks.
+  set back_gap 2.16
+  set lane_strip [expr {($width - $west_band - $east_band - 4 * $bank_width - $back_gap) / 2.0}]
+  set lane_strip [expr {$site_width * floor($lane_strip / $site_width)}]
+  if {$lane_strip < $lane_floor} {
+    error [format "lane strips of %.1f um are too narrow" $lane_strip]
+  }
+
+  # Stack the tiers between the south strip of the base, a middle channel and the base's
+  # north strip for the L2 side, each a whole number of row pairs
+  set south_strip 20.52
+  set north_strip 31.32
+  set middle [expr {$height - $south_strip - $north_strip - 2 * $bank_height}]
+  set middle [expr {2 * $row_height * floor($middle / (2 * $row_height))}]
+  set north_strip [expr {$height - $south_strip - $middle - 2 * $bank_height}]
+  puts [format "floorplan: tiers; west band %.1f, columns %.2f, lane strips %.2f, back gap %.2f, east band %.2f um" \
+    $west_band $bank_width $lane_strip $back_gap \
+    [expr {$width - $west_band - 4 * $bank_width - 2 * $lane_strip - $back_gap}]]
+  puts [format "floorplan: tiers; south strip %.2f, tier %.2f, middle channel %.2f, tier %.2f, north strip %.2f um" \
+    $south_strip $bank_height $middle $bank_height $north_strip]
+
+  set tier_y(north) [expr {$core_y0 + $south_strip + $bank_height + $middle}]
+  set tier_y(south) [expr {$core_y0 + $south_strip}]
+  set tier_lanes(north) {0 1}
+  set tier_lanes(south) {2 3}
+  foreach tier {north south} {
+    set x [expr {$core_x0 + $west_band}]
+    foreach j $tier_lanes($tier) {
+      place_macro -macro_name [$bank_of($j) getName] -location [list $x $tier_y($tier)] -orientation MY
+      set x [expr {$x + $bank_width + $lane_strip}]
+      place_macro -macro_name [$bank_of([expr {4 + $j}]) getName] -location [list $x $tier_y($tier)] -orientation R0
+      set x [expr {$x + $bank_width + $back_gap}]
+    }
+  }
+
+  # Centre the west stack on the middle channel
+  set west_y0 [expr {$tier_y(south) + $bank_height + ($middle - $west_height) / 2.0}]
+}
+
+# Stack the queue and tag macros against the west edge, pins facing east
+set y $west_y0
 foreach inst $west_order {
   place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY
   set y [expr {$y + [um [[$inst getMaster] getHeight]] + $west_gap}]

@@ -74,9 +74,14 @@ set rows [expr {int(floor(($core_y1 - $core_y0 - 2 * $pad_half) / $bump_pitch)) 
 # The queue and tag macros in the west band draw a third of the power from a sixth of the
 # core, so a column of bumps stands over them. The other offsets tried left one rail 0.2
 # to 0.5 points worse in the estimate below.
+# A core too short for that first row (the square derivative) has its rows centred instead.
 set bump_x0 [expr {$core_x0 + $pad_half}]
 set bump_y0 [expr {$core_y0 + 28.0}]
 if {$bump_y0 + ($rows - 1) * $bump_pitch > $core_y1 - $pad_half} {
+  set bump_y0 [expr {($core_y0 + $core_y1 - ($rows - 1) * $bump_pitch) / 2.0}]
+  puts [format "pdn: bump rows centred, the first %.2f um up" [expr {$bump_y0 - $core_y0}]]
+}
+if {$bump_y0 - $pad_half < $core_y0 || $bump_y0 + ($rows - 1) * $bump_pitch > $core_y1 - $pad_half} {
   error "the bump rows do not fit the core"
 }
 

@@ -2,7 +2,13 @@
 #
 # openroad -no_init -exit scripts/check_floorplan.tcl
 # Inputs from the environment: FLOORPLAN_DEF (placed and stitched DEF), FLOORPLAN_SETTINGS (the flow's
-# settings files, separated by spaces) and PLATFORM_DIR (default: the ASAP7 platform of the flow).
+# settings files, separated by spaces), FLOORPLAN_OUTLINE (base or square, default base) and
+# PLATFORM_DIR (default: the ASAP7 platform of the flow).
+#
+# The outline selects the arrangement that the layout is held to: the base's 1.5:1 die with four
+# columns of two banks, each column's pins facing east into its lane strip, or the square
+# derivative's die with two tiers, in each of which lane j's strip lies between bank j (pins east)
+# and bank 4+j (pins west), lanes 0 and 1 in the north tier.
 
 # The specification's 53% is the utilization of the final layout, clock trees and hold repair
 # included. The placed design stands before them, and on the layouts so far they added about
@@ -17,6 +23,12 @@ set top_signal_layer 7
 set edge_tolerance_um 0.5
 
 set failures 0
+
+# The specification's outlines: the block's die, and the derivative's square die of no more area
+set base_die {209.574 140.400}
+set square_area_max 29425.0
+set square_aspect_tolerance 0.01
+set lane_strip_min_um 16.0
 
 proc pass_or_fail {ok name text} {
   global failures
@@ -60,6 +72,13 @@ foreach name {FLOORPLAN_DEF FLOORPLAN_SETTINGS} {
   }
 }
 set def_file $::env(FLOORPLAN_DEF)
+set outline base
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  set outline $::env(FLOORPLAN_OUTLINE)
+}
+if {$outline ni {base square}} {
+  stop "FLOORPLAN_OUTLINE is $outline, not base or square"
+}
 set settings_files $::env(FLOORPLAN_SETTINGS)
 if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
   set platform $::env(PLATFORM_DIR)
@@ -98,6 +117,21 @@ set core [box_um [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 puts [format "floorplan check: die %.2f x %.2f um, %d instances" \
   [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [llength [$block getInsts]]]
+
+# Check the die against the outline
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+if {$outline eq "base"} {
+  lassign $base_die want_width want_height
+  pass_or_fail [expr {abs($die_width - $want_width) < 0.001 && abs($die_height - $want_height) < 0.001}] outline \
+    [format "base: die %.3f x %.3f um, the block's %.3f x %.3f um" $die_width $die_height $want_width $want_height]
+} else {
+  set spread [expr {abs($die_width - $die_height) / min($die_width, $die_height)}]
+  set area [expr {$die_width * $die_height}]
+  pass_or_fail [expr {$spread <= $square_aspect_tolerance && $area <= $square_area_max}] outline \
+    [format "square: die %.3f x %.3f um, sides %.2f%% apart (at most %.0f%%), %.1f um2 (at most %.0f)" \
+      $die_width $die_height [expr {100.0 * $spread}] [expr {100.0 * $square_aspect_tolerance}] $area $square_area_max]
+}
 
 # Sort the instances
 set macros {}
@@ -227,9 +261,22 @@ foreach inst $macros ring $rings {
   pass_or_fail [expr {$declared && [llength $inside] == 0}] keep-out $text
 }
 
-# Check that every macro's signal pins lie on its east edge
+# Check that every macro's signal pins lie on the edge that faces its logic: east for all in the
+# base; in the square derivative, west for banks 4 to 7, which face their lane strip from the east
+proc pin_edge {inst} {
+  global outline bank
+  if {$outline eq "square"} {
+    foreach j {4 5 6 7} {
+      if {$bank($j) eq $inst} {
+        return west
+      }
+    }
+  }
+  return east
+}
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set edge [pin_edge $inst]
   set pins 0
   set off_edge {}
   foreach iterm [$inst getITerms] {
@@ -238,12 +285,12 @@ foreach inst $macros {
     }
     incr pins
     lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
-    if {$x1 - $px1 > $edge_tolerance_um} {
+    if {($edge eq "east" && $x1 - $px1 > $edge_tolerance_um) || ($edge eq "west" && $px0 - $x0 > $edge_tolerance_um)} {
       lappend off_edge [[$iterm getMTerm] getName]
     }
   }
-  set text [format "%s (%s): %d signal pins, %d off the east edge" [$inst getName] [$inst getOrient] \
-    $pins [llength $off_edge]]
+  set text [format "%s (%s): %d signal pins, %d off the %s edge" [$inst getName] [$inst getOrient] \
+    $pins [llength $off_edge] $edge]
   if {[llength $off_edge] > 0} {
     append text " (first [lindex $off_edge 0])"
   }
@@ -252,7 +299,7 @@ foreach inst $macros {
 
 # Check the bank columns: bank j above bank 4+j, columns in order from west to east
 set previous_x ""
-for {set j 0} {$j < 4} {incr j} {
+for {set j 0} {$j < 4 && $outline eq "base"} {incr j} {
   lassign [box_um [$bank($j) getBBox]] ux0 uy0 ux1 uy1
   lassign [box_um [$bank([expr {$j + 4}]) getBBox]] lx0 ly0 lx1 ly1
   set overlap [expr {min($ux1, $lx1) - max($ux0, $lx0)}]
@@ -263,6 +310,50 @@ for {set j 0} {$j < 4} {incr j} {
       [$bank($j) getName] $ux0 $uy0 [$bank([expr {$j + 4}]) getName] $lx0 $ly0]
   set previous_x $ux0
   set column($j) [list [expr {min($ux0, $lx0)}] [expr {min($uy0, $ly0)}] [expr {max($ux1, $lx1)}] [expr {max($uy1, $ly1)}]]
+}
+
+# What a scan link may not pass over: the base's bank columns, or the derivative's banks
+set obstacles {}
+for {set j 0} {$j < 4 && $outline eq "base"} {incr j} {
+  lappend obstacles "bank column $j" $column($j)
+}
+for {set j 0} {$j < 8 && $outline eq "square"} {incr j} {
+  lappend obstacles "bank $j" [box_um [$bank($j) getBBox]]
+}
+
+# Check the tiers: bank j west of bank 4+j on one level, a free lane strip of at least 16 um
+# between them, lanes in order from west to east, lanes 0 and 1 above lanes 2 and 3
+proc overlaps_box {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
+}
+for {set j 0} {$j < 4 && $outline eq "square"} {incr j} {
+  set west_box [box_um [$bank($j) getBBox]]
+  set east_box [box_um [$bank([expr {$j + 4}]) getBBox]]
+  lassign $west_box wx0 wy0 wx1 wy1
+  lassign $east_box ex0 ey0 ex1 ey1
+  set strip [expr {$ex0 - $wx1}]
+  set level [expr {abs($wy0 - $ey0) < 0.001 && abs($wy1 - $ey1) < 0.001}]
+  set blocked {}
+  foreach inst $macros {
+    if {$inst ne $bank($j) && $inst ne $bank([expr {$j + 4}]) && [overlaps_box [list $wx1 $wy0 $ex0 $wy1] [box_um [$inst getBBox]]]} {
+      lappend blocked [$inst getName]
+    }
+  }
+  set ordered 1
+  if {$j % 2 == 1} {
+    lassign [box_um [$bank([expr {$j + 3}]) getBBox]] px0 py0 px1 py1
+    set ordered [expr {$wx0 > $px1 && abs($wy0 - $py0) < 0.001}]
+  }
+  if {$j >= 2} {
+    lassign [box_um [$bank([expr {$j - 2}]) getBBox]] nx0 ny0 nx1 ny1
+    set ordered [expr {$ordered && $ny0 >= $wy1}]
+  }
+  pass_or_fail [expr {$level && $strip >= $lane_strip_min_um && [llength $blocked] == 0 && $ordered}] bank-tiers \
+    [format "lane %d: %s at (%.2f, %.2f), strip %.2f um wide, %s at (%.2f, %.2f)%s" $j \
+      [$bank($j) getName] $wx0 $wy0 $strip [$bank([expr {$j + 4}]) getName] $ex0 $ey0 \
+      [expr {[llength $blocked] ? ", strip blocked by [lindex $blocked 0]" : ""}]]
 }
 
 # Check the pin edge of every port
@@ -499,12 +590,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous ne ""} {
       lassign [center $previous] x0 y0
       lassign [center $inst] x1 y1
-      for {set j 0} {$j < 4} {incr j} {
-        lassign $column($j) left bottom right top
+      foreach {label box} $obstacles {
+        lassign $box left bottom right top
         set opposite [expr {min($x0, $x1) < $left && max($x0, $x1) > $right}]
-        if {$opposite && [segment_crosses [list $x0 $y0] [list $x1 $y1] $column($j)]} {
-          lappend chain_misses [format "chain %d: %s (%.1f, %.1f) to %s (%.1f, %.1f) crosses bank column %d" \
-            $chain [$previous getName] $x0 $y0 [$inst getName] $x1 $y1 $j]
+        if {$opposite && [segment_crosses [list $x0 $y0] [list $x1 $y1] $box]} {
+          lappend chain_misses [format "chain %d: %s (%.1f, %.1f) to %s (%.1f, %.1f) crosses %s" \
+            $chain [$previous getName] $x0 $y0 [$inst getName] $x1 $y1 $label]
         }
       }
     }

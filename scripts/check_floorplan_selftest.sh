@@ -35,6 +35,23 @@ expect_failure() {
     fi
 }
 
+# Move the req_valid pin from the west edge to the east edge of the die
+awk '
+  /^DIEAREA/ { die_x = $7 }
+  /^ *- req_valid \+ NET/ { moving = 1 }
+  moving && /\+ PLACED/ { sub(/\( [0-9-]+ /, "( " die_x - 42 " "); moving = 0; moved = 1 }
+  { print }
+  END { if (!moved) exit 1 }
+' "$def" > "$work/moved_pin.def" || { echo "self-test: no req_valid pin to move in $def"; exit 1; }
+echo "self-test: writing a layout with req_valid moved to the east edge"
+expect_failure moved_pin pin-sides "$work/moved_pin.def" "${settings[@]}"
+
+# Hold the layout to the other outline
+outline=${FLOORPLAN_OUTLINE:-base}
+other=$([ "$outline" = base ] && echo square || echo base)
+echo "self-test: checking the $outline layout as a $other one"
+FLOORPLAN_OUTLINE=$other expect_failure other_outline outline "$def" "${settings[@]}"
+
 # Undo the mirror of one bank, which turns its pins to the west
 cat > "$work/rotate.tcl" <<EOF
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -46,7 +63,7 @@ foreach master {fakeram_256x64 fakeram7_64x28 fakeregfile_32x46} {
 }
 read_def $def
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[\$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[\$inst getMaster] getName] eq "fakeram_256x64" && [\$inst getOrient] eq "MY"} {
     puts "rotating [\$inst getName] from [\$inst getOrient] to R0"
     set status [\$inst getPlacementStatus]
     \$inst setPlacementStatus PLACED

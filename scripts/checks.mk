@@ -28,13 +28,14 @@ signoff-early: place
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	@mkdir -p $(CHECK_DIR)
-	FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_SETTINGS="$(FLOORPLAN_SETTINGS)" \
+	FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_SETTINGS="$(FLOORPLAN_SETTINGS)" FLOORPLAN_OUTLINE=$(OUTLINE) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log | grep -v '^\[INFO'; \
 	  exit $${PIPESTATUS[0]}
 
-# The floorplan check must fail on a rotated bank and on a top signal layer of M9
+# The floorplan check must fail on a rotated bank, a request pin moved to the east edge and a
+# top signal layer of M9
 check-floorplan-selftest: place
-	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(CHECK_DIR)/floorplan-selftest $(FLOORPLAN_SETTINGS)
+	FLOORPLAN_OUTLINE=$(OUTLINE) scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(CHECK_DIR)/floorplan-selftest $(FLOORPLAN_SETTINGS)
 
 # Sign-off's supply feed points, copied from the flow's bump file
 POWER_SOURCES := signoff/atu.power.toml
