@@ -40,7 +40,7 @@ def read_guides(guide_path):
     return boxes
 
 
-def read_banks(def_path, width=16720, height=42000):
+def read_banks(def_path, width=16720, height=42000, names=None):
     banks = []
     with open(def_path) as handle:
         for line in handle:
@@ -48,7 +48,19 @@ def read_banks(def_path, width=16720, height=42000):
             if match:
                 x, y = int(match.group(2)), int(match.group(3))
                 banks.append((x, y, x + width, y + height))
+                if names is not None:
+                    number = re.search(r"bank\D{0,3}(\d+)", match.group(1))
+                    names.append(number.group(1) if number else match.group(1))
     return banks
+
+
+def bank_crossings(boxes, banks, names):
+    for name, (x0, y0, x1, y1) in sorted(zip(names, banks)):
+        middle = (x0 + x1) // 2
+        nets = sum(1 for bx0, by0, bx1, by1, layer in boxes
+                   if layer == "M6" and bx0 < middle < bx1 and by0 >= y0 and by1 <= y1)
+        tracks = (y1 - y0) // 64
+        print(f"congestion map: bank {name}: {nets} M6 wires cross it, {tracks} tracks there")
 
 
 def column_crossings(boxes, banks):
@@ -106,7 +118,10 @@ def main():
     die_x0, die_y0, die_x1, die_y1 = read_die(def_path)
     boxes = read_guides(guide_path)
     size = gcell_size(boxes)
-    column_crossings(boxes, read_banks(def_path))
+    names = []
+    banks = read_banks(def_path, names=names)
+    column_crossings(boxes, banks)
+    bank_crossings(boxes, banks, names)
     columns = (die_x1 - die_x0 + size - 1) // size
     rows = (die_y1 - die_y0 + size - 1) // size
     print(f"congestion map: {len(boxes)} guides, gcell {size / 1000:.2f} um, {columns} x {rows} gcells")

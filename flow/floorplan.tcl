@@ -127,9 +127,9 @@ if {$arrangement eq "columns"} {
   # Centre the west stack on the banks
   set west_y0 [expr {$stack_y0 + ($stack - $west_height) / 2.0}]
 } else {
-  # Each tier, from west to east: bank j mirrored with its pins east, lane strip j, bank 4+j
-  # unmirrored with its pins west; then, back to back with it across a gap, the same for lane
-  # j+1. Both tiers stand at the same x, so the core holds four columns of two banks.
+  # Each tier, from west to east: bank j with its pins east, lane strip j, bank 4+j with its
+  # pins west; then, back to back with it across a gap, the same for lane j+1. Both tiers
+  # stand at the same x, so the core holds four columns of two banks.
   set back_gap 2.16
   set lane_strip [expr {($width - $west_band - $east_band - 4 * $bank_width - $back_gap) / 2.0}]
   set lane_strip [expr {$site_width * floor($lane_strip / $site_width)}]
@@ -138,28 +138,34 @@ if {$arrangement eq "columns"} {
   }
 
   # Stack the tiers between the south strip of the base, a middle channel and the base's
-  # north strip for the L2 side, each a whole number of row pairs
+  # north strip for the L2 side, each tier starting on a row pair
   set south_strip 20.52
-  set north_strip 31.32
-  set middle [expr {$height - $south_strip - $north_strip - 2 * $bank_height}]
-  set middle [expr {2 * $row_height * floor($middle / (2 * $row_height))}]
-  set north_strip [expr {$height - $south_strip - $middle - 2 * $bank_height}]
+  set north_y [expr {$height - 31.32 - $bank_height}]
+  set north_y [expr {2 * $row_height * floor($north_y / (2 * $row_height))}]
+  set middle [expr {$north_y - $south_strip - $bank_height}]
+  set north_strip [expr {$height - $north_y - $bank_height}]
   puts [format "floorplan: tiers; west band %.1f, columns %.2f, lane strips %.2f, back gap %.2f, east band %.2f um" \
     $west_band $bank_width $lane_strip $back_gap \
     [expr {$width - $west_band - 4 * $bank_width - 2 * $lane_strip - $back_gap}]]
   puts [format "floorplan: tiers; south strip %.2f, tier %.2f, middle channel %.2f, tier %.2f, north strip %.2f um" \
     $south_strip $bank_height $middle $bank_height $north_strip]
 
-  set tier_y(north) [expr {$core_y0 + $south_strip + $bank_height + $middle}]
+  # Flip the north tier upside down, so that both tiers turn their address, enable and clock
+  # pins (the top 4 um of an unflipped bank) to the channel and the tag macros, and their read
+  # data to the outer strips
+  set tier_y(north) [expr {$core_y0 + $north_y}]
   set tier_y(south) [expr {$core_y0 + $south_strip}]
   set tier_lanes(north) {0 1}
   set tier_lanes(south) {2 3}
+  set tier_orient(north) {R180 MX}
+  set tier_orient(south) {MY R0}
   foreach tier {north south} {
+    lassign $tier_orient($tier) west_orient east_orient
     set x [expr {$core_x0 + $west_band}]
     foreach j $tier_lanes($tier) {
-      place_macro -macro_name [$bank_of($j) getName] -location [list $x $tier_y($tier)] -orientation MY
+      place_macro -macro_name [$bank_of($j) getName] -location [list $x $tier_y($tier)] -orientation $west_orient
       set x [expr {$x + $bank_width + $lane_strip}]
-      place_macro -macro_name [$bank_of([expr {4 + $j}]) getName] -location [list $x $tier_y($tier)] -orientation R0
+      place_macro -macro_name [$bank_of([expr {4 + $j}]) getName] -location [list $x $tier_y($tier)] -orientation $east_orient
       set x [expr {$x + $bank_width + $back_gap}]
     }
   }

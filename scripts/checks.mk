@@ -37,6 +37,16 @@ check-floorplan: place
 check-floorplan-selftest: place
 	FLOORPLAN_OUTLINE=$(OUTLINE) scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(CHECK_DIR)/floorplan-selftest $(FLOORPLAN_SETTINGS)
 
+# Cell area by floorplan region of the placed and the final layout, for the run records
+REGION_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+region-density:
+	@mkdir -p $(CHECK_DIR)
+	{ $(PYTHON_EXE) scripts/region_density.py $(PLACED_DEF) $(REGION_LEFS) && \
+	  $(PYTHON_EXE) scripts/region_density.py $(FINAL_DEF) $(REGION_LEFS); } | tee $(CHECK_DIR)/region_density.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # Sign-off's supply feed points, copied from the flow's bump file
 POWER_SOURCES := signoff/atu.power.toml
 BUMP_SOURCES := $(RESULTS_DIR)/2_bump_sources.toml
@@ -200,7 +210,7 @@ signoff-own:
 # Checks that CI runs after the flow and the equivalence check
 CI_CHECKS := signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest
 
-.PHONY: signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest power-sources check-power-sources \
+.PHONY: signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest region-density power-sources check-power-sources \
   signoff-own $(OWN_CHECKS) timing-report-layout timing-report-congestion layout-pictures
 
 # Hand-off views: abstract against layout, timing models against the flat block, chain file against
