@@ -325,6 +325,7 @@ report_clock_skew -digits 1
 # Repair setup, then hold with a margin for routing
 repair_timing -setup
 repair_hold_by_class "clock tree" 4 $reports/4_cts_hold_classes.txt
+buffer_port_loads
 detailed_placement
 check_placement -verbose
 

@@ -123,6 +123,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64
 }
 set_clock_uncertainty -hold 14 $bank_clock_pins
 repair_hold_by_class ECO [expr {$hold_margin + 6.0}] $reports/5_eco_hold_classes.txt
+buffer_port_loads
 route_changed_cells $masters_before $reports/5_eco_drc.rpt
 set after [violations]
 

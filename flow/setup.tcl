@@ -95,6 +95,32 @@ proc repair_hold_by_class {stage margin file} {
   report_hold_buffers "$stage, every hold cell" [hold_buffer_names] $file
 }
 
+# Put a buffer back between each input port and any logic that the repairs joined to it
+# Rebuffering can move part of a port's loads from its input buffer onto the port's own net
+# (trst_n in the first square layout, 14 TAP reset pins), and sign-off wants a buffer between
+# every port and its logic.
+proc buffer_port_loads {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $loads] > 0} {
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx3_ASAP7_75t_L -buffer_name port_buffer
+      puts "buffer port loads: [$bterm getName], [llength $loads] loads behind a new buffer"
+      incr count
+    }
+  }
+  return $count
+}
+
 # Read the constraints again once the wires are estimated or extracted
 # The port budgets count from the register whose clock arrival is the mean, which is chosen
 # when the constraints are read. Chosen before the wires were known, it stood 11 ps after the
