@@ -164,7 +164,8 @@ handoff: handoff-views eco-handoff grade-1ghz square
 # Whole sign-off from the sources: the base layout to GDS with its timing ECO, then two streams
 # side by side, each level's hand-off views, sign-off command and own checks in turn: the base
 # and its metal revision on the spare cells in one, the 1 GHz grade and the square derivative
-# in the other. The base is finished first, since the other layouts start from it.
+# in the other. The base is finished first, since the other layouts start from it. The
+# sign-off command needs only the layout, so it runs before the hand-off views and their checks.
 # Every part runs even when an earlier one fails, and the target fails if any did. Each
 # stream's lines are prefixed with its name. SIGNOFF_ARGS passes options to the sign-off
 # command, such as --release or -j 4.
@@ -190,12 +191,9 @@ signoff-stream-derivatives:
 
 signoff-base:
 	status=0; \
-	if $(MAKE) handoff-views; then \
-	  signoff run signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) signoff-own || status=1; \
-	else \
-	  status=1; \
-	fi; \
+	signoff run signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff-views || status=1; \
+	$(MAKE) signoff-own || status=1; \
 	if $(MAKE) eco-handoff equiv-eco; then \
 	  signoff run signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) eco-own || status=1; \
@@ -208,12 +206,14 @@ signoff-derivatives:
 	status=0; \
 	if $(MAKE) grade-1ghz-layout; then \
 	  signoff run signoff/atu_1ghz.toml --out $(GRADE_1GHZ_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) grade-1ghz-views || status=1; \
 	  $(MAKE) grade-1ghz-own || status=1; \
 	else \
 	  status=1; \
 	fi; \
 	if $(MAKE) square-layout; then \
 	  signoff run signoff/atu_square.toml --out $(SQUARE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) square-views || status=1; \
 	  $(MAKE) square-own || status=1; \
 	else \
 	  status=1; \

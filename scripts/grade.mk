@@ -23,11 +23,14 @@ GRADE_1GHZ_SETTINGS = GRADE=1ghz CHECK_DIR=$(GRADE_1GHZ_CHECK_DIR) SIGNOFF_CONFI
 # The grade copies the pins of the 900 MHz floorplan, which is built first.
 grade-1ghz: grade-design
 	$(MAKE) --no-print-directory floorplan
-	$(MAKE) --no-print-directory grade-1ghz-layout
+	$(MAKE) --no-print-directory grade-1ghz-layout grade-1ghz-views
 
-# The same on a finished 900 MHz floorplan, which it leaves alone
+# The layout on a finished 900 MHz floorplan, which it leaves alone, and its hand-off views
 grade-1ghz-layout: grade-design
-	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) final eco handoff-views
+	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) final eco
+
+grade-1ghz-views: grade-design
+	$(MAKE) --no-print-directory $(GRADE_1GHZ_SETTINGS) handoff-views
 	$(MAKE) --no-print-directory grade-1ghz-footprint grade-1ghz-footprint-selftest
 
 # The grade's abstract against the 900 MHz one: the same outline and signal pins
@@ -80,7 +83,7 @@ grade-1ghz-bench: grade-design
 	@mkdir -p $(CHECK_DIR)
 	signoff run signoff/atu_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/signoff-1ghz-bench
 
-.PHONY: grade-design grade-1ghz grade-1ghz-layout grade-1ghz-footprint grade-1ghz-footprint-selftest grade-1ghz-own grade-1ghz-pictures grade-1ghz-handoff-check \
+.PHONY: grade-design grade-1ghz grade-1ghz-layout grade-1ghz-views grade-1ghz-footprint grade-1ghz-footprint-selftest grade-1ghz-own grade-1ghz-pictures grade-1ghz-handoff-check \
   grade-1ghz-early grade-1ghz-bench
 
 CI_CHECKS += grade-1ghz-early grade-1ghz-bench

@@ -23,11 +23,14 @@ square-netlist:
 
 # Build the derivative's layout to its final views and hand-off views
 square: square-netlist
-	$(MAKE) --no-print-directory square-layout
+	$(MAKE) --no-print-directory square-layout square-views
 
-# The same on the base's finished netlist, which it leaves alone
+# The layout on the base's finished netlist, which it leaves alone, and its hand-off views
 square-layout:
-	$(MAKE) --no-print-directory $(SQUARE_SETTINGS) final eco handoff-views
+	$(MAKE) --no-print-directory $(SQUARE_SETTINGS) final eco
+
+square-views:
+	$(MAKE) --no-print-directory $(SQUARE_SETTINGS) handoff-views
 
 # The derivative's flow through any stage, such as make square-place
 square-%: square-netlist
@@ -49,6 +52,6 @@ square-early: square-netlist
 	signoff run signoff/atu_square.toml --early $(SQUARE_DIR)/$(DESIGN)/3_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(CHECK_DIR)/signoff-square-early
 
-.PHONY: square-netlist square square-layout square-own square-early
+.PHONY: square-netlist square square-layout square-views square-own square-early
 
 CI_CHECKS += square-early
