@@ -95,6 +95,28 @@ proc draw {} {
     puts [format "layout picture: %-34s labelled at (%.0f, %.0f) um" $label $x $y]
   }
 
+  # Name the macros briefly in place of their instance names, if asked
+  set short_names [expr {[setting PICTURE_SHORT_NAMES 0] != 0}]
+  if {$short_names} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [string map {\\ ""} [$inst getName]]
+      if {![regexp {g_(bank|tag|queue)\[([0-9]+)\]} $name -> kind number]} {
+        set kind macro
+        set number ""
+      }
+      # Put the label of a narrow macro beside it, where it is not cut by the die edge
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      if {[$box getDX] < 10 * $micron} {
+        set x [expr {[$box xMax] / double($micron) + 7.0}]
+      }
+      gui::add_label $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] "$kind $number"
+    }
+  }
+
   # Draw cells, macros and pins, without wires, fill and taps
   # Pin shapes and obstructions inside the cells are left out too, since their fine texture
   # triples the size of the file.
@@ -105,6 +127,9 @@ proc draw {} {
   foreach control {{Instances/Physical/Fill cell} Instances/Physical/Welltap Nets/Power Nets/Ground
     Misc/Instances/Pins Misc/Instances/Blockages} {
     lappend options -display_option [list $control false]
+  }
+  if {$short_names} {
+    lappend options -display_option [list Misc/Instances/Names false]
   }
   set die [$block getDieArea]
   set area [list [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] \
