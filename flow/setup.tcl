@@ -96,8 +96,9 @@ proc repair_hold_by_class {stage margin file} {
 }
 
 # Put a buffer back between each input port and any logic that the repairs joined to it
+# Buffers, delay cells and inverters count as buffers here, as in sign-off.
 # Rebuffering can move part of a port's loads from its input buffer onto the port's own net
-# (trst_n in the first square layout, 14 TAP reset pins), and sign-off wants a buffer between
+# (trst_n in run S2 of the square derivative, 14 TAP reset pins), and sign-off wants a buffer between
 # every port and its logic.
 proc buffer_port_loads {} {
   set count 0
@@ -108,7 +109,7 @@ proc buffer_port_loads {} {
     }
     set loads {}
     foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
