@@ -127,12 +127,29 @@ buffer_port_loads
 route_changed_cells $masters_before $reports/5_eco_drc.rpt
 set after [violations]
 
-# Buffer the hold cells that drive past the slew limit
+# Repair hold once more, on the extracted wires, where the routed layout still misses the margin
+# The first round works on global-route wires. In run S3 of the square derivative they read
+# an input path (req_operand[216]) at least 6.5 ps slower than the extracted ones, which left
+# it at +3.5 ps in the flow and -0.1 ps at sign-off.
+if {[dict get $after hold] < $hold_margin} {
+  set masters_before [masters]
+  remove_fillers
+  global_route -start_incremental
+  repair_hold_by_class "ECO on extracted wires" [expr {$hold_margin + 6.0}] $reports/5_eco_hold_classes_extracted.txt
+  buffer_port_loads
+  route_changed_cells $masters_before $reports/5_eco_hold_drc.rpt
+  set after [violations]
+  puts [format "eco: hold repaired again on the extracted wires, now %.1f ps" [dict get $after hold]]
+}
+
+# Buffer the hold cells that drive past the slew limit, less 20 ps
 # A delay cell that pads a column's shared write data drives the pins of both banks, and
-# on the extracted wires its slew passed the kit's 320 ps limit.
+# on the extracted wires its slew passed the kit's 320 ps limit. Sign-off's extraction read
+# another one 7 ps above the flow's (hold8186 in run S3 of the square derivative, 322.9 ps
+# against 315.5 ps).
 set slow_nets {}
 foreach pin [get_pins -of_objects [get_cells hold*] -filter "direction == output"] {
-  if {[get_property $pin slew_max] > 320.0} {
+  if {[get_property $pin slew_max] > 300.0} {
     lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
   }
 }
