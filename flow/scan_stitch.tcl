@@ -94,29 +94,6 @@ foreach inst [find_macro_insts fakeram_256x64] {
   set bank_y1 [expr {max($bank_y1, [um [$box yMax]])}]
 }
 
-# With the banks in two tiers, cut instead at the outer edges of the bank field and in the
-# gaps between back-to-back banks, so that each slab inside the field holds one lane pair's
-# strips: a cut through a column's centre would leave a slab of half banks with no rows
-# beside them in either tier
-set bank_height [um [[[lindex [find_macro_insts fakeram_256x64] 0] getMaster] getHeight]]
-set bank_levels [lsort -real -unique [lmap inst [find_macro_insts fakeram_256x64] {um [[$inst getBBox] yMin]}]]
-if {[llength $bank_levels] == 2 && [lindex $bank_levels 1] - [lindex $bank_levels 0] > 1.5 * $bank_height} {
-  set edges {}
-  foreach inst [find_macro_insts fakeram_256x64] {
-    set box [$inst getBBox]
-    lappend edges [list [um [$box xMin]] [um [$box xMax]]]
-  }
-  set edges [lsort -unique -real -index 0 $edges]
-  set column_centers [list [lindex $edges 0 0]]
-  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-    if {[lindex $right 0] - [lindex $left 1] < 16.0} {
-      lappend column_centers [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
-    }
-  }
-  lappend column_centers [lindex $edges end 1]
-  puts "scan stitch: banks in tiers, slabs cut at [join [lmap x $column_centers {format %.2f $x}] {, }] um"
-}
-
 # A link hops a column when both ends stand level with the banks on either side of it
 proc hops_column {inst0 inst1} {
   global column_centers bank_y0 bank_y1
