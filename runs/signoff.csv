@@ -47,3 +47,19 @@ atu_eco,setup_slack_ns,0.04006
 atu_eco,synth_cells,49824
 atu_eco,timed_endpoints,63012
 atu_eco,wire_length_um,459621
+atu_square,bench_cycles_per_request,2
+atu_square,bench_hit_latency_cycles,7
+atu_square,cell_area_um2,8365.03
+atu_square,core_area_um2,28567.8
+atu_square,die_area_um2,29302.6
+atu_square,excepted_endpoints,2376
+atu_square,exceptions,32
+atu_square,hit_latency_spread,0
+atu_square,hold_slack_ns,0.002492
+atu_square,max_delays_ns,16.111
+atu_square,period_ns,1.111
+atu_square,power_mw,81.883
+atu_square,setup_slack_ns,0.045566
+atu_square,synth_cells,49845
+atu_square,timed_endpoints,63015
+atu_square,wire_length_um,433560
