@@ -80,6 +80,20 @@ proc read_physical {} {
   }
 }
 
+# Whether the data banks stand in two tiers with a channel between them, not in stacked pairs
+proc banks_in_tiers {} {
+  set levels {}
+  set height 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      lappend levels [[$inst getBBox] yMin]
+      set height [[$inst getMaster] getHeight]
+    }
+  }
+  set levels [lsort -integer -unique $levels]
+  return [expr {[llength $levels] == 2 && [lindex $levels 1] - [lindex $levels 0] > 1.5 * $height}]
+}
+
 # Bank columns from the data macros, west to east: {x_min x_max y_min y_max}
 proc bank_columns {} {
   set spans {}
@@ -717,10 +731,19 @@ proc report_risks {label out} {
   lappend rows [risk_row crossbar "bank write data (L2)" -to $bank_data]
 
   # West to east: the request and response ports, and registers on both sides of the bank field
-  # Registers in the first lane strip count as west, since the request stage sits there.
+  # Registers in the first lane strip count as west, since the request stage sits there. With
+  # the banks in tiers (the square derivative) the response registers stand beside the east
+  # pair of columns rather than past them, so the figure runs from the west band to the east
+  # pair's lane strips instead.
   set columns [bank_columns]
   set west_edge [lindex $columns 1 0]
   set east_edge [lindex $columns end 1]
+  set west_label "register west of column 1 to register east of column 3"
+  if {[banks_in_tiers]} {
+    set west_edge [lindex $columns 0 0]
+    set east_edge [lindex $columns 2 1]
+    set west_label "register west of column 0 to register east of column 2"
+  }
   set west {}
   set east {}
   foreach cell [all_registers -cells] {
@@ -739,7 +762,7 @@ proc report_risks {label out} {
   set response_outputs [get_ports -filter "direction == output" rsp_*]
   lappend rows [risk_row west-east "request port to register" -from $request_inputs]
   lappend rows [risk_row west-east "register to response port" -to $response_outputs]
-  lappend rows [risk_row west-east "register west of column 1 to register east of column 3" -from $west -to $east]
+  lappend rows [risk_row west-east $west_label -from $west -to $east]
 
   # Find the longest of the worst paths across the bank field, by the ends alone
   set longest ""
