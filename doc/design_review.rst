@@ -8,7 +8,11 @@ table keeps each fault that was shown, with its failing case, its severity,
 the fix now in the specification and the test or run that covers it. Bench
 runs are named by their ``+test`` argument and protocol models by their
 configuration in ``make model``. DR-16 to DR-20 came from a second reading of
-the plan.
+the plan. DR-21 to DR-29 came from a review of the specification's section
+Square derivative, by a reader who had only that section and the
+requirements, before the derivative's layout; its runs S1 (a trial of the
+arrangement, laid out while the section was written) and S2 are recorded in
+the derivative's run record.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +191,80 @@ the plan.
      - both domains stay in reset after scan mode until each reset has been
        pulsed
      - bench ``tap``
+   * - DR-21
+     - The lanes' room counted the whole 27.49 µm strip, but the rows stop
+       2 µm short of each bank. A lane alone (834 µm²) fills 85% of the
+       986 µm² of rows between its banks before the clock tree and hold
+       cells, not 72%.
+     - serious
+     - rows counted as the usable strip, and the lanes left free to spread
+       into the channel, with each region's density measured
+     - ``make region-density`` on runs S1 to S6 (lane strips 30 to 61%,
+       channel 49% in S6's final layout), and the lanes' setup slack at
+       sign-off (+45.6 ps in S6)
+   * - DR-22
+     - The M6 crossings were counted over banks 4 and 1 only. Bank 0 carries
+       the inputs of lanes 0 and 1, the controls of four banks and the MBIST
+       bus, 346 wires or 91% of its signal tracks, above the block's 80%.
+     - moderate
+     - every bank counted, with the channel's M4 and M6 tracks as the way
+       round, and the router's crossings reported for each bank
+     - congestion map of run S6 (at most 149 of 656 M6 tracks over a bank, 0
+       gcells over capacity)
+   * - DR-23
+     - Scan slabs cut at the bank column centres leave a slab between two
+       back-to-back banks with no rows beside them in either tier, so its
+       chain runs pass over banks between the strips.
+     - moderate
+     - tried in runs S2 to S5 and withdrawn: with cuts on the bank field's
+       edges and in the back-to-back gaps, legalization carried flops past a
+       bank and 5 links crossed banks. The column-centre cuts are kept, and
+       the narrow slab's chains run through the strips and the channel.
+     - floorplan check of runs S4 (5 links over banks), S5 (3 links, 2 chains
+       broken by slew buffers) and S6 (none)
+   * - DR-24
+     - The MBIST inputs of the far tier are the longest paths of the
+       derivative, up to about 250 µm, and they missed by 142.9 ps on the
+       first 1 GHz layout. The section gave no budget for them.
+     - moderate
+     - budget derived (977 ps to a macro pin), MBIST inputs timed in every
+       repair
+     - sign-off slack of runs S1 and S6 in mode ``mbist`` (S6: +185.7 ps of
+       setup at SS, +10.0 ps of hold at FF)
+   * - DR-25
+     - Sixteen bumps fit only at the derivative's own row offset. A chip bump
+       array placed 19 µm or more off it leaves three rows or columns, and
+       the section gave no drop estimate.
+     - moderate
+     - bump positions made an integration requirement and given in the
+       integration notes, grid-only estimate given
+     - pdn estimate of the floorplan (1.51% and 1.62%) and sign-off ``ir``
+       of run S6 (1.79% and 1.98%)
+   * - DR-26
+     - The stage budget and the wire delay per µm were asserted, not
+       derived, and the macro figures were not marked as estimates.
+     - minor
+     - 1,078 ps, 1,027 ps nominal and about 977 ps to a macro pin derived,
+       wire rate replaced by measured slack per path class
+     - sign-off slack by class of run S6 in the run record
+   * - DR-27
+     - The banks' vertical orientation was not stated. Their address and
+       clock pins are the top 4 µm of the pin edge, so an upright north tier
+       turns them away from the channel and the tag macros.
+     - minor
+     - north tier turned upside down (R180 and MX)
+     - runs S2 to S6 and the floorplan check's macro pin edges
+   * - DR-28
+     - The north strip of 31.56 µm was no whole number of row pairs, and the
+       rounded widths did not add up to the core.
+     - minor
+     - north tier placed on a row pair, exact widths given
+     - floorplan of runs S2 to S6 (channel 33.06 µm, north strip 31.44 µm)
+   * - DR-29
+     - Neither stretch of the west edge beside the macro stack holds the
+       55.5 µm of request pins, so the port is split in two groups, which
+       the section did not say.
+     - minor
+     - the split stated in the specification and the integration notes
+     - pin placement of runs S2 to S6 (295 pins below the stack, 278 above,
+       5 in the gaps between macros)

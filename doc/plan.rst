@@ -1144,3 +1144,315 @@ the 900 MHz floorplan shape for shape, because the pin placer follows the
 netlist. Its repairs also time the memory wrappers' MBIST inputs, which the
 functional constraints hold off. In the 900 MHz grade these paths meet
 without repair, and its layout is kept as release 1.1 built it.
+
+Square derivative
+=================
+
+A derivative of the memory partition gives the unit a square slot beside its
+L2 slice. The derivative, ``atu_square``, lays out the netlist of the 900 MHz
+grade with its constraints on a square die. RTL, netlist, constraints, limits,
+modes, ports, hit latency and test structure are the 900 MHz grade's. Only
+the outline and what is laid out on it change. Every other target of this
+specification applies unchanged, including setup and hold in every mode at SS
+and FF, the port budgets, the drop, the routing layers, the SLVT share, the
+scan chains, the MBIST proof on the final netlist, the macro clock arrival
+(design review DR-14) and the spare cells. The repairs time the memory
+wrappers' MBIST inputs from the first run, as in the 1 GHz grade. Design
+review DR-21 to DR-29 apply to this section.
+
+Outline
+-------
+
+The die is square and no larger than the block's 209.574 × 140.400 µm
+(29,424 µm²), so that the same netlist stands at the same utilization. With
+the block's 1.08 µm pin margin, a core of 169.020 × 169.020 µm (3,130 sites,
+313 row pairs) gives a die of 171.180 × 171.180 µm, 29,302.6 µm², 0.4% less
+than the block's. The core is 28,568 µm² against the block's 28,673 µm². The
+synthesized netlist (7,668 µm² of cells after the scan swap, 6,100 µm² of
+macros) fills 48.2% of it before taps, against 48.0% in the block.
+
+Arrangement
+-----------
+
+The block's scheme of four columns of two stacked banks, each with its lane
+strip to the east, needs the width. At a 169.020 µm core, after the 35 µm
+west band, the 10 µm east band and four 16.72 µm columns, the four strips
+would be 14.3 µm each, below the 16 µm that the floorplan allows a lane. The
+square core has height to spare instead (169 µm against two stacked banks'
+86.2 µm). The derivative therefore puts the banks in two tiers and gives each
+lane a strip between its own two banks.
+
+* Each tier holds, from west to east, bank *j* with its pins east, lane strip
+  *j*, bank 4 + *j* with its pins west, a 2.16 µm gap with two banks back to
+  back, bank *j* + 1 with its pins east, lane strip *j* + 1 and bank 5 + *j*
+  with its pins west.
+* Lanes 0 and 1 are in the north tier and lanes 2 and 3 in the south tier, at
+  the same x, so the core still holds four columns of two banks.
+* The north tier is turned upside down. A bank's address, enable and clock
+  pins are the top 4 µm of its pin edge and its read data the bottom 18 µm,
+  so both tiers turn their controls toward the channel between them and
+  their read data toward the outer strips.
+* The queue and tag macros are stacked against the west edge as in the
+  block, centred on the channel, pins east.
+
+Lane *j* uses only banks *j* and 4 + *j* (section Line store), so every bank
+read and write stays inside one strip, and no bank data crosses another bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Region
+     - Size, µm
+     - Contents
+   * - west band
+     - 35.000 wide
+     - request pins and input register, S0 and S1, queue flops, park and
+       retry buffers, queue and tag macros
+   * - bank
+     - 16.720 × 42.000
+     - four in a tier
+   * - lane strip
+     - 27.486 wide, 23.486 with rows
+     - lane *j* between banks *j* and 4 + *j*, two in a tier
+   * - back-to-back gap
+     - 2.160 wide
+     - nothing, since the rows are cut 2 µm around every macro
+   * - east band
+     - 10.008 wide
+     - response register, response FIFO and output register
+   * - north strip
+     - 31.44 high
+     - L2 beat registers, fill and write-back paths, line engine
+   * - north tier
+     - 42.00 high
+     - banks 0 (R180), 4 (MX), 1 (R180), 5 (MX), lanes 0 and 1
+   * - channel
+     - 33.06 high
+     - room for the lanes of both tiers and west-east wiring clear of the
+       banks
+   * - south tier
+     - 42.00 high
+     - banks 2 (MY), 6 (R0), 3 (MY), 7 (R0), lanes 2 and 3
+   * - south strip
+     - 20.52 high
+     - AXI slave, TAP, MBIST controller, scan, clock and reset pins
+
+The widths add up to the 169.020 µm core, and so do the heights. The floorplan
+script chooses this arrangement from the outline, giving a core at least 1.2
+times as wide as it is high the block's columns and a squarer one the tiers.
+The south strip keeps the block's 20.52 µm, the north tier starts on the row
+pair nearest below the block's north strip of 31.32 µm, and the channel takes
+the rest.
+
+Pins against the edges
+----------------------
+
+Each interface keeps its edge. Pins on the west and east edges are on M4,
+those on the north and south edges on M5, both at a 0.048 µm pitch, and the
+pin placer keeps them two tracks (0.096 µm) apart. The west macro stack
+closes 73.04 µm of the west edge to pins (its 71.04 µm and 1 µm either side),
+which leaves 43.55 µm below it and 54.59 µm above it. Neither stretch holds
+the 55.5 µm that the request port needs, so the request pins stand in two
+groups, one on each side of the stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 22 18 18
+
+   * - Edge
+     - Interface
+     - Pins
+     - Edge open to pins
+     - Pins need
+     - Block
+   * - west
+     - request
+     - 578
+     - 98.1 µm
+     - 55.5 µm, 57%
+     - 55.5 of 67.4 µm, 82%
+   * - east
+     - response
+     - 274
+     - 171.18 µm
+     - 26.3 µm, 15%
+     - 19%
+   * - north
+     - L2
+     - 620
+     - 171.18 µm
+     - 59.5 µm, 35%
+     - 28%
+   * - south
+     - AXI, TAP, scan, clocks, resets
+     - 148
+     - 171.18 µm
+     - 14.2 µm, 8%
+     - 7%
+
+The pin placer places the derivative's pins itself, because the block's pin
+shapes cannot be copied onto another die. The ports and their edges are the
+block's.
+
+Room for the lanes
+------------------
+
+A lane holds 834 µm² of cells at placement in the block, about 6,800 cells.
+The rows stop 2 µm short of each bank, so the strip between two banks offers
+23.486 × 42.0 = 986 µm² of rows. A lane alone would fill 85% of it before the
+clock tree and hold cells. The lanes are therefore not held to their strips.
+They spread into the channel (33.06 × 124.1 µm across the bank field, shared
+by the four lanes and the wiring) and into the north and south strips. In
+the signed-off layout (run S6) the four strips hold 30 to 61% and the channel
+49% (``make region-density``). In the block each lane strip is 19.88 µm of
+rows by 86.16 µm (1,713 µm²), 49% for a lane alone.
+
+Paths across the macro field
+----------------------------
+
+The hit latency is fixed at 7 cycles and carries data across the macro field
+with no spare stage, so every cycle that crosses the field must fit its wire
+into the period. A register-to-register path has 1,111 − 33 = 1,078 ps, which
+is 1,027 ps of nominal delay under the 5% derate. A path that ends at a macro
+pin also gives up the pin's setup time (about 50 ps in the typical-only view),
+leaving about 977 ps. The macros' figures rest on typical-only views, so every
+figure that involves a macro is an estimate. The longest paths of the
+arrangement, by Manhattan distance between the registers' likely places and
+the macro pins, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 16 26
+
+   * - Path
+     - Direction
+     - Length, µm
+     - Block
+   * - tag read (west stack) to the address pins of bank 5 (north tier, east
+       pair, pins at the tier's south end)
+     - west to east
+     - about 150
+     - about 180 (column 3)
+   * - fill register (north strip) to the write data of banks 6 and 7 (south
+       tier)
+     - north to south
+     - up to about 220
+     - up to about 200 (bottom row)
+   * - banks 2 and 3 read data to the write-back register (north strip)
+     - south to north
+     - up to about 220
+     - up to about 200
+   * - MBIST controller (south strip) to the pins of banks 0, 1, 4, 5 (north
+       tier)
+     - south to north
+     - up to about 250
+     - up to about 230
+   * - S2 operand registers (west band) to lane 1 and lane 3 inputs
+     - west to east
+     - about 110
+     - about 150 (lane 3)
+   * - lane 0 or 2 result to the response register (east band)
+     - west to east
+     - about 100
+     - about 145 (lane 0)
+   * - lane write data to its banks
+     - within a strip
+     - under 30 across, up to 19 along the pins
+     - up to 86 along a column
+
+The west-to-east paths are shorter than in the block, because the core is
+narrower, and the north-to-south paths to and from the far tier are up to
+about 20 µm longer. The far-tier paths carry little logic (a register, a
+multiplexer and the macro's setup), and the paths with the least slack in
+the block, the lanes' FP16 adders and the lane-to-bank write data, stay
+inside a strip. The MBIST inputs, which the block's flow never repairs and
+which missed by 142.9 ps on the first 1 GHz layout, are timed and repaired
+here from the first run. The run record gives the sign-off slack of each of
+these path classes.
+
+Wires over the banks
+--------------------
+
+West-east wires cross a bank on M6, the only horizontal layer above it, or
+pass through the channel on any layer. Over 42 µm a bank offers 656 M6 tracks,
+about 380 for signals after the straps and a third kept as the router's
+margin. The wires that start in the west band and end beside or past a bank
+are these.
+
+* The lane inputs (138 wires a lane) of lanes 0 and 1 in the north tier and of
+  lanes 2 and 3 in the south tier.
+* The address and enables of every bank (12 wires a bank) and the shared
+  MBIST bus (22).
+* The old words of lanes 0 and 2 (64 wires a lane) on their way to the east
+  band.
+
+If all of them crossed on M6 over the tier, bank 0 would carry lane 0's and
+lane 1's inputs, the controls of four banks and the MBIST bus, 346 wires or
+91% of its 380 tracks, more than the block's 80% over column 0. Bank 4 and
+bank 1 would carry 248 (65%). Their pins face the lane strips and the
+channel, so the router can take them along the channel instead, which has
+516 M6 tracks and 688 M4 tracks over its 33.06 µm. The run record gives
+the router's crossings over each bank and the channel's congestion. In run S6
+the router put at most 149 M6 wires over a bank (bank 2), and no gcell was
+over capacity.
+
+Bumps and power grid
+--------------------
+
+The grid is the block's, with M1 and M2 rails, M5 to M7 straps and the M8
+and M9 mesh at the same widths and pitches. The mesh is uniform, so it does
+not depend on where the bumps land. The bumps keep the 50 µm pitch and the
+checkerboard. Four columns fit the 169 µm width with the first column 8 µm in
+from the west core edge, as in the block, over the queue and tag macros. Four
+rows fit the height only when centred, with the first 9.51 µm up, since the
+block's first row at 28 µm would put the fourth off the core. The derivative
+then has 16 bumps, 8 on each rail, against the block's 12, 6 on each rail,
+over nearly the same area and power, so each bump carries three quarters of
+the block's current. The grid-only estimate of the floorplan gives 1.51% on
+VDD and 1.62% on VSS, against 1.52% and 1.59% for the block, and sign-off
+gives 1.79% and 1.98% at the workload (run S6). The drop is highest at the
+queue macros against the west edge, as in the block.
+
+The chip's bump array must land on these positions. A slot that places the
+array 19 µm or more off them in either axis leaves room for only three rows or
+columns, and the drop must then be analysed again. The integration notes give
+the bump centres.
+
+Scan, clock and spare cells
+---------------------------
+
+Scan stitching orders each chain slab by slab, alternately up and down, so
+that links pass between slabs only in the north or south strip. The slabs are
+cut at the centres of the bank columns in both arrangements. With tiers, the
+slab between two back-to-back banks has no rows beside the banks in either
+tier, and its chain runs pass between the strips and the channel. Cuts on the
+bank field's edges or through the back-to-back gaps were tried (runs S2 to
+S5), and there legalization carried flops past a bank into the next slab, so
+that links crossed banks. A cut through a column's centre lies inside the
+banks, where no flop is placed. The floorplan check holds every link off
+every bank. There are sixteen chains of 600 flops, with a lockup latch at
+every change of clock, as in the block.
+
+The macros' clock pins hang on the register tree after clock tree synthesis,
+each with a buffer just outside its pin edge (east of banks 0 to 3 and the
+west macros, west of banks 4 to 7). Their arrival must stay within 30 ps of
+their flops.
+
+Spare-cell islands follow the block's plan (section Spare cells), with the
+same island, the same pitch of about 20 µm along each free stretch and 18 µm
+between lines, 3 µm from every macro and 6 µm from the core edges. The square
+core has fewer and shorter free stretches beside the banks, so the count of
+islands follows from the placement and is given in the run record.
+
+Known risks
+-----------
+
+* Lane density. The strips alone cannot hold the lanes, which share the
+  channel.
+* The far tier. Fill, write-back and MBIST paths to the far tier are the
+  longest of the derivative, up to about 250 µm.
+* Hold. The fill and request inputs set the block's hold margin (2.8 ps
+  beyond the 8 ps uncertainty), and the derivative's pins are placed anew, so
+  those paths change length.
+* Bump alignment, as above.

@@ -446,8 +446,12 @@ self-test that feeds it a bad input and expects it to fail.
        with a stuck bit in its model; exactly that macro must fail, at the
        first address that holds the bit
    * - ``check-floorplan``
-     - utilization, keep-outs, pin sides, macro orientation and columns, scan
-       chains and routing layers of the placed design
+     - the die against the layout's outline, utilization, keep-outs, pin
+       sides, the edge of every macro's pins, the bank arrangement (columns in
+       the base, tiers in the square derivative), scan chains and routing
+       layers of the placed design. Its self-test moves a request pin to the
+       east edge, checks the layout against the other outline, turns a bank
+       and raises the top signal layer
    * - ``timing-report``
      - the ten worst setup and hold paths of every mode by unit and stage,
        clock arrival and skew, the known risks and the request pins of the
@@ -509,6 +513,31 @@ items for the grade, the ten runs on each of the two netlists, each from three
 random starts and from all ones (``signoff run signoff/atu_1ghz.toml --only
 gatesim`` on the layout of run C, testbench of commit f13ee50; the one other
 item then failed only because the pending row had nothing left to cover).
+
+Square derivative
+=================
+
+The square derivative has the base's netlist, so the testbench, coverage and
+mutant figures hold for it, and sign-off's ``gatesim`` runs the testbench on
+its netlists. ``make square-own`` runs the floorplan check with its self-test,
+the check of the feed points against the flow's bumps and every check of the
+netlist and layout section on its layout. CI runs its flow through placement,
+the equivalence proof of its placed netlist, its floorplan check and its
+early sign-off run.
+
+The hand-off timing models must lie within 2 ps on the optimistic side and
+15 ps on the pessimistic side of the flat block. On runs S2 and S4 of the
+derivative the SS model timed 11 of the AXI4-Lite read address inputs
+(``s_axi_araddr``) 17.7 ps worse than the flat block, and the check failed.
+The model agreed with the router's own timer on the flat layout to 0.2 ps
+(``s_axi_araddr[0]`` on S2: 727.8 ps in the model, 728.0 ps in the router,
+745.5 ps in OpenSTA). The two timers differ on the two ``AO332x1`` gates of
+the read data multiplexer behind those inputs, 87.9 against 77.0 ps and 61.2
+against 54.8 ps at the same input slew (97 ps) and load. A model written by
+OpenSTA itself was tried on S2 and came out 18 ps optimistic on the L2 fill
+address inputs, so the router's model is kept. On the signed-off layout S6 the
+difference is 11.8 ps and the check passes, but the bound rests on how these
+gates are placed and loaded, and a later layout can cross it again.
 
 Not covered
 ===========

@@ -212,6 +212,60 @@ record of each run says what it decided.
      - 0
      - 8,382.2, 8,494.0
      - `Release 1.2.1 <release_1_2_1.rst>`_
+   * - square S1, trial before the review
+     - 9d94466
+     - sign-off, stopped after 1,070 s
+     - +39.0 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - not run
+     - not recorded
+     - `Square derivative <square.rst>`_
+   * - square S2, the review's fixes
+     - 37440fa
+     - sign-off, stopped
+     - +30.9 (flow)
+     - 0
+     - +5.3 (flow), ``trst_n`` unbuffered
+     - 0
+     - not run
+     - not recorded
+     - `Square derivative <square.rst>`_
+   * - square S3, port buffers
+     - 56139b4
+     - sign-off, stopped
+     - +27.1 (flow)
+     - 0
+     - −0.08 (sign-off), one slew 2.9 ps over
+     - 0
+     - not run
+     - not recorded
+     - `Square derivative <square.rst>`_
+   * - square S4, second hold round
+     - 9976f7c
+     - timing ECO
+     - +27.1 (flow)
+     - 0
+     - +10.1 (flow), 5 scan links over banks
+     - not run
+     - not run
+     - not recorded
+     - `Square derivative <square.rst>`_
+   * - square S6
+     - efaab5d
+     - sign-off
+     - +45.6 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 8,365
+     - `Square derivative <square.rst>`_
+
+The overflow of 1 gcell in the 1 GHz grade's rows, and the 5 gcells of the base's congestion
+figures before release 1.3, were counted from a list that an earlier route had left, since the
+router writes none when no gcell is over capacity. Both routes end with none.
 
 The layout picture of release 1.1 (the base layout of commit ff4b10c, equal to that of the
 working build) is ``atu_layout.png``. It shows the four bank columns, each
@@ -230,7 +284,13 @@ The 1 GHz grade's pictures are ``atu_1ghz_layout.png`` and ``atu_1ghz_congestion
 with the map's figures in ``atu_1ghz_congestion.txt``, all of run C (``make
 grade-1ghz-pictures``).
 
+The square derivative's pictures are ``atu_square_layout_large.png`` and
+``atu_square_congestion.png``, with the map's figures in ``atu_square_congestion.txt``, all
+of run S6 (``make square-layout-pictures``). The README's picture, ``atu_placement.png``, is
+the base's placement (``make readme-picture``).
+
 ``signoff.csv`` holds the main figures of the release 1.1 base (``atu``), of its metal
-revision (``atu_eco``) and of the 1 GHz grade's run C (``atu_1ghz``), written by the sign-off
+revision (``atu_eco``), of the 1 GHz grade's run C (``atu_1ghz``) and of the square
+derivative's run S6 (``atu_square``), written by the sign-off
 command's ``--record`` option, and later whole runs are held within 2% of them. The pictures are drawn by ``flow/image.tcl`` (small) and
 ``make layout-pictures``.

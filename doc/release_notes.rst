@@ -1,0 +1,102 @@
+=============
+Release notes
+=============
+
+Each release names the commit that records its release run and the commit
+whose flow builds its layouts. The later commits of a release change only
+records and documents. A release is rebuilt by running ``make signoff
+SIGNOFF_ARGS="-j 8 --release"`` on a fresh clone of its layout commit (user
+guide, section Rebuilding a release), and its run record gives the time, the
+sign-off verdicts and the DEF checksums to compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 30 32
+
+   * - Release
+     - Release commit
+     - Layouts of
+     - Layouts
+     - Run record
+   * - 1.3
+     - see below
+     - see below
+     - base, metal revision, 1 GHz grade, square derivative
+     - ``runs/release_1_3.rst``
+   * - 1.2.1
+     - d16571b
+     - f7853e4
+     - base, metal revision, 1 GHz grade
+     - ``runs/release_1_2_1.rst``
+   * - 1.2
+     - ec918d7
+     - 438aa2e
+     - base, metal revision, 1 GHz grade
+     - ``runs/release_1_2.rst``
+   * - 1.1
+     - 01eef39
+     - ff4b10c
+     - base with spare cells, metal revision
+     - ``runs/release_1_1.rst``
+   * - 1.0
+     - 8ceae5a
+     - 1d4efce
+     - base without spare cells
+     - ``runs/release_signoff.rst``
+
+Release 1.3
+===========
+
+Release 1.3 adds the square derivative ``atu_square`` for a square slot beside
+the L2 slice. It lays out the base's netlist with the base's constraints and
+limits on a 171.180 µm square die (29,302.6 µm²), with the banks in two tiers
+and each lane's strip between its two banks (specification, section Square
+derivative). Its plan section was reviewed before its layout, and the
+findings are design review DR-21 to DR-29. The floorplan script chooses the
+arrangement from the outline, and the base, its metal revision and the 1 GHz
+grade are built byte for byte as in release 1.2.1. ``make signoff`` now runs
+the base with its revision and the grade with the derivative as two streams
+side by side. The README was shortened, and the release history and the
+command table moved to these notes and the user guide.
+
+The global route's count of gcells over capacity had been read from a list
+that an earlier route wrote, since the router writes no list when none are
+left. The base's and the 1 GHz grade's run records gave 5 and 1 gcells from
+such lists. Both routes end with none, and the count now comes only from the
+route that it describes.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 signs off the 1 GHz grade. Its layouts are release 1.2's, byte
+for byte. The testbench's L2 model no longer takes a read or a write-back beat
+before ``rst_n`` is first released, and the interface specification (sections
+Reset entry and Power-up) and the integration notes (section Resets) give
+each domain's window after its reset pin falls. ``make bench-selftest`` shows
+that a beat out of order after a reset still fails the testbench.
+
+Release 1.2
+===========
+
+Release 1.2 adds the 1 GHz grade beside the 900 MHz base and its metal
+revision, which are release 1.1's layouts unchanged. The grade comes from the
+same RTL and constraint files with the core period set to 1,000 ps (``make
+GRADE=1ghz``). It is synthesized for that period, copies the base floorplan's
+pins shape for shape, and its repairs also time the memory wrappers' MBIST
+inputs. Its gate-level simulation from one random start was left open in the
+pending list, and release 1.2.1 closed it. The retry-buffer mutant proofs were
+decided in this release.
+
+Release 1.1
+===========
+
+Release 1.1 adds 45 spare-cell islands (585 cells) to the base layout and
+carries one functional change, IDCODE version 1 to 2, through a metal-only
+revision on them (``eco/README.rst``). Both layouts were signed off with the
+release bars.
+
+Release 1.0
+===========
+
+Release 1.0 is the first signed-off base layout of the block, without spare
+cells.
