@@ -187,6 +187,9 @@ Against the base
    * - gcells over capacity after global route
      - 0
      - 0
+   * - M6 wires over the busiest bank (global route)
+     - 149 of 656 tracks, bank 2
+     - 189 of 656 tracks, bank 4
    * - hold cells and ECO cells added
      - 1,032 cells added by the ECO
      - 798 cells added by the ECO
