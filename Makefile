@@ -178,8 +178,10 @@ signoff:
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory -j2 signoff-stream-base signoff-stream-derivatives || status=1; \
 	fi; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/signoff.log $(ECO_SIGNOFF_OUT)/signoff.log \
-	  $(GRADE_1GHZ_SIGNOFF_OUT)/signoff.log $(SQUARE_SIGNOFF_OUT)/signoff.log 2>/dev/null || true; \
+	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(GRADE_1GHZ_SIGNOFF_OUT) $(SQUARE_SIGNOFF_OUT); do \
+	  $(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", report["name"], report["verdict"])' \
+	    $$out/report.json 2>/dev/null || { echo "signoff: no report in $$out"; status=1; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed, see the messages above"; fi; \
 	exit $$status
 
