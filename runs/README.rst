@@ -212,6 +212,16 @@ record of each run says what it decided.
      - 0
      - 8,382.2, 8,494.0
      - `Release 1.2.1 <release_1_2_1.rst>`_
+   * - release 1.3 run
+     - 6649320
+     - sign-off of the four layouts
+     - +40.1 (900 MHz), +35.0 (1 GHz), +45.6 (square)
+     - 0
+     - +2.8, +4.5, +2.5
+     - 0
+     - 0
+     - 8,382.2, 8,494.0, 8,365.0
+     - `Release 1.3 <release_1_3.rst>`_
    * - square S1, trial before the review
      - 9d94466
      - sign-off, stopped after 1,070 s
