@@ -1241,9 +1241,9 @@ read and write stays inside one strip, and no bank data crosses another bank.
 The widths add up to the 169.020 µm core, and so do the heights. The floorplan
 script chooses this arrangement from the outline, giving a core at least 1.2
 times as wide as it is high the block's columns and a squarer one the tiers.
-The south strip keeps the block's 20.52 µm, the north tier starts on the row
-pair nearest below the block's north strip of 31.32 µm, and the channel takes
-the rest.
+The south strip is 20.52 µm (38 row pairs), and the north tier starts on the
+row pair nearest below a 31.32 µm north strip (58 row pairs), both close to
+the block's 20.83 and 31.25 µm. The channel takes the rest.
 
 Pins against the edges
 ----------------------

@@ -4,7 +4,8 @@ Release notes
 
 Each release names the commit that records its release run and the commit
 whose flow builds its layouts. The later commits of a release change only
-records and documents. A release is rebuilt by running ``make signoff
+records and documents, except a25afc0 in release 1.3, which changes the
+summary that ``make signoff`` prints at its end. A release is rebuilt by running ``make signoff
 SIGNOFF_ARGS="-j 8 --release"`` on a fresh clone of its layout commit (user
 guide, section Rebuilding a release), and its run record gives the time, the
 sign-off verdicts and the DEF checksums to compare.
@@ -19,8 +20,8 @@ sign-off verdicts and the DEF checksums to compare.
      - Layouts
      - Run record
    * - 1.3
-     - see below
-     - see below
+     - 5c6eae1
+     - 6649320
      - base, metal revision, 1 GHz grade, square derivative
      - ``runs/release_1_3.rst``
    * - 1.2.1
@@ -58,6 +59,12 @@ grade are built byte for byte as in release 1.2.1. ``make signoff`` now runs
 the base with its revision and the grade with the derivative as two streams
 side by side. The README was shortened, and the release history and the
 command table moved to these notes and the user guide.
+
+The release run (a fresh clone of commit 6649320) gave SIGNOFF PASS with the
+release bars for all four layouts, and every own check passed on each. It took
+7,866 s with the two streams side by side, and used memory peaked at 38.2 GB.
+The square derivative has +45.6 ps of setup and +2.5 ps of hold at sign-off,
+81.88 mW at the workload and a drop of 1.98%.
 
 The global route's count of gcells over capacity had been read from a list
 that an earlier route wrote, since the router writes no list when none are
