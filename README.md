@@ -54,6 +54,9 @@ Open, each with its reason in the documents named:
 - The square derivative meets hold by 2.5 ps beyond the uncertainty, and its bumps assume
   that the chip's bump array lands on its own rows (integration notes). The lanes are not
   fenced, and its placer moved lane 1 into the channel below its banks (runs/square.rst).
+- The base's repairs never time the memory wrappers' MBIST inputs, which meet by placement
+  alone (+149.8 ps setup at SS, +36.6 ps hold at FF); a rebuild of the base must time them,
+  as the grade and the derivative do (runs/release_1_2_1.rst).
 - The revision's equivalence check ends undecided, not with a counterexample, on a wrong
   netlist; the testbench leaves two handshakes unjudged at the edges after a reset pin falls;
   the integration notes' scan enable window is release 1.0's (verification and integration
