@@ -115,9 +115,9 @@ above are the streams' own lines. Commit a25afc0 reads them from each
 sign-off report instead; it changes nothing that the layouts or the checks
 are built from.
 
-Not checked here
-================
+CI
+==
 
 CI (``make ci``) passed on a fresh clone of commit efaab5d in 1,477 s, beside
-a sign-off run of the derivative. Commit 6649320 changes, beyond it, only the
-timing report's west-to-east figure, which CI does not run, and documents.
+a sign-off run of the derivative, and on a fresh clone of commit 2e001fc, which
+holds the release and its documents, in 1,583 s.
