@@ -102,6 +102,19 @@ scan-capture-final:
 scan-capture-final-selftest:
 	$(MAKE) -f scripts/sim_checks.mk scan-capture-selftest $(CAPTURE_FILES)
 
+# Stuck-at coverage, scan patterns and their replay on the final netlist, with the self-tests;
+# the pattern set, the fault list and its summary go into the hand-off views
+ATPG_FILES = ATPG_NETLIST=$(FINAL_NETLIST) ATPG_CHAINS=$(SCAN_CHAIN_FILE) ATPG_WORK=$(CHECK_DIR)/atpg \
+  ATPG_OUT=$(HANDOFF_VIEWS)
+
+atpg-final:
+	$(MAKE) -f scripts/sim_checks.mk atpg-selftest $(ATPG_FILES)
+
+# The self-tests on a small sample of the placed netlist, for CI
+atpg-placed-selftest: place
+	$(MAKE) -f scripts/sim_checks.mk atpg-selftest ATPG_NETLIST=$(RESULTS_DIR)/3_place.v ATPG_CHAINS=$(SCAN_CHAIN_FILE) \
+	  ATPG_WORK=$(CHECK_DIR)/atpg-placed ATPG_SAMPLE=120 ATPG_RANDOM=256
+
 # MBIST on the final netlist: a clean run, then a stuck bit in each macro, which must flag that macro alone
 # The proof's cell models have no tap, fill or decap cells, so it reads a copy without those
 # unconnected instances.
@@ -208,7 +221,7 @@ readme-picture: place
 	ls -l $(README_PICTURE)
 
 OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
-  scan-shift-final-selftest scan-capture-final scan-capture-final-selftest mbist-final timing-report \
+  scan-shift-final-selftest scan-capture-final scan-capture-final-selftest atpg-final mbist-final timing-report \
   timing-report-selftest bench-selftest
 
 # Run every own check, and fail at the end if any failed
@@ -222,9 +235,9 @@ signoff-own:
 	echo "signoff-own: every own check passed"
 
 # Checks that CI runs after the flow and the equivalence check
-CI_CHECKS := signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest
+CI_CHECKS := signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest atpg-placed-selftest
 
-.PHONY: signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest region-density power-sources check-power-sources \
+.PHONY: atpg-placed-selftest signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest region-density power-sources check-power-sources \
   signoff-own $(OWN_CHECKS) timing-report-layout timing-report-congestion layout-pictures readme-picture
 
 # Hand-off views: abstract against layout, timing models against the flat block, chain file against

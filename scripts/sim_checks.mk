@@ -47,4 +47,23 @@ scan-capture:
 scan-capture-selftest:
 	scripts/scan_capture.sh --selftest $(CAPTURE_INPUTS) --work $(CAPTURE_WORK)/selftest
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-shift scan-shift-selftest scan-capture scan-capture-selftest
+# Stuck-at coverage by fault sampling, and the scan patterns of a netlist replayed through the TAP and the chains
+ATPG_NETLIST ?= $(CURDIR)/build/atu/6_final.v
+ATPG_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
+ATPG_WORK ?= build/atpg
+ATPG_OUT ?= $(ATPG_WORK)/out
+ATPG_SAMPLE ?= 2000
+ATPG_RANDOM ?= 2048
+ATPG_JOBS ?= 4
+ATPG_INPUTS = --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) $(SOURCE_OPTION) --sample $(ATPG_SAMPLE) \
+  --random $(ATPG_RANDOM) --jobs $(ATPG_JOBS) --work $(ATPG_WORK) --out $(ATPG_OUT)
+
+atpg:
+	scripts/atpg_run.sh $(ATPG_INPUTS)
+
+# The same, then a summary that lost a class or a count, a pattern file with one expected bit
+# flipped and a netlist with one detected fault planted must each fail
+atpg-selftest:
+	scripts/atpg_run.sh --selftest $(ATPG_INPUTS)
+
+.PHONY: atpg atpg-selftest xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-shift scan-shift-selftest scan-capture scan-capture-selftest

@@ -1,0 +1,256 @@
+// Serial replay of scan patterns
+
+`timescale 1ns/1ps
+
+module tb_pattern_replay;
+
+`include "scan_bench.svh"
+
+  localparam logic [2:0] IR_SCAN_MODE = 3'b100;
+  localparam int PROGRESS_LINES = 20;
+
+`include "replay_ports.svh"
+
+  // Stream written from the pattern file by scripts/pattern_replay.sh
+  int    fd;
+  int    pattern_count;
+  int    shift_length;
+  int    min_bits;
+
+  // Pattern being loaded, and the unload expected from the one before it
+  int    pattern_index;
+  string pattern_kind;
+  string capture_clocks;
+  string load_bits [CHAINS];
+  string force_bits;
+  string measure_bits;
+  string unload_bits [CHAINS];
+  int    expected_index;
+  string expected_bits [CHAINS];
+  bit    expecting;
+
+  // Tallies
+  int scan_compared;
+  int output_compared;
+  int mismatches;
+  int unknowns;
+
+  task automatic stop_on_stream(input string text);
+    $display("REPLAY FAIL: pattern stream %s", text);
+    $error("pattern stream unreadable");
+    $finish;
+  endtask
+
+  // Read the next pattern of the stream
+  task automatic read_pattern(input int number);
+    if ($fscanf(fd, "%d %s %s", pattern_index, pattern_kind, capture_clocks) != 3) begin
+      stop_on_stream($sformatf("ends before pattern %0d of %0d", number + 1, pattern_count));
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($fscanf(fd, "%s", load_bits[chain]) != 1 || load_bits[chain].len() != shift_length) begin
+        stop_on_stream($sformatf("has no scan_in for chain %0d of pattern %0d", chain, pattern_index));
+      end
+    end
+    if ($fscanf(fd, "%s %s", force_bits, measure_bits) != 2) begin
+      stop_on_stream($sformatf("has no force and measure line for pattern %0d", pattern_index));
+    end
+    if (capture_clocks != "none" && (force_bits.len() != INPUTS || measure_bits.len() != OUTPUTS)) begin
+      stop_on_stream($sformatf("has force or measure of the wrong length in pattern %0d", pattern_index));
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($fscanf(fd, "%s", unload_bits[chain]) != 1 || unload_bits[chain].len() != shift_length) begin
+        stop_on_stream($sformatf("has no scan_out for chain %0d of pattern %0d", chain, pattern_index));
+      end
+    end
+  endtask
+
+  // Compare scan_out with the previous pattern's unload, X skipped
+  task automatic check_scan_out(input int chain, input int cycle);
+    byte  character;
+    logic expected;
+    character = expected_bits[chain][cycle];
+    if (character == "X") begin
+      return;
+    end
+    expected = character == "1";
+    scan_compared++;
+    if ($isunknown(harness.scan_out[chain])) begin
+      unknowns++;
+    end
+    if (harness.scan_out[chain] !== expected) begin
+      mismatches++;
+      if (mismatches <= REPORT_LIMIT) begin
+        $display("pattern %0d chain %0d cycle %0d: expected %b, got %b", expected_index, chain, cycle, expected,
+                 harness.scan_out[chain]);
+      end
+    end
+  endtask
+
+  // Shift once, with the load's bit or 0 at scan_in
+  task automatic shift_cycle(input int cycle, input bit load);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      harness.scan_in[chain] = load && load_bits[chain][cycle] == "1";
+    end
+    #(SHIFT_HALF - SAMPLE_BEFORE_EDGE);
+    if (expecting) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        check_scan_out(chain, cycle);
+      end
+    end
+    #(SAMPLE_BEFORE_EDGE);
+    harness.clk = 1'b1;
+    harness.axi_clk = 1'b1;
+    #(SHIFT_HALF);
+    harness.clk = 1'b0;
+    harness.axi_clk = 1'b0;
+  endtask
+
+  // Apply the force values, compare the outputs and pulse the capture clocks once
+  task automatic capture_cycle();
+    byte  character;
+    logic expected;
+    harness.scan_en = 1'b0;
+    drive_inputs(force_bits);
+    #(SHIFT_HALF - SAMPLE_BEFORE_EDGE);
+    read_outputs();
+    for (int bit_index = 0; bit_index < OUTPUTS; bit_index++) begin
+      character = measure_bits[bit_index];
+      if (character == "X") begin
+        continue;
+      end
+      expected = character == "1";
+      output_compared++;
+      if ($isunknown(observed_output[bit_index])) begin
+        unknowns++;
+      end
+      if (observed_output[bit_index] !== expected) begin
+        mismatches++;
+        if (mismatches <= REPORT_LIMIT) begin
+          $display("pattern %0d output %s: expected %b, got %b", pattern_index, output_name[bit_index], expected,
+                   observed_output[bit_index]);
+        end
+      end
+    end
+    #(SAMPLE_BEFORE_EDGE);
+    harness.clk = capture_clocks == "clk" || capture_clocks == "both";
+    harness.axi_clk = capture_clocks == "axi_clk" || capture_clocks == "both";
+    #(SHIFT_HALF);
+    harness.clk = 1'b0;
+    harness.axi_clk = 1'b0;
+    harness.scan_en = 1'b1;
+  endtask
+
+  int    seed;
+  string path;
+  string zeros;
+  int    progress_step;
+  int    compared;
+  int    captures;
+
+  // Replay as a tester would:
+  // 1. Enter scan mode through the TAP (reset, SCAN_MODE, Run-Test/Idle), stop tck and apply the hold lines.
+  // 2. Set the listed inputs to 0 and raise scan_en. While shifting, they keep the last force values.
+  // 3. For each pattern in file order, shift for the file's shift length in 10 ns cycles. In cycle c, scan_in
+  //    takes bit c of the pattern's scan_in, scan_out is compared with bit c of the previous pattern's scan_out
+  //    1 ns before the rising edge, and clk and axi_clk then rise together.
+  // 4. With a capture, scan_en falls with the last falling edge and the force values are applied. The outputs
+  //    are compared with the measure string 1 ns before the capture edge, the capture clocks rise once (for
+  //    both, clk and then axi_clk in the same time step, as in the capture check) and scan_en rises with their
+  //    falling edge.
+  // 5. After the last pattern, shift once more with scan_in at 0 to compare its scan_out.
+  // X in the file is not compared. An unknown where 0 or 1 is expected counts as a mismatch.
+  initial begin
+    harness.rst_n = 1'b1;
+    harness.axi_rst_n = 1'b1;
+    harness.trst_n = 1'b1;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("patterns=%s", path) || !$value$plusargs("pattern_count=%d", pattern_count)
+        || !$value$plusargs("shift=%d", shift_length) || !$value$plusargs("min_bits=%d", min_bits)) begin
+      $error("stream, pattern count, shift length or floor not given (+patterns +pattern_count +shift +min_bits)");
+      $finish;
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $error("cannot open %s", path);
+      $finish;
+    end
+    name_outputs();
+    zeros = "";
+    for (int bit_index = 0; bit_index < INPUTS; bit_index++) begin
+      zeros = {zeros, "0"};
+    end
+    progress_step = pattern_count > PROGRESS_LINES ? pattern_count / PROGRESS_LINES : 1;
+    $display("%0d patterns of %0d shift cycles on %0d chains, %0d inputs forced, %0d outputs measured", pattern_count,
+             shift_length, CHAINS, INPUTS, OUTPUTS);
+
+    // Clear the TAP and select SCAN_MODE, then stop tck with tms and tdi low
+    #(TCK_HALF);
+    harness.trst_n = 1'b0;
+    #(TAP_RESET_NS);
+    harness.trst_n = 1'b1;
+    #(TCK_HALF);
+    harness.tap_move(1'b0);
+    harness.tap_instruction(IR_SCAN_MODE);
+    harness.tms = 1'b0;
+    harness.tdi = 1'b0;
+    #(TCK_HALF);
+    hold_ports();
+    drive_inputs(zeros);
+    harness.scan_en = 1'b1;
+    $display("[%0t] SCAN_MODE loaded through the TAP, tck stopped, held ports applied", $time);
+
+    // Load each pattern while the previous one unloads, then capture
+    expecting = 1'b0;
+    captures = 0;
+    for (int number = 0; number < pattern_count; number++) begin
+      read_pattern(number);
+      for (int cycle = 0; cycle < shift_length; cycle++) begin
+        shift_cycle(cycle, 1'b1);
+      end
+      expected_index = pattern_index;
+      expected_bits = unload_bits;
+      expecting = 1'b1;
+      if (capture_clocks != "none") begin
+        capture_cycle();
+        captures++;
+      end
+      if (number % progress_step == progress_step - 1 || number == pattern_count - 1) begin
+        $display("[%0t] pattern %0d (%s, capture %s): %0d bits compared so far, %0d wrong", $time, pattern_index,
+                 pattern_kind, capture_clocks, scan_compared + output_compared, mismatches);
+      end
+    end
+    if ($fscanf(fd, "%s", path) == 1) begin
+      stop_on_stream($sformatf("holds more than %0d patterns", pattern_count));
+    end
+    $fclose(fd);
+
+    // Unload the last pattern
+    for (int cycle = 0; cycle < shift_length; cycle++) begin
+      shift_cycle(cycle, 1'b0);
+    end
+    harness.scan_en = 1'b0;
+    $display("[%0t] last pattern unloaded", $time);
+
+    // Report
+    compared = scan_compared + output_compared;
+    $display("scan_out: %0d bits compared", scan_compared);
+    $display("outputs: %0d bits compared in %0d captures", output_compared, captures);
+    if (mismatches > 0) begin
+      $display("REPLAY FAIL: %0d of %0d compared bits wrong (%0d unknown), %0d patterns", mismatches, compared, unknowns,
+               pattern_count);
+    end
+    if (compared < min_bits) begin
+      $display("REPLAY FAIL: %0d bits compared, below the floor of %0d", compared, min_bits);
+    end
+    if (mismatches > 0 || compared < min_bits) begin
+      $error("the replay differs from the pattern file");
+    end else begin
+      $display("REPLAY PASS: %0d patterns, %0d bits compared (%0d at scan_out, %0d at outputs), none wrong",
+               pattern_count, compared, scan_compared, output_compared);
+    end
+    $finish;
+  end
+
+endmodule
