@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import multiprocessing
 import os
 import pickle
 import re
@@ -25,6 +26,7 @@ W = 64
 # unknown registers unknown, then with them free
 PROOF_ORDER = (("capture", "unknown"), ("shift", "unknown"), ("capture", "free"), ("shift", "free"))
 GENERATOR = "scripts/atpg.py"
+PROOF_CONTEXT = None
 
 
 def say(text):
@@ -114,31 +116,29 @@ def chain_layout(graph, chains):
     return result
 
 
-def serial_load(layout, state_bits):
-    """scan_in characters for one chain, given the Q-sense state of its flops"""
-    flops = layout["flops"]
-    count = len(flops)
+def inversions_before(layout):
+    """Inversions between scan_in and each flop of a chain, in the sense of Q"""
     parity = 0
     prefix = []
     for hop in layout["hops"]:
         parity ^= hop
         prefix.append(parity)
-    characters = []
-    for cycle in range(count):
-        position = count - 1 - cycle
-        characters.append(str(state_bits[flops[position]] ^ prefix[position]))
-    return "".join(characters)
+    return prefix
+
+
+def serial_load(layout, state_bits):
+    """scan_in characters for one chain, given the Q-sense state of its flops"""
+    flops = layout["flops"]
+    count = len(flops)
+    prefix = inversions_before(layout)
+    return "".join(str(state_bits[flops[count - 1 - cycle]] ^ prefix[count - 1 - cycle]) for cycle in range(count))
 
 
 def serial_unload(layout, values):
     """Expected scan_out characters for one chain, given the Q-sense state after capture"""
     flops = layout["flops"]
     count = len(flops)
-    parity = 0
-    prefix = []
-    for hop in layout["hops"]:
-        parity ^= hop
-        prefix.append(parity)
+    prefix = inversions_before(layout)
     characters = []
     for cycle in range(count):
         position = count - 1 - cycle
@@ -391,6 +391,33 @@ def mark_random_detections(work, data):
             record["random_pattern"] = pattern
 
 
+def prove_fault(record):
+    """Proofs of one fault in turn, until one finds a pattern or cannot decide"""
+    graph, work, options, injections_all = PROOF_CONTEXT
+    representative = (record["instance"], record["pin"], record["stuck"])
+    nodes = emit.affected_nodes(graph, injections_all, representative)
+    extra = emit.observations_using_pin(graph, record["instance"], record["pin"]) \
+        if graph.instances[record["instance"]]["kind"] == "scan_flop" else []
+    reached, cone = graph.fault_observations(nodes, extra)
+    observations = sorted(reached)
+    support = graph.support(observations)
+    outcome = {"proofs": []}
+    for frame, unknowns in PROOF_ORDER:
+        shift = frame == "shift"
+        watched = [index for index in observations if not (shift and index >= len(graph.scan_flops))]
+        held = dict(HELD_INPUTS, scan_en=1) if shift else dict(HELD_INPUTS, scan_in=0)
+        miter = emit.Miter(graph, representative, nodes, watched, unknowns == "free", held)
+        path = os.path.join(work, "proofs", "fault_%d_%s_%s.v" % (record["fault_id"], frame, unknowns))
+        miter.write(path, cone, graph.support(watched))
+        result, assignment, seconds = solve(path, len(miter.free), options.proof_time)
+        outcome["proofs"].append((frame, unknowns, result, seconds))
+        if result == "sat":
+            outcome["bits"] = {key: assignment[index] for index, key in enumerate(miter.free)}
+        if result != "unsat":
+            break
+    return record["fault_id"], outcome, len(support)
+
+
 def prove(options):
     work = options.work
     data = load(work, "design.pickle")
@@ -403,33 +430,13 @@ def prove(options):
     os.makedirs(os.path.join(work, "proofs"), exist_ok=True)
     injections_all = emit.Injections(graph, {})
 
-    def run(record):
-        representative = (record["instance"], record["pin"], record["stuck"])
-        nodes = emit.affected_nodes(graph, injections_all, representative)
-        extra = emit.observations_using_pin(graph, record["instance"], record["pin"]) \
-            if graph.instances[record["instance"]]["kind"] == "scan_flop" else []
-        reached, cone = graph.fault_observations(nodes, extra)
-        observations = sorted(reached)
-        support = graph.support(observations)
-        outcome = {"proofs": []}
-        for frame, unknowns in PROOF_ORDER:
-            shift = frame == "shift"
-            watched = [index for index in observations if not (shift and index >= len(graph.scan_flops))]
-            held = dict(HELD_INPUTS, scan_en=1) if shift else dict(HELD_INPUTS, scan_in=0)
-            miter = emit.Miter(graph, representative, nodes, watched, unknowns == "free", held)
-            path = os.path.join(work, "proofs", "fault_%d_%s_%s.v" % (record["fault_id"], frame, unknowns))
-            miter.write(path, cone, graph.support(watched))
-            result, assignment, seconds = solve(path, len(miter.free), options.proof_time)
-            outcome["proofs"].append((frame, unknowns, result, seconds))
-            if result == "sat":
-                outcome["bits"] = {key: assignment[index] for index, key in enumerate(miter.free)}
-            if result != "unsat":
-                break
-        return record["fault_id"], outcome, len(support)
-
+    # The workers are forked, so that each sees the graph without a copy
+    global PROOF_CONTEXT
+    PROOF_CONTEXT = (graph, work, options, injections_all)
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        for fault_id, outcome, size in pool.map(run, targets):
+    context = multiprocessing.get_context("fork")
+    with concurrent.futures.ProcessPoolExecutor(max_workers=options.jobs, mp_context=context) as pool:
+        for fault_id, outcome, size in pool.map(prove_fault, targets, chunksize=1):
             results[fault_id] = outcome
             steps = ", ".join("%s %s %s %.1f s" % step for step in outcome["proofs"])
             say("fault %d over %d nodes: %s" % (fault_id, size, steps))

@@ -155,9 +155,7 @@ def write_patterns(path, data, options, origins, kinds, states, pins, good):
     for chain in chains:
         lines.append("scan_in %d %s" % (chain, flush))
         flops = layout[chain]["flops"]
-        parity = 0
-        for position, hop in enumerate(layout[chain]["hops"]):
-            parity ^= hop
+        for position, parity in enumerate(atpg.inversions_before(layout[chain])):
             loaded[flops[position]] = int(flush[length - 1 - position]) ^ parity
     for chain in chains:
         lines.append("scan_out %d %s" % (chain, atpg.serial_unload(layout[chain], [int(v) for v in loaded])))
