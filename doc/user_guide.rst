@@ -151,12 +151,110 @@ folder.
        fields
    * - ``atu_clock_insertion.txt``
      - clock insertion delays at SS and FF
+   * - ``atu_scan_patterns.txt``
+     - stuck-at scan patterns with every expected bit, in the format below
+   * - ``atu_faults.tsv``, ``atu_fault_summary.txt``, ``atu_fault_summary.json``
+     - the sampled faults with their class and detecting pattern, and the
+       coverage figures that follow from them
 
 The hand-off checks compare the LEF with the GDS, both timing models with the
 flat block port by port, the chain file with the netlist's scan path, and the
 TAP list with the RTL, the testbench and the specification. The grade's LEF is
-also held to the base's outline and signal pins. The integration notes are
-written for chip integration and test engineering.
+also held to the base's outline and signal pins. The pattern set, the fault
+list and its summary are written by ``make atpg-final``, which the own checks
+of every layout run after the views. The integration notes are written for
+chip integration and test engineering.
+
+Production test patterns
+========================
+
+``make atpg-final`` measures the stuck-at coverage of a final netlist on a
+sample of its faults and writes the patterns that detect them. It runs in
+about seven minutes on four threads, in ``build/checks/atpg`` (the build's
+check folder for the other layouts), and fails where a step cannot run or
+the replay of the patterns fails. The verification notes, section Stuck-at
+coverage, give the method, and ``runs/atpg_coverage.rst`` the figures of each
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - What it does
+   * - ``make atpg-final``
+     - the register state in scan mode, the fault sample, fault simulation,
+       proofs, the pattern set, the check of the summary against the fault
+       list, and the serial replay of every pattern on the netlist, followed
+       by the self-tests of the last two
+   * - ``make -f scripts/sim_checks.mk atpg ATPG_NETLIST=... ATPG_CHAINS=...``
+     - the same on any scan-inserted netlist and chain file, without the
+       self-tests (``ATPG_SAMPLE`` and ``ATPG_RANDOM`` set the sample and the
+       number of random patterns)
+   * - ``scripts/pattern_replay.sh --netlist N --patterns P``
+     - the replay of a pattern file alone
+   * - ``make atpg-placed-selftest``
+     - the self-tests on 120 faults of the placed netlist, as CI runs them
+
+A pattern file is plain text, one item per line, and ``#`` starts a comment
+line. The header gives the format, the chains and their length, the pins held
+for the whole test and the order of the functional inputs and of the outputs:
+
+.. code-block:: text
+
+   format atu-scan-patterns 1
+   chains 16
+   shift 600
+   hold rst_n 1            (also axi_rst_n 1, trst_n 1, tck 0, tms 0, tdi 0)
+   inputs 938
+   input l2_fill_valid     (one line for each functional input bit)
+   outputs 657
+   output l2_fill_ready    (one line for each output bit)
+
+Each pattern follows as a block:
+
+.. code-block:: text
+
+   pattern 12 random both          (index, chain_test|random|deterministic, capture: none|clk|axi_clk|both)
+   scan_in 0 0110...               (16 lines of 600 characters 0 or 1)
+   force 0101...                   (one character a functional input; not with capture none)
+   measure 01X0...                 (one character an output, X not compared; not with capture none)
+   scan_out 0 10X1...              (16 lines of 600 characters 0, 1 or X)
+   end
+
+Character *c* of a ``scan_in`` line is driven on ``scan_in[k]`` before shift
+edge *c* of the pattern's load. Character *c* of a ``scan_out`` line is the
+value expected on ``scan_out[k]`` before shift edge *c* of the shift that
+follows the pattern's capture, which is the next pattern's load. The file
+therefore gives the bits as a tester sees them, with the inversion at every
+scan flop already applied. Pattern 0 is the chain test: ``0011`` repeated into
+every chain and unloaded without a capture. An X marks a bit that depends on
+macro read data or on a register whose state is unknown in scan mode.
+
+Apply the patterns in the order of the file, as ``scripts/pattern_replay.sh``
+does:
+
+#. Enter scan mode as the integration notes give it (section Scan mode), and
+   set the held pins. The functional inputs start at 0.
+#. With ``scan_en`` high, give 600 shift cycles at 100 MHz. In cycle *c*,
+   drive the pattern's ``scan_in`` character *c*, compare ``scan_out`` with
+   character *c* of the previous pattern's ``scan_out`` lines (none for the
+   first), then pulse ``clk`` and ``axi_clk``. The functional inputs keep the
+   values of the last ``force`` line.
+#. Unless the capture is ``none``, set ``scan_en`` low, apply the ``force``
+   values, compare the outputs with the ``measure`` line, pulse the capture
+   clock once (``clk`` before ``axi_clk`` when both are pulsed, inside the
+   lag window of the integration notes, section Clocks), and set
+   ``scan_en`` high again.
+#. After the last pattern, shift 600 more cycles with ``scan_in`` at 0 and
+   compare its ``scan_out`` lines.
+
+``atu_faults.tsv`` lists one sampled fault class a row: its unit, the
+instance and pin of its representative fault, the stuck value, the class (DT,
+UD, AU or ND) with its reason, the detecting pattern (an index of the pattern
+file, ``shift`` where the shift cycles detect it, ``-`` otherwise) and the
+number of faults that collapsed into it. The summary gives the counts by
+class, reason and unit and the coverage figures with their 95% intervals.
 
 Rebuilding a release
 ====================

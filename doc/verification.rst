@@ -457,6 +457,10 @@ self-test that feeds it a bad input and expects it to fail.
        clock arrival and skew, the known risks and the request pins of the
        final layout; it stops where it cannot time the layout, on a missing
        input, missing parasitics or an unclocked register
+   * - ``atpg-final``
+     - stuck-at coverage on a sample of 2,000 fault classes, and the scan
+       pattern set replayed serially through the TAP and the chains
+       (section Stuck-at coverage)
    * - ``signoff-own``
      - all of the above on the final layout, with SLVT share, utilization,
        chain balance and the clock arrival of macros and port registers
@@ -539,14 +543,115 @@ address inputs, so the router's model is kept. On the signed-off layout S6 the
 difference is 11.8 ps and the check passes, but the bound rests on how these
 gates are placed and loaded, and a later layout can cross it again.
 
+Stuck-at coverage
+=================
+
+No ATPG tool that the project can install finishes on a netlist of this size
+(``runs/atpg_tool.rst``), so the stuck-at coverage is measured on a sample of
+faults, with the project's simulator for fault simulation and Yosys's SAT
+solver for the faults that random patterns miss. ``make atpg-final`` runs the
+method on the final netlist of a layout, in the own checks of all four.
+
+The fault universe is stuck-at 0 and stuck-at 1 at every signal pin of every
+standard cell instance, the macros left out. Faults collapse by equivalence
+in the usual way: an input at a value that forces the output of a
+single-output cell (found from the cell's Liberty function) joins the output
+stuck at the forced value, and the two ends of a net with one driver pin and
+one load pin join. The sample is 2,000 classes drawn with seed 20261226
+(NumPy's default generator), stratified by unit in proportion to the unit's
+classes. A unit is the first level of the hierarchy, each generate instance
+of a lane, bank, tag or queue memory is one of its own, the repair, clock and
+scan buffers at the top form one, and the spare cells another.
+
+The netlist is cut at the scan flops into two frames, a capture frame with
+``scan_en`` low and a shift frame with it high. The loaded state and the free
+inputs are the pattern's. The reset pins, ``trst_n``, ``tck``, ``tms`` and
+``tdi`` are held as in scan mode, and the registers outside the chains (the
+TAP, the two reset hold flops, the spare flops and the lockup latch) keep the
+state that a simulation of the scan-mode entry gives them
+(``scripts/test_mode_state.sh``). Macro read data is unknown (X). A flop takes
+its next state only when its clock pulses, which the clock gates' enables
+decide, so faults on clock nets and gate enables act as they do in the
+netlist. A fault is detected where the fault-free and the faulty value at a
+flop's next state, or at an output in the capture frame, are both known and
+differ.
+
+The simulator runs the frames four-state, 64 patterns to a word: 2,048 random
+capture patterns, which pulse ``clk``, ``axi_clk`` and both in turn, and 64
+shift frames. A fault detected in a shift frame is credited to the shift
+cycles of the pattern set, since every load passes random data through every
+scan path. Every sampled fault that they miss is proven on a dual-rail miter
+of its cone (a fault-free and a faulty copy, with X as a third value) by
+Yosys's ``sat`` command, with a time limit of 60 s: in the capture frame, then
+in the shift frame, first with the macro read data unknown and then free. A
+capture pattern found by the proof joins the set, with its other bits drawn
+at random, and it counts only where simulation confirms the detection. The
+classes follow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Class
+     - Faults
+   * - DT
+     - detected in simulation by a random or a deterministic pattern, or by
+       a shift frame
+   * - UD
+     - unused (no path to a scan flop, an output, a macro or a register, or
+       the pin is unconnected, as at the spare cells), tied (held at the
+       stuck value in scan mode) or redundant (no proof finds a pattern, even
+       with the macro read data free)
+   * - AU
+     - reaching only macro inputs, which no capture observes; detectable
+       only with known macro read data; or reaching only registers outside
+       the chains
+   * - ND
+     - a proof undecided in its time limit, or a proof's pattern that
+       simulation does not confirm
+
+Test coverage is DT / (sample − UD) and fault coverage DT / sample, each with
+its 95% Wilson interval. Because the sample is drawn in proportion to the
+units, the plain ratio estimates the coverage of the collapsed faults, and the
+interval of the plain ratio is a little wider than the stratified one.
+
+The pattern set holds the chain test, the random patterns that first detected
+a sampled fault and the deterministic patterns. ``scripts/pattern_replay.sh``
+replays it serially on the netlist from the scan-mode entry through the TAP,
+compares every bit that is not X, and fails on any mismatch or unknown value.
+``scripts/atpg_check.py`` counts every class, reason and unit of the fault
+list again and holds the summary to them. Their self-tests must fail on a
+summary that lost a class, a summary with one count raised, a fault list that
+lost a row, a pattern file with one expected bit flipped and a copy of the
+netlist with a detected fault planted (a pin tied to the stuck value), and
+they do. CI runs the whole method with these self-tests on 120 faults of the
+placed netlist.
+
+The figures of every layout are in ``runs/atpg_coverage.rst`` and the README.
+The method leaves the following weaknesses:
+
+* Four-state evaluation of the cells' Liberty functions is pessimistic where
+  an X reconverges, so a few detectable faults count as AU or UD. A scan
+  enable stuck at 0 on a flop whose data input is macro read data is one
+  case: the chain test would find it, since the flop then shifts in a
+  constant, but the frames count it as AU.
+* Only the sampled faults are targeted, so the coverage of the whole universe
+  is an estimate with the interval above, and the pattern set is sized for
+  the sample, not for the universe.
+* The TAP is outside the chains and is tested through its own instructions
+  (IDCODE, BYPASS), which this method does not count.
+* Transition faults, capture at speed and bridging faults are not covered.
+  The replay runs at zero delay with a slow capture edge.
+
 Not covered
 ===========
 
 * Zero-delay simulation cannot show a reset edge inside a flop's setup
   window. The synchronized assertion of every reset is covered by timing.
 * The 32-bit error counters are not run to saturation.
-* No ATPG is run, so the fault coverage of the chains is unknown (see the
-  integration notes, section Test). The capture simulation runs at zero
-  delay with one slow capture edge, so capture at speed rests on timing.
+* Stuck-at coverage is measured on a sample (section Stuck-at coverage
+  above). Transition and bridging faults are not measured, and the capture
+  simulation and the pattern replay run at zero delay with one slow capture
+  edge, so capture at speed rests on timing.
 * The SRAM models and timing views are the project's own and typical only,
   so macro timing and power are estimates.
