@@ -105,6 +105,12 @@ convert() {
       if (text !~ characters) problem(label " holds characters other than " (characters ~ /X/ ? "0, 1 and X" : "0 and 1"))
       if (length(text) != length_wanted) problem(label " of " length(text) " characters, expected " length_wanted)
     }
+    function positive_count(keyword) {
+      if ($1 != keyword) fatal("expected " keyword ", found " $1)
+      fields(2)
+      if (!whole($2) || $2 + 0 < 1) fatal(keyword " " $2 " is no positive count")
+      return $2 + 0
+    }
     FILENAME == ports {
       if ($2 == "-") {
         direction[$4] = $1
@@ -141,10 +147,7 @@ convert() {
       next
     }
     stage == "shift" {
-      if ($1 != "shift") fatal("expected shift, found " $1)
-      fields(2)
-      if (!whole($2) || $2 + 0 < 1) fatal("shift " $2 " is no positive count")
-      shift_length = $2 + 0
+      shift_length = positive_count("shift")
       stage = "holds"
       next
     }
@@ -166,9 +169,7 @@ convert() {
         if (!(name in held)) problem("no hold line for " name)
       }
       if ($1 != "inputs") fatal("expected hold or inputs, found " $1)
-      fields(2)
-      if (!whole($2) || $2 + 0 < 1) fatal("inputs " $2 " is no positive count")
-      inputs = $2 + 0
+      inputs = positive_count("inputs")
       stage = inputs > 0 ? "input" : "outputs"
       next
     }
@@ -187,10 +188,7 @@ convert() {
       next
     }
     stage == "outputs" {
-      if ($1 != "outputs") fatal("expected outputs, found " $1)
-      fields(2)
-      if (!whole($2) || $2 + 0 < 1) fatal("outputs " $2 " is no positive count")
-      outputs = $2 + 0
+      outputs = positive_count("outputs")
       stage = "output"
       next
     }

@@ -6,7 +6,6 @@ module tb_pattern_replay;
 
 `include "scan_bench.svh"
 
-  localparam logic [2:0] IR_SCAN_MODE = 3'b100;
   localparam int PROGRESS_LINES = 20;
 
 `include "replay_ports.svh"
@@ -98,11 +97,7 @@ module tb_pattern_replay;
       end
     end
     #(SAMPLE_BEFORE_EDGE);
-    harness.clk = 1'b1;
-    harness.axi_clk = 1'b1;
-    #(SHIFT_HALF);
-    harness.clk = 1'b0;
-    harness.axi_clk = 1'b0;
+    pulse_shift_clocks();
   endtask
 
   // Apply the force values, compare the outputs and pulse the capture clocks once
@@ -160,22 +155,13 @@ module tb_pattern_replay;
   // 5. After the last pattern, shift once more with scan_in at 0 to compare its scan_out.
   // X in the file is not compared. An unknown where 0 or 1 is expected counts as a mismatch.
   initial begin
-    harness.rst_n = 1'b1;
-    harness.axi_rst_n = 1'b1;
-    harness.trst_n = 1'b1;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
+    start_bench(seed);
     if (!$value$plusargs("patterns=%s", path) || !$value$plusargs("pattern_count=%d", pattern_count)
         || !$value$plusargs("shift=%d", shift_length) || !$value$plusargs("min_bits=%d", min_bits)) begin
       $error("stream, pattern count, shift length or floor not given (+patterns +pattern_count +shift +min_bits)");
       $finish;
     end
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      $error("cannot open %s", path);
-      $finish;
-    end
+    fd = open_input(path);
     name_outputs();
     zeros = "";
     for (int bit_index = 0; bit_index < INPUTS; bit_index++) begin
@@ -185,17 +171,8 @@ module tb_pattern_replay;
     $display("%0d patterns of %0d shift cycles on %0d chains, %0d inputs forced, %0d outputs measured", pattern_count,
              shift_length, CHAINS, INPUTS, OUTPUTS);
 
-    // Clear the TAP and select SCAN_MODE, then stop tck with tms and tdi low
-    #(TCK_HALF);
-    harness.trst_n = 1'b0;
-    #(TAP_RESET_NS);
-    harness.trst_n = 1'b1;
-    #(TCK_HALF);
-    harness.tap_move(1'b0);
-    harness.tap_instruction(IR_SCAN_MODE);
-    harness.tms = 1'b0;
-    harness.tdi = 1'b0;
-    #(TCK_HALF);
+    // Enter scan mode and apply the hold lines
+    enter_scan_mode();
     hold_ports();
     drive_inputs(zeros);
     harness.scan_en = 1'b1;

@@ -6,7 +6,6 @@ module tb_test_mode_state;
 
 `include "scan_bench.svh"
 
-  localparam logic [2:0] IR_SCAN_MODE = 3'b100;
   localparam int SHIFT_CYCLES = 16;
 
   int fd;
@@ -33,12 +32,7 @@ module tb_test_mode_state;
   string path;
 
   initial begin
-    harness.rst_n = 1'b1;
-    harness.axi_rst_n = 1'b1;
-    harness.trst_n = 1'b1;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
+    start_bench(seed);
     void'($urandom(seed));
     if (!$value$plusargs("state=%s", path)) begin
       $error("no output file given (+state=FILE)");
@@ -48,36 +42,17 @@ module tb_test_mode_state;
     unknowns = 0;
     ones = 0;
 
-    // Clear the TAP and select SCAN_MODE, then stop tck with tms and tdi low
-    #(TCK_HALF);
-    harness.trst_n = 1'b0;
-    #(TAP_RESET_NS);
-    harness.trst_n = 1'b1;
-    #(TCK_HALF);
-    harness.tap_move(1'b0);
-    harness.tap_instruction(IR_SCAN_MODE);
-    harness.tms = 1'b0;
-    harness.tdi = 1'b0;
-    #(TCK_HALF);
+    // Enter scan mode and check the outputs
+    enter_scan_mode();
     $display("[%0t] SCAN_MODE loaded through the TAP, tck stopped", $time);
-    if (harness.req_ready !== 1'b0 || harness.rsp_valid !== 1'b0 || harness.l2_rd_valid !== 1'b0
-        || harness.s_axi_arready !== 1'b0) begin
-      $display("STATE FAIL: handshake outputs %b%b%b%b in test mode, expected 0000",
-               harness.req_ready, harness.rsp_valid, harness.l2_rd_valid, harness.s_axi_arready);
-      $error("test mode not seen at the outputs");
-      $finish;
-    end
+    check_test_mode_outputs("STATE");
 
     // Shift at 100 MHz with random scan data, changing scan_in on the falling edge
     harness.scan_en = 1'b1;
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       harness.scan_in = 16'($urandom);
       #(SHIFT_HALF);
-      harness.clk = 1'b1;
-      harness.axi_clk = 1'b1;
-      #(SHIFT_HALF);
-      harness.clk = 1'b0;
-      harness.axi_clk = 1'b0;
+      pulse_shift_clocks();
     end
     #(SAMPLE_BEFORE_EDGE);
     $display("[%0t] %0d shift cycles given with scan_en high", $time, SHIFT_CYCLES);

@@ -6,8 +6,6 @@ module tb_scan_capture;
 
 `include "scan_bench.svh"
 
-  localparam logic [2:0] IR_SCAN_MODE = 3'b100;
-
   // Capture clocks of each pattern: bit 0 pulses clk, bit 1 pulses axi_clk
   localparam int PATTERNS = 12;
   localparam logic [1:0] CAPTURE_CLOCKS [PATTERNS] = '{
@@ -192,12 +190,7 @@ module tb_scan_capture;
       end
     end
     #(SAMPLE_BEFORE_EDGE);
-
-    harness.clk = 1'b1;
-    harness.axi_clk = 1'b1;
-    #(SHIFT_HALF);
-    harness.clk = 1'b0;
-    harness.axi_clk = 1'b0;
+    pulse_shift_clocks();
   endtask
 
   // Shift the chains for the longest chain's length
@@ -301,14 +294,9 @@ module tb_scan_capture;
   bit failed;
 
   initial begin
-    harness.rst_n = 1'b1;
-    harness.axi_rst_n = 1'b1;
-    harness.trst_n = 1'b1;
+    start_bench(seed);
     reference_clk = 1'b0;
     reference_axi_clk = 1'b0;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
     if (!$value$plusargs("min_bits=%d", min_bits)) begin
       $error("no comparison floor given (+min_bits=N)");
       $finish;
@@ -325,15 +313,8 @@ module tb_scan_capture;
              domain_flops[DOMAIN_CLK], domain_flops[DOMAIN_AXI], CHAINS, LONGEST, PATTERNS);
     $display("read data of %0d macros set to the same random words in both netlists before each capture", MACROS);
 
-    // Clear the TAP and select SCAN_MODE in both netlists
-    #(TCK_HALF);
-    harness.trst_n = 1'b0;
-    #(TAP_RESET_NS);
-    harness.trst_n = 1'b1;
-    #(TCK_HALF);
-    harness.tap_move(1'b0);
-    harness.tap_instruction(IR_SCAN_MODE);
-    #(TCK_HALF);
+    // Enter scan mode in both netlists
+    enter_scan_mode();
     $display("[%0t] SCAN_MODE loaded through the TAP of both netlists", $time);
 
     // Load the first pattern

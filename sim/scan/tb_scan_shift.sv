@@ -6,7 +6,6 @@ module tb_scan_shift;
 
 `include "scan_bench.svh"
 
-  localparam logic [2:0] IR_SCAN_MODE = 3'b100;
   localparam int FLUSH_MARGIN = 16;
 
   // Read the flop and lockup latch counts of each chain from the file given by +chains=
@@ -28,11 +27,7 @@ module tb_scan_shift;
       $error("no chain definition given (+chains=FILE)");
       $finish;
     end
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      $error("cannot open %s", path);
-      $finish;
-    end
+    fd = open_input(path);
     seen = 0;
     while ($fscanf(fd, "%d %d %d", chain, flops, lockups) == 3) begin
       if (chain < 0 || chain >= CHAINS || flops < 1) begin
@@ -150,9 +145,7 @@ module tb_scan_shift;
   int seed;
 
   initial begin
-    harness.rst_n = 1'b1;
-    harness.axi_rst_n = 1'b1;
-    harness.trst_n = 1'b1;
+    start_bench(seed);
     read_chains();
     longest = 0;
     shortest = chain_flops[0];
@@ -168,9 +161,6 @@ module tb_scan_shift;
     end
     shift_cycles = 2 * longest + FLUSH_MARGIN;
     probe_cycle = longest + FLUSH_MARGIN / 2;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     mismatches = 0;
     unknowns = 0;
@@ -180,25 +170,10 @@ module tb_scan_shift;
     lockups_probed = 0;
     $display("chains of %0d to %0d flops, %0d shift cycles", shortest, longest, shift_cycles);
 
-    // Clear the TAP and select SCAN_MODE
-    #(TCK_HALF);
-    harness.trst_n = 1'b0;
-    #(TAP_RESET_NS);
-    harness.trst_n = 1'b1;
-    #(TCK_HALF);
-    harness.tap_move(1'b0);
-    harness.tap_instruction(IR_SCAN_MODE);
-    #(TCK_HALF);
+    // Enter scan mode and check the outputs while the core state is unknown
+    enter_scan_mode();
     $display("[%0t] SCAN_MODE loaded through the TAP", $time);
-
-    // Check that test mode holds the handshake outputs low while the core state is unknown
-    if (harness.req_ready !== 1'b0 || harness.rsp_valid !== 1'b0 || harness.l2_rd_valid !== 1'b0
-        || harness.s_axi_arready !== 1'b0) begin
-      $display("SCAN FAIL: handshake outputs %b%b%b%b in test mode, expected 0000",
-               harness.req_ready, harness.rsp_valid, harness.l2_rd_valid, harness.s_axi_arready);
-      $error("test mode not seen at the outputs");
-      $finish;
-    end
+    check_test_mode_outputs("SCAN");
     $display("[%0t] test mode holds the handshake outputs low", $time);
 
     // Shift at 100 MHz with scan_en high and clk and axi_clk in phase, changing scan_in on the falling edge
@@ -206,11 +181,7 @@ module tb_scan_shift;
     apply_bits();
     #(SHIFT_HALF);
     for (cycle = 0; cycle < shift_cycles; cycle++) begin
-      harness.clk = 1'b1;
-      harness.axi_clk = 1'b1;
-      #(SHIFT_HALF);
-      harness.clk = 1'b0;
-      harness.axi_clk = 1'b0;
+      pulse_shift_clocks();
       apply_bits();
       #(SHIFT_HALF - SAMPLE_BEFORE_EDGE);
       check_outputs();
