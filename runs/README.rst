@@ -304,3 +304,7 @@ revision (``atu_eco``), of the 1 GHz grade's run C (``atu_1ghz``) and of the squ
 derivative's run S6 (``atu_square``), written by the sign-off
 command's ``--record`` option, and later whole runs are held within 2% of them. The pictures are drawn by ``flow/image.tcl`` (small) and
 ``make layout-pictures``.
+
+`ATPG trial <atpg_tool.rst>`_ records the open ATPG tool's attempt on the base's final
+netlist, and `Stuck-at coverage <atpg_coverage.rst>`_ the fault-sampling runs of the four
+layouts, with their coverage, classes and pattern counts.

@@ -122,6 +122,48 @@ mostly pins that synthesis tied to another input of the same wide cell, such as 
 of ``OA33x2`` or ``AO32x1`` gates in the lanes' adders. The two undecided proofs are pin A
 of ``rebuffer3782`` stuck at 1 and pin B of ``u_reset_ctrl._12_`` stuck at 1.
 
+The base's summary by unit, with each unit's interval (the hand-off views hold the same
+table for every layout in ``atu_fault_summary.txt``):
+
+==================  ========  =======  =====  =====  =====  =====  ====================
+Unit                Classes   Sample   DT     UD     AU     ND     Test coverage %
+==================  ========  =======  =====  =====  =====  =====  ====================
+g_bank[0]           600       3        1      0      2      0      33.3 (6.2 to 79.2)
+g_bank[1]           602       3        1      1      1      0      50.0 (9.4 to 90.5)
+g_bank[2]           599       3        1      0      2      0      33.3 (6.2 to 79.2)
+g_bank[3]           592       3        2      0      1      0      66.7 (20.8 to 93.8)
+g_bank[4]           599       3        0      0      3      0      0.0 (0.0 to 56.1)
+g_bank[5]           599       3        1      0      2      0      33.3 (6.2 to 79.2)
+g_bank[6]           602       3        2      1      0      0      100.0 (34.2 to 100.0)
+g_bank[7]           609       3        1      0      2      0      33.3 (6.2 to 79.2)
+g_lane[0]           45,672    252      194    18     40     0      82.9 (77.6 to 87.2)
+g_lane[1]           45,587    251      197    16     38     0      83.8 (78.6 to 88.0)
+g_lane[2]           45,667    251      196    11     44     0      81.7 (76.3 to 86.0)
+g_lane[3]           45,622    251      195    15     41     0      82.6 (77.3 to 86.9)
+g_queue[0]          2,866     16       5      0      11     0      31.2 (14.2 to 55.6)
+g_queue[1]          2,864     16       0      0      16     0      0.0 (0.0 to 19.4)
+g_queue[2]          2,906     16       3      0      13     0      18.8 (6.6 to 43.0)
+g_tag[0]            488       3        0      0      3      0      0.0 (0.0 to 56.1)
+g_tag[1]            472       3        2      0      1      0      66.7 (20.8 to 93.8)
+spare cells         2,968     16       0      14     2      0      0.0 (0.0 to 65.8)
+top level           24,269    134      88     3      42     1      67.2 (58.8 to 74.6)
+u_axi_slave         1,851     10       10     0      0      0      100.0 (72.2 to 100.0)
+u_counters          2,075     12       12     0      0      0      100.0 (75.8 to 100.0)
+u_fill              2,761     15       15     0      0      0      100.0 (79.6 to 100.0)
+u_line_engine       3,974     22       18     2      2      0      90.0 (69.9 to 97.2)
+u_mbist_ctrl        1,135     6        6      0      0      0      100.0 (61.0 to 100.0)
+u_mode_ctrl         351       2        2      0      0      0      100.0 (34.2 to 100.0)
+u_overlap           4,399     24       24     0      0      0      100.0 (86.2 to 100.0)
+u_queue             52,800    291      253    24     14     0      94.8 (91.4 to 96.8)
+u_request_stage     16,942    93       92     1      0      0      100.0 (96.0 to 100.0)
+u_reset_ctrl        100       1        0      0      0      1      0.0 (0.0 to 79.3)
+u_response          22,750    125      118    3      4      0      96.7 (91.9 to 98.7)
+u_slot_ctrl         432       2        2      0      0      0      100.0 (34.2 to 100.0)
+u_tag_ctrl          2,268     13       13     0      0      0      100.0 (77.2 to 100.0)
+u_tap               3,567     20       0      0      20     0      0.0 (0.0 to 16.1)
+u_writeback         23,697    131      101    9      21     0      82.8 (75.1 to 88.5)
+==================  ========  =======  =====  =====  =====  =====  ====================
+
 Cross-check of the classes
 ==========================
 
