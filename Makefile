@@ -172,6 +172,11 @@ handoff: handoff-views eco-handoff grade-1ghz square
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 
+# Run one sign-off command at a time, since two at once ran out of memory on a 48 GB machine
+# in the release 1.4 run; the streams' other steps go on beside it.
+SIGNOFF_LOCK := $(CURDIR)/build/signoff.lock
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
+
 signoff:
 	status=0; \
 	$(MAKE) final && $(MAKE) eco && $(MAKE) floorplan || status=1; \
@@ -193,32 +198,31 @@ signoff-stream-derivatives:
 
 signoff-base:
 	status=0; \
-	signoff run signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff-views || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	if $(MAKE) eco-handoff equiv-eco; then \
-	  signoff run signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(SIGNOFF_RUN) signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) eco-own || status=1; \
 	else \
 	  status=1; \
 	fi; \
 	exit $$status
 
+# Both layouts are built first, while the base's sign-off holds the lock.
 signoff-derivatives:
-	status=0; \
-	if $(MAKE) grade-1ghz-layout; then \
-	  signoff run signoff/atu_1ghz.toml --out $(GRADE_1GHZ_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	status=0; grade=0; square=0; \
+	$(MAKE) grade-1ghz-layout && grade=1 || status=1; \
+	$(MAKE) square-layout && square=1 || status=1; \
+	if [ $$grade -eq 1 ]; then \
+	  $(SIGNOFF_RUN) signoff/atu_1ghz.toml --out $(GRADE_1GHZ_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) grade-1ghz-views || status=1; \
 	  $(MAKE) grade-1ghz-own || status=1; \
-	else \
-	  status=1; \
 	fi; \
-	if $(MAKE) square-layout; then \
-	  signoff run signoff/atu_square.toml --out $(SQUARE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$square -eq 1 ]; then \
+	  $(SIGNOFF_RUN) signoff/atu_square.toml --out $(SQUARE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) square-views || status=1; \
 	  $(MAKE) square-own || status=1; \
-	else \
-	  status=1; \
 	fi; \
 	exit $$status
 
