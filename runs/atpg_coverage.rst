@@ -185,5 +185,11 @@ What the figures rest on
   load random data through every scan path. The replay of four of them failed, as above.
 * The coverage is of collapsed classes, not of faults weighted by class size, and of the
   sample, with the interval given. The patterns target only the sampled faults.
+* The proofs' limit is wall-clock time (60 s), so a proof near it can end differently on a
+  busier or quieter machine. In release run A, one of the grade's two undecided proofs
+  ended as redundant, which moved its test coverage from 82.11% to 82.15%
+  (``runs/release_1_4.rst``). Given 30 minutes outside make, the first proof of one of the
+  base's two undecided classes ended in 124 s with no pattern, and the other was still
+  undecided.
 * Transition and bridging faults and capture at speed were not run. The replay runs at zero
   delay with a slow capture edge, from the scan-mode entry through the TAP.
