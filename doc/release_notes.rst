@@ -19,6 +19,11 @@ sign-off verdicts and the DEF checksums to compare.
      - Layouts of
      - Layouts
      - Run record
+   * - 1.4
+     - bbd0e1f
+     - 8604187
+     - base, metal revision, 1 GHz grade, square derivative (release 1.3's)
+     - ``runs/release_1_4.rst``
    * - 1.3
      - 5c6eae1
      - 6649320
@@ -44,6 +49,37 @@ sign-off verdicts and the DEF checksums to compare.
      - 1d4efce
      - base without spare cells
      - ``runs/release_signoff.rst``
+
+Release 1.4
+===========
+
+Release 1.4 adds the block's stuck-at coverage and production scan patterns,
+with no change to the RTL, the testbench or any layout: the four DEFs are
+release 1.3's, byte for byte. The open ATPG tool that the machine can install
+did not generate a pattern for the block (``runs/atpg_tool.rst``), so ``make
+atpg-final`` measures the coverage on a sample of 2,000 collapsed fault
+classes of each final netlist, with fault simulation and SAT proofs, and
+writes a pattern set that it replays serially through the TAP and the chains
+(verification notes, section Stuck-at coverage). The pattern set, the fault
+list and its summary are hand-off views, and the user guide gives their
+format. ``make signoff`` runs the method among the own checks of every
+layout, and CI runs its self-tests on a small sample of the placed netlist.
+The integration notes' scan enable window was renewed from the hand-off
+views of all four layouts.
+
+The test coverage of the sampled faults is 82.62% for the base (95% interval
+80.85 to 84.27), 82.67% for the revision, 82.15% for the grade and 82.50% for
+the square derivative, with 415, 415, 408 and 375 patterns. The macros hold it
+back, since no capture observes their inputs or knows their read data. Only
+stuck-at faults were measured: transition faults, capture at speed and
+bridging faults are not covered.
+
+The release run (a fresh clone of commit 8604187) gave SIGNOFF PASS with the
+release bars for all four layouts, and every own check passed on each, the
+stuck-at runs and pattern replays included. It took 9,966 s, and used memory
+peaked at 28.0 GB. A first run, of commit 8603d36, lost the square
+derivative's sign-off to the kernel when it met the revision's and memory ran
+out, so ``make signoff`` now runs one sign-off command at a time.
 
 Release 1.3
 ===========

@@ -627,11 +627,11 @@ netlist with a detected fault planted (a pin tied to the stuck value), and
 they do. CI runs the whole method with these self-tests on 120 faults of the
 placed netlist.
 
-On the release 1.3 layouts (``runs/atpg_coverage.rst``, which also gives the
-figures by unit), the base's test coverage is 82.6% (95% interval 80.9 to
-84.3) and its fault coverage 77.8% (75.9 to 79.5), with 415 patterns. The
-revision, the 1 GHz grade and the square derivative come to 82.7%, 82.1% and
-82.5% test coverage with 415, 408 and 375 patterns. Of the base's 2,000
+In the release 1.4 run, on the layouts of release 1.3, the base's test
+coverage is 82.62% (95% interval 80.85 to 84.27) and its fault coverage 77.75%
+(75.87 to 79.52), with 415 patterns. The revision, the 1 GHz grade and the
+square derivative come to 82.67%, 82.15% and 82.50% test coverage with 415, 408
+and 375 patterns (``runs/atpg_coverage.rst`` gives the figures by unit). Of the base's 2,000
 classes, 325 are AU: 230 reach only macro inputs, 73 need known macro read
 data and 22 reach only the TAP and the other registers outside the chains.
 The two ND classes are proofs that did not end in 60 s. Every replay passed.

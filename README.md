@@ -33,21 +33,34 @@ limits are the specification's, and the 1 GHz grade is held to the same ones at 
 | DRC, LVS | clean | pass | pass | pass | pass |
 | Sign-off verdict with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | Source | | release 1.3 run (fresh clone of 6649320) | the same | the same | the same |
+| Stuck-at test coverage, 2,000 sampled fault classes (95% interval) | none set | 82.62% (80.85 to 84.27) | 82.67% (80.89 to 84.31) | 82.15% (80.35 to 83.82) | 82.50% (80.71 to 84.16) |
+| Scan patterns, replayed through the TAP and the chains | every bit matches | 415, pass | 415, pass | 408, pass | 375, pass |
+| Source | | release 1.4 run (fresh clone of 8604187) | the same | the same | the same |
 
 ## Status
 
-Release 1.3 (commit 5c6eae1, layouts of commit 6649320) holds all four layouts. RTL freeze
-is commit a7c2285, and no RTL file has changed since. Closed: `make signoff SIGNOFF_ARGS="-j 8
---release"` on a fresh clone gave SIGNOFF PASS with the release bars for the base, the
-revision, the grade and the square derivative, with every own check passing on each, in
-7,866 s (runs/release_1_3.rst). The three released layouts are byte for byte release 1.2.1's.
-The derivative's plan section was reviewed before its layout (design review DR-21 to DR-29).
+Release 1.4 (commit bbd0e1f, layouts of commit 8604187) holds all four layouts, which
+are release 1.3's byte for byte, and adds their stuck-at coverage and production scan
+patterns. RTL freeze is commit a7c2285, and no RTL file has changed since. Closed: `make
+signoff SIGNOFF_ARGS="-j 8 --release"` on a fresh clone gave SIGNOFF PASS with the release
+bars for the base, the revision, the grade and the square derivative, with every own check
+passing on each, the stuck-at runs and their pattern replays included, in 9,966 s
+(runs/release_1_4.rst). The open ATPG tool that the machine can install could not run at this
+size (runs/atpg_tool.rst), so the coverage comes from a sample of fault classes
+(runs/atpg_coverage.rst). Transition faults, capture at speed and bridging faults were not
+run. The derivative's plan section was reviewed before its layout (design review DR-21 to
+DR-29).
 Open, each with its reason in the documents named:
 
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR
   drop are estimates, and DRC and LVS take the macros as their LEF abstracts (integration
   notes).
-- No ATPG is run, so the chains' fault coverage is unknown (verification notes).
+- Stuck-at test coverage is about 82% on a sample of 2,000 fault classes, held back by the
+  macros: 230 classes reach only macro inputs and 73 need known macro read data, since no
+  capture observes the one or knows the other (integration notes, section Stuck-at
+  patterns, which names the test points that would raise it). The patterns target the
+  sampled faults only. Transition faults, capture at speed and bridging faults are not
+  covered, and the open ATPG tool could not run at this size (runs/atpg_tool.rst).
 - Hold is met by 2.8 ps (base) and 4.5 ps (grade) beyond the 8 ps of hold uncertainty.
 - Four mutants survive in sign-off's count; `make mutant-proofs` and `make test-mode-check`
   settle them outside it (verification notes).
@@ -58,9 +71,8 @@ Open, each with its reason in the documents named:
   alone (+149.8 ps setup at SS, +36.6 ps hold at FF); a rebuild of the base must time them,
   as the grade and the derivative do (runs/release_1_2_1.rst).
 - The revision's equivalence check ends undecided, not with a counterexample, on a wrong
-  netlist; the testbench leaves two handshakes unjudged at the edges after a reset pin falls;
-  the integration notes' scan enable window is release 1.0's (verification and integration
-  notes).
+  netlist, and the testbench leaves two handshakes unjudged at the edges after a reset pin
+  falls (verification notes).
 
 ## Using it
 
