@@ -12,7 +12,9 @@ the plan. DR-21 to DR-29 came from a review of the specification's section
 Square derivative, by a reader who had only that section and the
 requirements, before the derivative's layout; its runs S1 (a trial of the
 arrangement, laid out while the section was written) and S2 are recorded in
-the derivative's run record.
+the derivative's run record. DR-30 to DR-36 came from a review of the
+specification's section Memory test points, by a reader who had only the
+specification, before the test points' RTL.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +270,71 @@ the derivative's run record.
      - the split stated in the specification and the integration notes
      - pin placement of runs S2 to S6 (295 pins below the stack, 278 above,
        5 in the gaps between macros)
+   * - DR-30
+     - The bypass multiplexer was put at about 20 ps. An ``AO22x1`` in RVT
+       takes 51 to 59 ps at the slow corner, about 62 ps derated, which
+       leaves the tag read to the bank addresses about 59 ps at 1 GHz, not
+       107 ps. The read path of banks 2 and 3 to the write-back register was
+       not counted.
+     - minor
+     - multiplexer delay and the slack of each read path restated for 1 GHz,
+       the write-back read path named
+     - sign-off setup slack of the read path classes in the release 2.0 run
+       records of every layout
+   * - DR-31
+     - The write data path from the lanes to the bank pins was shown only at
+       900 MHz (40.8 ps). At 1 GHz it is the grade's tightest class, and its
+       low bits gain an XOR input (0.91 fF), not a flop input.
+     - moderate
+     - added loads stated by bit, measured slack of the class required of
+       each layout's run record
+     - sign-off setup slack of the lane to bank write data class in the
+       release 2.0 run records of the 900 MHz and 1 GHz layouts
+   * - DR-32
+     - The timer passes ``clk`` through the observe registers' clock gate in
+       ``func`` and ``mbist``, so their 706 data inputs became endpoints
+       about 22 ps tighter than the bank write data pins beside them, on
+       paths that never operate.
+     - moderate
+     - false path to the observe registers' data inputs in ``func`` and
+       ``mbist``, with a testbench assertion that no observe register
+       changes while ``test_mode`` and ``scan_en`` are low
+     - constraint files; bench assertion in every run, seen to fail with the
+       observe clock gate's enable tied high
+   * - DR-33
+     - The section did not say whether the ``shift`` mode times the capture
+       paths through the bypass. If it did not, the paths from the observe
+       registers through the bypass would be timed in no mode, hold
+       included.
+     - minor
+     - the ``shift`` mode keeps the data input arcs of the scan flops, so
+       capture paths through the bypass and into the observe registers are
+       timed for setup and hold at 100 MHz
+     - sign-off ``timing`` in mode ``shift`` at SS and FF for every layout
+   * - DR-34
+     - A stuck-at-1 on a bypass multiplexer's select input escapes scan,
+       where ``test_mode`` is always high, and escapes MBIST while the
+       observe bit is 0. A later power-up that leaves the bit at 1 sticks
+       that read bit at 1.
+     - moderate
+     - the production test sets every observe flop to 1 with its last scan
+       load before it runs MBIST
+     - integration notes, section Stuck-at patterns (test order); the
+       hand-off's observe preload load
+   * - DR-35
+     - The 900 MHz base relied on its MBIST input paths meeting without
+       repair. With a new layout and an extra load on each MBIST multiplexer
+       output, an unrepaired layout like the first 1 GHz one would miss by
+       about 32 ps in ``mbist``.
+     - moderate
+     - every layout times the MBIST inputs in its repairs
+     - sign-off ``timing`` in mode ``mbist`` of the release 2.0 base
+   * - DR-36
+     - Two other sections still gave 16 chains of 600 flops and the
+       derivative's old utilization, so a check written from them would fail
+       on the new netlist.
+     - minor
+     - chain lengths (644 or 645) and the derivative's utilization (49.5%)
+       updated
+     - chain check of the floorplan check and the scan shift simulation on
+       every final netlist

@@ -625,6 +625,161 @@ The chains invert, because ASAP7's scan flop has only an inverted output. The fl
 writes the chain definitions (order, scan-in, scan-out and lockup latches) as a
 hand-off file.
 
+Memory test points
+------------------
+
+Seen from the chains, a macro is a black box. Without help, the logic that
+drives a macro's inputs can't be observed in a capture cycle, and the logic
+behind its read data gets unknown values. Each of the 13 wrappers therefore
+holds an observe register as wide as its read data, and a bypass that returns
+that register as the wrapper's read data while ``test_mode`` is high.
+
+* The observe register is made of ordinary scan flops in the ``clk`` domain,
+  behind a clock gate of its own whose test enable is ``scan_en``. The gate's
+  enable is ``test_mode`` retimed by one ``clk`` flop in the wrapper, because
+  ``test_mode`` comes from the ``tck`` domain and the enable of a clock gate
+  must change only just after a ``clk`` edge. The observe register is clocked
+  only in scan mode and costs no power in functional or MBIST operation, where
+  it keeps its last value.
+* Its data input is the write data at the macro pins, after the MBIST
+  multiplexers. The macro's control inputs (address, chip or port enables and
+  write enable, also taken at the pins) are folded into the low bits by XOR,
+  one control bit to one data bit, so that a fault on any of them flips one
+  observe bit.
+* The wrapper's read data is ``test_mode ? observe : macro read data``.
+  ``scan_en`` plays no part in the selection, because the read data must be
+  known in the capture cycle, where ``scan_en`` is low.
+* The MBIST comparator reads the wrapper's read data after the bypass. MBIST
+  runs with ``test_mode`` low, so it compares each macro's own read data, and
+  a stuck input of the bypass on the macro's side fails MBIST like a stuck bit
+  of the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 10 10 10
+
+   * - Wrapper
+     - Count
+     - Observe bits 0 and up take, by XOR
+     - Observe flops
+     - XOR gates
+     - Bypass multiplexers
+   * - ``atu_bank_ram``
+     - 8
+     - ``ce``, ``we``, ``addr[7:0]``
+     - 64 each
+     - 10 each
+     - 64 each
+   * - ``atu_tag_ram``
+     - 2
+     - ``ce``, ``we``, ``addr[5:0]``
+     - 28 each
+     - 8 each
+     - 28 each
+   * - ``atu_queue_ram``
+     - 3
+     - ``wen``, ``ren``, ``waddr[4:0]``, ``raddr[4:0]``
+     - 46 each
+     - 12 each
+     - 46 each
+   * - all
+     - 13
+     -
+     - 706
+     - 132
+     - 706
+
+Each wrapper also holds the enable flop of its observe clock gate, 13 in all.
+The other observe bits take the write data alone. The write mask of the queue
+macros is tied high and is not observed.
+
+In a capture cycle (``test_mode`` high, ``scan_en`` low, one clock pulse) the
+macros are enabled as the logic drives them and may be written, since their
+contents no longer reach the logic. The enable flops are in the chains, so a
+pattern loads each one, and an observe register whose enable flop holds 1
+takes the values at the macro pins. The logic behind the macros sees the
+contents that were shifted into the observe registers. During shift the wrappers hold every chip
+and port enable low as before, so the macros keep their contents, and the
+observe registers shift with the rest of their chains.
+
+The test points add 719 scan flops to the 9,600 of release 1.4. The 10,319
+flops make 16 chains of 644 or 645 flops (0.2% apart), stitched by placement
+as before, with lockup latches where a chain changes clock. By the cell areas
+of the library (scan flop 0.365 µm², AO22 0.131 µm², XOR 0.131 µm², clock gate
+0.262 µm²) the test points add about 376 µm² before hold repair, which raises
+the base's placed utilization from 49.9% to about 51.2% of its frozen core
+(28,673 µm²), inside the 53% −6/+3 window of the floorplan check. The
+derivatives' cores take the same cells.
+
+The functional cost is one multiplexer level on every macro read path, and
+one more load on every write data and control net at the macro pins. An
+``AO22x1`` in RVT takes 51 to 59 ps at the slow corner with 1.4 to 2.9 fF of
+load, about 60 ps with the 5% derate, and an SLVT one about 40 ps. In the
+release 1.3 sign-off the read paths had the slack below at 900 MHz, and the
+1 GHz grade has 111 ps less. With 60 ps taken off, every read path keeps at
+least 59 ps at 1 GHz (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Read path
+     - 900 MHz, release 1.3
+     - 1 GHz, release 1.3 less 111 ps
+     - 1 GHz with the multiplexer
+   * - bank read data to the lanes
+     - 579 ps
+     - 468 ps
+     - 408 ps
+   * - bank read data to the MBIST comparison
+     - 364 ps
+     - 253 ps
+     - 193 ps
+   * - tag read data to the park decision
+     - 361 ps
+     - 250 ps
+     - 190 ps
+   * - tag read data to the bank addresses, with the XOR load on the address
+     - 238 ps
+     - 127 ps
+     - about 59 ps
+
+The read data of banks 2 and 3 also runs to the write-back register across
+up to 200 µm of wire (220 µm in the square derivative), which the multiplexer
+now drives instead of the macro. The write data path from the lanes to the
+bank pins is the tightest path class of both grades. On bits 0 to 11 the added
+load is an XOR input (0.91 fF), elsewhere a flop input (0.51 fF), which costs
+5 to 10 ps with its wire. The release 2.0 run records give the measured slack
+of every one of these paths.
+
+The ``func`` and ``mbist`` constraints hold ``test_mode`` low by case analysis,
+as they do already, because SCAN_MODE is never the current instruction in
+either mode. The multiplexers then pass only the macro read data, and the
+paths from the observe registers are not timed there. The observe registers
+are not clocked in these modes either, since their clock gate's enable flop
+and test enable are both low. The enable flop is a register to the static
+timer, which therefore propagates ``clk`` through the gate, so the two modes
+declare a false path to the observe registers' data inputs. (With
+``test_mode`` on the gate's enable directly, case analysis would stop the
+clock there and leave 706 registers unclocked, which the timing checks
+refuse.) Without it, these never-used endpoints would be about 22 ps tighter
+than the bank write data pins they sit beside, and the repairs would spend
+cells on them. A testbench assertion checks in every run that no observe
+register changes while ``test_mode`` and ``scan_en`` are both low.
+
+The ``shift`` mode holds ``test_mode`` and ``scan_en`` high. The scan flops
+keep the setup and hold arcs of their data inputs, so the capture paths are
+timed at 100 MHz as before, the paths from the observe registers through the
+bypass and the paths into the observe registers included.
+
+A stuck-at-1 fault on the select input of a bypass multiplexer can't be seen
+in scan, where ``test_mode`` is always high. In functional operation it ORs
+the observe bit into the read data. MBIST catches it only while the observe
+bit is 1, so the production test ends its scan part with a load that sets
+every observe flop to 1 before it leaves SCAN_MODE and starts MBIST. The
+observe registers keep that value while ``test_mode`` is low, and the first
+read element of March C- then fails the affected macro.
+
 Floorplan
 =========
 
@@ -1116,8 +1271,9 @@ What the grades share
    * - Shared by both grades
      - RTL, pipeline and hit latency (7 cycles), constraint files, die and
        core outline, macro placement, power grid and bumps, pins and pin
-       order, the spare-cell plan, the scan structure (16 chains of 600
-       flops, one lockup latch) and the test procedure
+       order, the spare-cell plan, the scan structure (16 chains of 644 or 645
+       flops with the memory test points, one lockup latch) and the test
+       procedure
    * - Own to each grade
      - synthesis, placement, clock tree, repair, hold cells and threshold
        mix, hence the netlist, the order of the flops in the chains, the
@@ -1169,7 +1325,8 @@ the block's 1.08 µm pin margin, a core of 169.020 × 169.020 µm (3,130 sites,
 313 row pairs) gives a die of 171.180 × 171.180 µm, 29,302.6 µm², 0.4% less
 than the block's. The core is 28,568 µm² against the block's 28,673 µm². The
 synthesized netlist (7,668 µm² of cells after the scan swap, 6,100 µm² of
-macros) fills 48.2% of it before taps, against 48.0% in the block.
+macros) fills 48.2% of it before taps, against 48.0% in the block. The memory
+test points add about 376 µm², which makes 49.5% and 49.3%.
 
 Arrangement
 -----------
@@ -1431,8 +1588,8 @@ bank field's edges or through the back-to-back gaps were tried (runs S2 to
 S5), and there legalization carried flops past a bank into the next slab, so
 that links crossed banks. A cut through a column's centre lies inside the
 banks, where no flop is placed. The floorplan check holds every link off
-every bank. There are sixteen chains of 600 flops, with a lockup latch at
-every change of clock, as in the block.
+every bank. There are sixteen chains of 644 or 645 flops, with a lockup latch
+at every change of clock, as in the block.
 
 The macros' clock pins hang on the register tree after clock tree synthesis,
 each with a buffer just outside its pin edge (east of banks 0 to 3 and the
