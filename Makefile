@@ -25,7 +25,6 @@ else ifeq ($(GRADE),1ghz)
 ATU_CORE_PERIOD := 1000
 GRADE_DIR := 1ghz/
 PIN_SOURCE_DEF := $(CURDIR)/build/$(DESIGN)/2_floorplan.def
-TIME_MBIST_PATHS := 1
 else
 $(error GRADE must be 900mhz or 1ghz)
 endif
@@ -50,10 +49,12 @@ OUTLINE_DIR := square/
 CORE_WIDTH := 169.020
 CORE_HEIGHT := 169.020
 NETLIST_SOURCE := $(CURDIR)/build/$(DESIGN)
-TIME_MBIST_PATHS := 1
 else
 $(error OUTLINE must be base or square)
 endif
+
+# Every layout times the memory wrappers' MBIST inputs in its repairs
+TIME_MBIST_PATHS := 1
 
 # Build folders
 RESULTS_DIR := $(CURDIR)/build/$(GRADE_DIR)$(OUTLINE_DIR)$(DESIGN)

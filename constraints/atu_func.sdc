@@ -68,6 +68,13 @@ set_case_analysis 0 [get_ports scan_en]
 # register has only an inverted output, so QN is held high.
 set_case_analysis 1 [get_pins {*.test_mode$*/QN}]
 
+# The memory test points' observe registers take a clock only while test_mode or scan_en is high, and both
+# are low here. Their clock gate's enable comes from a register, so the timer still passes clk through the
+# gate, and the clk paths into them are false. The test mode check of the testbench asserts in every run
+# that they hold their value in this state. The paths from axi_clk keep their timing, since sign-off wants
+# a bound on every crossing between the two clocks.
+set_false_path -from [get_clocks clk] -to [get_pins {*.observe*$*/D}]
+
 # The macro wrappers select the functional inputs while MBIST is idle (mbist_active low, so QN high).
 set_case_analysis 1 [get_pins {*.mbist_active$*/QN}]
 

@@ -568,7 +568,7 @@ shift least significant bit first, from ``tdi`` toward ``tdo``.
 IDCODE
 ------
 
-The IDCODE register reads 0x1A7B054B. Its fields follow the layout of the
+The IDCODE register reads 0x3A7B054B. Its fields follow the layout of the
 reference BSDL model of the part's 1149.1 port (section IDCODE_REGISTER). The
 version, part number and manufacturer values are the project's own.
 

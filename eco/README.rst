@@ -1,7 +1,7 @@
 Metal-only revision
 ===================
 
-The revision changes the version field of the TAP's IDCODE register from 1 to 2
+The revision changes the version field of the TAP's IDCODE register from 3 to 4
 and leaves every other bit of the block as signed off. Its layout is made from
 the base database by rewiring spare cells on the metal layers.
 
@@ -15,24 +15,25 @@ the base database by rewiring spare cells on the metal layers.
      - Part number [27:12]
      - Manufacturer [11:1]
    * - Base
-     - 0x1A7B054B
-     - 0x1
+     - 0x3A7B054B
+     - 0x3
      - 0xA7B0
      - 0x2A5
    * - Revision
-     - 0x2A7B054B
-     - 0x2
+     - 0x4A7B054B
+     - 0x4
      - 0xA7B0
      - 0x2A5
 
 The interface specification gives the base's value, and the integration notes
-give both.
+give both. Release 1.x used versions 1 and 2 for its base and revision, which
+had no memory test points.
 
 Sources
 -------
 
 The base RTL, testbench and scripts stay as they are, and ``make`` still
-builds the base from them. The revision is the patch ``idcode_v2.patch`` in
+builds the base from them. The revision is the patch ``idcode_v4.patch`` in
 this folder. It changes the IDCODE constant of the TAP RTL, the value and the
 version field that the testbench expects, and the value that the MBIST proof
 bench expects, and nothing else.

@@ -736,6 +736,7 @@ module atu
     atu_bank_ram u_bank (
       .clk              (clk),
       .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .ce               (bank_ce[bank]),
       .we               (bank_we[bank]),
       .addr             (bank_addr[bank]),
@@ -760,6 +761,7 @@ module atu
     atu_tag_ram u_tag (
       .clk              (clk),
       .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .ce               (tag_ce[way]),
       .we               (tag_we[way]),
       .addr             (tag_addr),
@@ -784,6 +786,7 @@ module atu
     atu_queue_ram u_queue_ram (
       .clk              (clk),
       .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .wen              (queue_wen),
       .waddr            (queue_waddr),
       .wdata            (queue_wdata[46*part+:46]),

@@ -3,6 +3,7 @@
 module atu_bank_ram (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -25,6 +26,11 @@ module atu_bank_ram (
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic [63:0] macro_rdata;
+  logic        observe_enable;
+  logic        observe_clk;
+  logic [63:0] observe_d;
+  logic [63:0] observe;
   logic        mismatch;
   logic [7:0]  mismatch_addr;
 
@@ -40,8 +46,32 @@ module atu_bank_ram (
     .we_in(macro_we),
     .addr_in(macro_addr),
     .wd_in(macro_wdata),
-    .rd_out(rdata)
+    .rd_out(macro_rdata)
   );
+
+  // Fold the macro controls into the low observe bits
+  assign observe_d = macro_wdata ^ {54'd0, macro_addr, macro_we, macro_ce};
+
+  // Retime test_mode into clk ahead of the clock gate
+  // test_mode comes from tck, and the gate's enable must change just after a clk edge.
+  always_ff @(posedge clk) begin
+    observe_enable <= test_mode;
+  end
+
+  atu_clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (observe_enable),
+    .test_enable (scan_en),
+    .gclk        (observe_clk)
+  );
+
+  // Observe the macro pins in scan capture
+  always_ff @(posedge observe_clk) begin
+    observe <= observe_d;
+  end
+
+  // Return the observed value as read data in scan mode
+  assign rdata = test_mode ? observe : macro_rdata;
 
   // Register the comparison next to the macro outputs
   always_ff @(posedge clk) begin

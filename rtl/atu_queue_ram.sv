@@ -3,6 +3,7 @@
 module atu_queue_ram (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        wen,
   input  logic [4:0]  waddr,
   input  logic [45:0] wdata,
@@ -32,6 +33,11 @@ module atu_queue_ram (
   logic [4:0]  macro_raddr;
   logic [45:0] macro_wdata;
   logic [45:0] macro_wmask;
+  logic [45:0] macro_rdata;
+  logic        observe_enable;
+  logic        observe_clk;
+  logic [45:0] observe_d;
+  logic [45:0] observe;
   logic        mismatch;
   logic [7:0]  mismatch_addr;
 
@@ -58,8 +64,32 @@ module atu_queue_ram (
     .rclk(clk),
     .ren_in(macro_ren),
     .raddr_in(macro_raddr),
-    .rdata_out(rdata)
+    .rdata_out(macro_rdata)
   );
+
+  // Fold the macro controls into the low observe bits
+  assign observe_d = macro_wdata ^ {34'd0, macro_raddr, macro_waddr, macro_ren, macro_wen};
+
+  // Retime test_mode into clk ahead of the clock gate
+  // test_mode comes from tck, and the gate's enable must change just after a clk edge.
+  always_ff @(posedge clk) begin
+    observe_enable <= test_mode;
+  end
+
+  atu_clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (observe_enable),
+    .test_enable (scan_en),
+    .gclk        (observe_clk)
+  );
+
+  // Observe the macro pins in scan capture
+  always_ff @(posedge observe_clk) begin
+    observe <= observe_d;
+  end
+
+  // Return the observed value as read data in scan mode
+  assign rdata = test_mode ? observe : macro_rdata;
 
   // Register the comparison next to the macro outputs
   always_ff @(posedge clk) begin

@@ -45,7 +45,7 @@ module atu_tap (
 
   // Version, part number, manufacturer and the mandatory 1, laid out as in
   // section "ID code" of the same BSDL model
-  localparam logic [31:0] IDCODE = {4'h1, 16'hA7B0, 11'h2A5, 1'b1};
+  localparam logic [31:0] IDCODE = {4'h3, 16'hA7B0, 11'h2A5, 1'b1};
 
   localparam int STATUS_BITS = 119;
   localparam int IDCODE_BITS = 32;

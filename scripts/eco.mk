@@ -1,6 +1,6 @@
 # Metal-only revision: patched sources and the project's checks
 
-ECO_PATCH := eco/idcode_v2.patch
+ECO_PATCH := eco/idcode_v4.patch
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_BASE_DIR ?= $(CURDIR)/build/$(DESIGN)
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco

@@ -7,7 +7,7 @@ module tb_mbist_proof;
   localparam real CLK_HALF = 0.556;
   localparam real TCK_HALF = 20.0;
   localparam real INPUT_DELAY = 0.1;
-  localparam logic [31:0] IDCODE = {4'h1, 16'hA7B0, 11'h2A5, 1'b1};
+  localparam logic [31:0] IDCODE = {4'h3, 16'hA7B0, 11'h2A5, 1'b1};
   localparam int MACROS = 13;
   localparam int STATUS_BITS = 119;
   localparam int POLL_LIMIT = 40;

@@ -1,52 +1,0 @@
-diff --git a/rtl/atu_tap.sv b/rtl/atu_tap.sv
-index 548a4c2..e6a14ba 100644
---- a/rtl/atu_tap.sv
-+++ b/rtl/atu_tap.sv
-@@ -45,7 +45,7 @@ module atu_tap (
- 
-   // Version, part number, manufacturer and the mandatory 1, laid out as in
-   // section "ID code" of the same BSDL model
--  localparam logic [31:0] IDCODE = {4'h1, 16'hA7B0, 11'h2A5, 1'b1};
-+  localparam logic [31:0] IDCODE = {4'h2, 16'hA7B0, 11'h2A5, 1'b1};
- 
-   localparam int STATUS_BITS = 119;
-   localparam int IDCODE_BITS = 32;
-diff --git a/sim/mbist/tb_mbist_proof.sv b/sim/mbist/tb_mbist_proof.sv
-index fd7c45d..df429da 100644
---- a/sim/mbist/tb_mbist_proof.sv
-+++ b/sim/mbist/tb_mbist_proof.sv
-@@ -7,7 +7,7 @@ module tb_mbist_proof;
-   localparam real CLK_HALF = 0.556;
-   localparam real TCK_HALF = 20.0;
-   localparam real INPUT_DELAY = 0.1;
--  localparam logic [31:0] IDCODE = {4'h1, 16'hA7B0, 11'h2A5, 1'b1};
-+  localparam logic [31:0] IDCODE = {4'h2, 16'hA7B0, 11'h2A5, 1'b1};
-   localparam int MACROS = 13;
-   localparam int STATUS_BITS = 119;
-   localparam int POLL_LIMIT = 40;
-diff --git a/tb/atu_tb.sv b/tb/atu_tb.sv
-index e1d3584..d98384b 100644
---- a/tb/atu_tb.sv
-+++ b/tb/atu_tb.sv
-@@ -1874,7 +1874,7 @@ module atu_tb;
-     if (data[31:0] !== IDCODE_VALUE) begin
-       u_tap.error($sformatf("IDCODE %h, expected %h", data[31:0], IDCODE_VALUE));
-     end
--    if (data[0] !== 1'b1 || data[11:1] !== 11'h2A5 || data[27:12] !== 16'hA7B0 || data[31:28] !== 4'h1) begin
-+    if (data[0] !== 1'b1 || data[11:1] !== 11'h2A5 || data[27:12] !== 16'hA7B0 || data[31:28] !== 4'h2) begin
-       u_tap.error("IDCODE fields wrong");
-     end
- 
-diff --git a/tb/atu_tb_pkg.sv b/tb/atu_tb_pkg.sv
-index e798c52..481a6bc 100644
---- a/tb/atu_tb_pkg.sv
-+++ b/tb/atu_tb_pkg.sv
-@@ -43,7 +43,7 @@ package atu_tb_pkg;
-   localparam logic [2:0] IR_MBIST_START = 3'b010;
-   localparam logic [2:0] IR_MBIST_STATUS = 3'b011;
-   localparam logic [2:0] IR_SCAN_MODE = 3'b100;
--  localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'hA7B0, 11'h2A5, 1'b1};
-+  localparam logic [31:0] IDCODE_VALUE = {4'h2, 16'hA7B0, 11'h2A5, 1'b1};
- 
-   typedef struct packed {
-     logic [31:0] addr;
