@@ -18,7 +18,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import atpg_design as design  # noqa: E402
 import atpg_emit as emit  # noqa: E402
 import atpg_faults as faults_module  # noqa: E402
-from atpg_graph import HELD_INPUTS, Graph  # noqa: E402
+import atpg_sat as sat  # noqa: E402
+from atpg_graph import HELD_INPUTS, KNOWN, MACRO, Graph  # noqa: E402
 
 W = 64
 
@@ -26,6 +27,10 @@ W = 64
 # unknown registers unknown, then with them free
 PROOF_ORDER = (("capture", "unknown"), ("shift", "unknown"), ("capture", "free"), ("shift", "free"))
 GENERATOR = "scripts/atpg.py"
+WRITE_DATA = re.compile(r"^(wd|wdata)_in$")
+READ_DATA = re.compile(r"^(rd|rdata)_out$")
+CROSSCHECK_NODES = 1500
+CROSSCHECK_SECONDS = 120
 PROOF_CONTEXT = None
 
 
@@ -126,16 +131,19 @@ def inversions_before(layout):
     return prefix
 
 
-def serial_load(layout, state_bits):
-    """scan_in characters for one chain, given the Q-sense state of its flops"""
+def serial_load(layout, state_bits, length):
+    """scan_in characters for one chain, given the Q-sense state of its flops; a chain shorter than the
+    shift takes 0 in the first cycles, which leave it before the load ends"""
     flops = layout["flops"]
     count = len(flops)
     prefix = inversions_before(layout)
-    return "".join(str(state_bits[flops[count - 1 - cycle]] ^ prefix[count - 1 - cycle]) for cycle in range(count))
+    return "0" * (length - count) + "".join(str(state_bits[flops[count - 1 - cycle]] ^ prefix[count - 1 - cycle])
+                                            for cycle in range(count))
 
 
-def serial_unload(layout, values):
-    """Expected scan_out characters for one chain, given the Q-sense state after capture"""
+def serial_unload(layout, values, length):
+    """Expected scan_out characters for one chain, given the Q-sense state after capture; a chain shorter
+    than the shift shows the next load's first bits in the last cycles, which are not compared"""
     flops = layout["flops"]
     count = len(flops)
     prefix = inversions_before(layout)
@@ -147,7 +155,7 @@ def serial_unload(layout, values):
             characters.append("X")
         else:
             characters.append(str(value ^ prefix[count - 1] ^ prefix[position] ^ layout["out"]))
-    return "".join(characters)
+    return "".join(characters) + "X" * (length - count)
 
 
 # prepare
@@ -177,10 +185,13 @@ def prepare(options):
     say("%d instances, %d nodes, %d scan flops, %d inputs, %d outputs, %d clock cells"
         % (len(graph.instances), len(graph.nodes), len(graph.scan_flops), len(graph.inputs),
            len(graph.outputs), len(graph.clock_cells)))
-    if len(graph.scan_flops) != options.flops:
-        fail("%d scan flops in the chains, expected %d" % (len(graph.scan_flops), options.flops))
+    expected = options.flops or sum(1 for row in chains if row["kind"] == "flop")
+    if len(graph.scan_flops) != expected:
+        fail("%d scan flops in the chains, expected %d" % (len(graph.scan_flops), expected))
     layout = chain_layout(graph, chains)
-    say("%d chains traced from scan_in to scan_out through the netlist" % len(layout))
+    lengths = sorted(len(chain["flops"]) for chain in layout.values())
+    say("%d chains of %s flops traced from scan_in to scan_out through the netlist"
+        % (len(layout), lengths[0] if lengths[0] == lengths[-1] else "%d to %d" % (lengths[0], lengths[-1])))
 
     # Registers outside the chains that a capture would change lose their state
     values = graph.ternary()
@@ -245,6 +256,9 @@ def prepare(options):
         simulated[record["fault_id"]] = representative
         records.append(record)
     say("%d sampled faults reach a scan flop or output, %d do not" % (len(simulated), len(records) - len(simulated)))
+    _, observed = graph.macro_dependence()
+    say("%d of %d flop next states and outputs depend on macro read data in test mode"
+        % (sum(1 for value in observed if value == MACRO), len(observed)))
 
     injections = emit.Injections(graph, simulated)
     emit.write_model(graph, injections, os.path.join(work, "fault_model.sv"), GENERATOR)
@@ -391,31 +405,51 @@ def mark_random_detections(work, data):
             record["random_pattern"] = pattern
 
 
-def prove_fault(record):
-    """Proofs of one fault in turn, until one finds a pattern or cannot decide"""
-    graph, work, options, injections_all = PROOF_CONTEXT
+def proof_cone(graph, injections_all, record):
+    """Changed nodes, observations reached and the nodes on the way, of one sampled fault"""
     representative = (record["instance"], record["pin"], record["stuck"])
     nodes = emit.affected_nodes(graph, injections_all, representative)
     extra = emit.observations_using_pin(graph, record["instance"], record["pin"]) \
         if graph.instances[record["instance"]]["kind"] == "scan_flop" else []
     reached, cone = graph.fault_observations(nodes, extra)
-    observations = sorted(reached)
-    support = graph.support(observations)
+    return representative, nodes, sorted(reached), cone
+
+
+def proof_miter(graph, record, frame, unknowns, injections_all, miter_class):
+    representative, nodes, observations, cone = proof_cone(graph, injections_all, record)
+    shift = frame == "shift"
+    watched = [index for index in observations if not (shift and index >= len(graph.scan_flops))]
+    held = dict(HELD_INPUTS, scan_en=1) if shift else dict(HELD_INPUTS, scan_in=0)
+    miter = miter_class(graph, representative, nodes, watched, unknowns == "free", held)
+    return miter, cone, graph.support(watched)
+
+
+def prove_fault(record):
+    """Proofs of one fault in turn, until one finds a pattern or runs out of its budget"""
+    graph, options, injections_all = PROOF_CONTEXT
     outcome = {"proofs": []}
+    size = 0
     for frame, unknowns in PROOF_ORDER:
-        shift = frame == "shift"
-        watched = [index for index in observations if not (shift and index >= len(graph.scan_flops))]
-        held = dict(HELD_INPUTS, scan_en=1) if shift else dict(HELD_INPUTS, scan_in=0)
-        miter = emit.Miter(graph, representative, nodes, watched, unknowns == "free", held)
-        path = os.path.join(work, "proofs", "fault_%d_%s_%s.v" % (record["fault_id"], frame, unknowns))
-        miter.write(path, cone, graph.support(watched))
-        result, assignment, seconds = solve(path, len(miter.free), options.proof_time)
-        outcome["proofs"].append((frame, unknowns, result, seconds))
+        miter, cone, support = proof_miter(graph, record, frame, unknowns, injections_all, sat.Miter)
+        size = max(size, len(support))
+        miter.build(cone, support)
+        result, bits, conflicts = miter.solve(options.proof_budget)
+        outcome["proofs"].append((frame, unknowns, result, conflicts))
         if result == "sat":
-            outcome["bits"] = {key: assignment[index] for index, key in enumerate(miter.free)}
+            outcome["bits"] = dict(zip(miter.free, bits))
         if result != "unsat":
             break
-    return record["fault_id"], outcome, len(support)
+    return record["fault_id"], outcome, size
+
+
+def unknown_observations(path, count):
+    """Observations that the fault-free simulation leaves X in at least one pattern"""
+    found = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            if "x" in line or "z" in line:
+                found.add(number % count)
+    return found
 
 
 def prove(options):
@@ -423,24 +457,32 @@ def prove(options):
     data = load(work, "design.pickle")
     graph = data["graph"]
     mark_random_detections(work, data)
+    unknown = unknown_observations(os.path.join(work, "random", "good.txt"), len(graph.observations))
+    _, observed = graph.macro_dependence()
+    through_macros = sum(1 for index in unknown if observed[index] == MACRO)
+    say("fault-free random patterns: %d of %d flop next states and outputs X in some pattern, %d of them "
+        "depending on macro read data" % (len(unknown), len(observed), through_macros))
     targets = [record for record in data["records"] if record.get("fault_id") and record["class"] is None]
     say("%d of %d simulated faults detected by random patterns; proving the other %d"
         % (sum(1 for r in data["records"] if r.get("random_pattern") is not None),
            len(data["simulated"]), len(targets)))
-    os.makedirs(os.path.join(work, "proofs"), exist_ok=True)
     injections_all = emit.Injections(graph, {})
 
     # The workers are forked, so that each sees the graph without a copy
     global PROOF_CONTEXT
-    PROOF_CONTEXT = (graph, work, options, injections_all)
+    PROOF_CONTEXT = (graph, options, injections_all)
+    say("proofs with %s of PySAT %s, at most %d conflicts each, %d workers"
+        % (sat.SOLVER, sat.VERSION, options.proof_budget, options.jobs))
+    start = time.time()
     results = {}
     context = multiprocessing.get_context("fork")
     with concurrent.futures.ProcessPoolExecutor(max_workers=options.jobs, mp_context=context) as pool:
         for fault_id, outcome, size in pool.map(prove_fault, targets, chunksize=1):
             results[fault_id] = outcome
-            steps = ", ".join("%s %s %s %.1f s" % step for step in outcome["proofs"])
+            steps = ", ".join("%s %s %s %d conflicts" % step for step in outcome["proofs"])
             say("fault %d over %d nodes: %s" % (fault_id, size, steps))
     save(work, "proofs.pickle", results)
+    say("%d faults proved in %.0f s" % (len(results), time.time() - start))
     endings = {}
     for outcome in results.values():
         frame, unknowns, result, _ = outcome["proofs"][-1]
@@ -496,35 +538,226 @@ def final_patterns(options):
     write_words(work, "final", states, pins, pattern_kinds, graph, {record["fault_id"] for record in targets})
 
 
-def solve(path, inputs, limit):
-    """Ask Yosys's SAT solver whether detect can be 1: sat with an input assignment, unsat, or
-    undecided on a time-out or an unread answer"""
-    script = "read_verilog %s; hierarchy -top miter; sat -prove detect 0 -show-inputs -timeout %d" % (path, limit)
-    start = time.time()
+# test-points
+
+def observe_site(graph, injections_all, name, bits):
+    """First load outside the macro of a write data net, through buffers, whose fault reaches a scan flop,
+    those in the macro's own wrapper first, since wrappers with equal write data can share the net"""
+    for net in bits:
+        while True:
+            source = graph.driver.get(net)
+            if source is None or source[0] == "port" or not graph.is_buffer(graph.instances[source[0]]):
+                break
+            driver = graph.instances[source[0]]
+            net = graph.net_of(driver, next(pin for pin, way in driver["directions"].items() if way == "input"))
+        pending = [net]
+        loads = []
+        while pending:
+            for load, pin in sorted(graph.loads.get(pending.pop(), [])):
+                instance = graph.instances[load]
+                if instance["kind"] == "comb" and graph.is_buffer(instance):
+                    pending.append(graph.net_of(instance, next(p for p, way in instance["directions"].items()
+                                                                if way == "output")))
+                elif load != name:
+                    loads.append((load, pin))
+        wrapper = name.rsplit(".", 1)[0] + "."
+        for load, pin in sorted(loads, key=lambda site: (not site[0].startswith(wrapper), site)):
+            _, _, reached, _ = proof_cone(graph, injections_all, {"instance": load, "pin": pin, "stuck": 0})
+            if any(index < len(graph.scan_flops) for index in reached):
+                return load, pin, net
+    return None
+
+
+def bypass_gate(graph, dependence, net):
+    """First node behind a read data net whose value no longer depends on the macro in test mode, and
+    its owner's input pin on the observe side"""
+    start = graph.data_node.get(net)
+    pending = [start] if start is not None else []
+    seen = set(pending)
+    while pending:
+        index = pending.pop(0)
+        for target in sorted(graph.fanout[index]):
+            if target in seen:
+                continue
+            seen.add(target)
+            if dependence[target] == MACRO:
+                pending.append(target)
+            elif dependence[target] == KNOWN and graph.nodes[target].owner is not None:
+                instance = graph.instances[graph.nodes[target].owner]
+                for pin in sorted(instance["pins"]):
+                    node = graph.data_node.get(graph.net_of(instance, pin))
+                    if instance["directions"][pin] == "input" and node is not None and dependence[node] == KNOWN:
+                        return target, pin
+    return None
+
+
+def test_points(options):
+    """Sites for planted faults at the memory test points of the first macro that has them"""
+    data = load(options.work, "design.pickle")
+    graph = data["graph"]
+    dependence, _ = graph.macro_dependence()
+    injections_all = emit.Injections(graph, {})
+    macros = sorted(name for name, instance in graph.instances.items() if instance["kind"] == "macro")
+    chosen = None
+    complete = 0
+    read_bits = 0
+    bypassed = 0
+    unknown = []
+    for name in macros:
+        instance = graph.instances[name]
+        write = [pin for pin in sorted(instance["pins"]) if WRITE_DATA.match(pin)]
+        read = [pin for pin in sorted(instance["pins"]) if READ_DATA.match(pin)]
+        observe = observe_site(graph, injections_all, name, instance["pins"][write[0]]) if write else None
+
+        # Prove each bypass output known, whatever the loaded state and the inputs, while the read data is X
+        bypass = None
+        count = 0
+        for net in instance["pins"][read[0]] if read else []:
+            gate = bypass_gate(graph, dependence, net)
+            read_bits += 1
+            if gate is None:
+                continue
+            count += 1
+            miter = sat.Miter(graph, (None, None, 0), [], [], False, dict(HELD_INPUTS, scan_in=0))
+            if miter.can_be_unknown(gate[0], graph.fanin_closure(gate[0]), options.proof_budget) is not False:
+                unknown.append(graph.nodes[gate[0]].net)
+            node = graph.nodes[gate[0]]
+            bypass = bypass or (node.owner, gate[1], net)
+        bypassed += count
+        observed_at = "not observed"
+        if observe:
+            observed_at = "observed at pin %s of %s (net %s)" % (observe[1], observe[0], observe[2])
+        first = ", the first at pin %s of %s (net %s)" % (bypass[1], bypass[0], bypass[2]) if bypass else ""
+        say("%s: write data %s, %d of %d read data bits bypassed%s"
+            % (name, observed_at, count, len(instance["pins"][read[0]]) if read else 0, first))
+        if observe and bypass:
+            complete += 1
+            chosen = chosen or (observe, bypass)
+    say("%d of %d read data bits bypassed; with the macro read data X, the proofs find %d bypass outputs that "
+        "can be X%s" % (bypassed, read_bits, len(unknown), ", first " + unknown[0] if unknown else ""))
+    say("%d of %d macros have a write data observe path and a read data bypass" % (complete, len(macros)))
+    if unknown:
+        fail("bypass outputs that can be unknown in test mode")
+
+    # Show that the same proof finds the read data net itself unknown
+    if options.selftest and chosen:
+        node = graph.data_node[chosen[1][2]]
+        miter = sat.Miter(graph, (None, None, 0), [], [], False, dict(HELD_INPUTS, scan_in=0))
+        if miter.can_be_unknown(node, graph.fanin_closure(node), options.proof_budget) is not True:
+            fail("self-test: read data net %s was not found able to be X" % chosen[1][2])
+        say("self-test: read data net %s found able to be X, as it must" % chosen[1][2])
+    with open(options.out, "w") as handle:
+        handle.write("# instance\tpin\tstuck\tsite\n")
+        if chosen:
+            sites = ("observe logic input of write data net %s", "observe-side input of the bypass of read data net %s")
+            for (instance, pin, net), site in zip(chosen, sites):
+                for value in (0, 1):
+                    handle.write("%s\t%s\t%d\t%s\n" % (instance, pin, value, site % net))
+
+
+# crosscheck
+
+def yosys_answer(path, assignment=None):
+    """Yosys's SAT solver on a miter written as Verilog: sat or unsat, or None when it gives no answer.
+    With an assignment of the free inputs, whether detect is then 1 for every unknown."""
+    if assignment is None:
+        command = "sat -prove detect 0 -timeout %d" % CROSSCHECK_SECONDS
+    else:
+        settings = " ".join("-set free_%d %d" % item for item in enumerate(assignment))
+        command = "sat %s -prove detect 1 -timeout %d" % (settings, CROSSCHECK_SECONDS)
+    script = path[:-2] + (".ys" if assignment is None else "_assignment.ys")
+    with open(script, "w") as handle:
+        handle.write("read_verilog %s\nhierarchy -top miter\n%s\n" % (path, command))
     try:
-        result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True,
-                                timeout=limit + 120)
+        result = subprocess.run(["yosys", "-s", script], capture_output=True, text=True,
+                                timeout=CROSSCHECK_SECONDS + 60)
     except subprocess.TimeoutExpired:
-        return "undecided", None, time.time() - start
-    seconds = time.time() - start
+        return None
     text = result.stdout + result.stderr
-    with open(path[:-2] + ".log", "w") as handle:
+    with open(script[:-3] + ".log", "w") as handle:
         handle.write(text)
     if "SAT proof finished - no model found: SUCCESS!" in text:
-        return "unsat", None, seconds
+        return "unsat" if assignment is None else "holds"
     if "SAT proof finished - model found: FAIL!" in text:
-        values = {}
-        for match in re.finditer(r"\\free_(\d+)\s+(\d+)\s+\S+\s+([01])\b", text):
-            values[int(match.group(1))] = int(match.group(3))
-        if len(values) != inputs:
-            return "undecided", None, seconds
-        return "sat", [values[index] for index in range(inputs)], seconds
-    return "undecided", None, seconds
+        return "sat" if assignment is None else "fails"
+    return None
+
+
+def crosscheck(options):
+    """Prove a spread of the smaller proofs again with Yosys's SAT solver on the Verilog miter, which
+    shares no code with the clauses, and check each sat answer's bits in it"""
+    work = options.work
+    data = load(work, "design.pickle")
+    graph = data["graph"]
+    results = load(work, "proofs.pickle")
+    records = {record["fault_id"]: record for record in data["records"] if record.get("fault_id")}
+    injections_all = emit.Injections(graph, {})
+    folder = os.path.join(work, "crosscheck")
+    os.makedirs(folder, exist_ok=True)
+
+    # Pick proofs of each answer, evenly spread by cone size
+    candidates = {"sat": [], "unsat": []}
+    for fault_id in sorted(results):
+        for frame, unknowns, result, _ in results[fault_id]["proofs"]:
+            if result in candidates:
+                _, cone, support = proof_miter(graph, records[fault_id], frame, unknowns, injections_all, emit.Miter)
+                if len(support) <= CROSSCHECK_NODES:
+                    candidates[result].append((len(support), fault_id, frame, unknowns))
+    picked = []
+    for answer in ("sat", "unsat"):
+        ranked = sorted(candidates[answer])
+        step = max(1, len(ranked) // max(1, options.crosscheck))
+        picked += [(answer,) + item for item in ranked[::step][:options.crosscheck]]
+    if not picked:
+        fail("no proof to cross-check")
+
+    problems = 0
+    for answer, size, fault_id, frame, unknowns in picked:
+        record = records[fault_id]
+        miter, cone, support = proof_miter(graph, record, frame, unknowns, injections_all, emit.Miter)
+        path = os.path.join(folder, "fault_%d_%s_%s.v" % (fault_id, frame, unknowns))
+        miter.write(path, cone, support)
+        other = yosys_answer(path)
+        clauses, _, _ = proof_miter(graph, record, frame, unknowns, injections_all, sat.Miter)
+        clauses.build(cone, support)
+        result, bits, _ = clauses.solve(options.proof_budget)
+        text = "fault %d %s %s over %d nodes: clauses %s, Yosys %s" % (fault_id, frame, unknowns, size, result, other)
+        if result == "sat" and other == "sat":
+            order = [bits[clauses.free_index[key]] if key in clauses.free_index else 0 for key in miter.free]
+            verdict = yosys_answer(path, order)
+            text += ", the clauses' bits %s detect in Yosys" % ("do" if verdict == "holds" else "do NOT")
+            other = other if verdict == "holds" else "assignment " + str(verdict)
+        if result != answer or other != answer:
+            problems += 1
+            text += ": DIFFERENT"
+        say(text)
+
+    # Show that clauses without the fault disagree on a sat proof
+    caught = 0
+    if options.selftest:
+        if not any(item[0] == "sat" for item in picked):
+            fail("self-test: no sat proof to leave the fault out of")
+        answer, size, fault_id, frame, unknowns = next(item for item in picked if item[0] == "sat")
+        clauses, cone, support = proof_miter(graph, records[fault_id], frame, unknowns, injections_all, sat.Miter)
+        clauses.fault = (clauses.fault[0], None, clauses.fault[2])
+        clauses.fault_nodes = set()
+        clauses.build(cone, support)
+        result, _, _ = clauses.solve(options.proof_budget)
+        say("self-test: fault %d %s %s with the fault left out of the clauses: %s, Yosys sat%s"
+            % (fault_id, frame, unknowns, result, ", caught" if result != "sat" else ", NOT caught"))
+        caught = result != "sat"
+    if problems:
+        fail("%d of %d proofs differ between the clauses and Yosys" % (problems, len(picked)))
+    if options.selftest and not caught:
+        fail("self-test: clauses without the fault were not caught")
+    say("PASS: %d proofs agree with Yosys (%d sat with their bits checked, %d unsat)%s"
+        % (len(picked), sum(1 for item in picked if item[0] == "sat"), sum(1 for item in picked if item[0] == "unsat"),
+           ", and the clauses without the fault were caught" if options.selftest else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("step", choices=("prepare", "prove", "patterns", "finish"))
+    parser.add_argument("step", choices=("prepare", "prove", "patterns", "finish", "crosscheck", "test-points"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--chains")
@@ -533,13 +766,16 @@ def main():
     parser.add_argument("--sample", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=20261226)
     parser.add_argument("--random", type=int, default=2048)
-    parser.add_argument("--flops", type=int, default=9600)
+    parser.add_argument("--flops", type=int)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--proof-time", type=int, default=60)
+    parser.add_argument("--proof-budget", type=int, default=1000000)
     parser.add_argument("--patterns")
     parser.add_argument("--fault-list")
     parser.add_argument("--summary")
     parser.add_argument("--name", default="atu")
+    parser.add_argument("--crosscheck", type=int, default=10)
+    parser.add_argument("--out")
+    parser.add_argument("--selftest", action="store_true")
     options = parser.parse_args()
     if options.step == "prepare":
         for option in ("netlist", "chains", "state"):
@@ -550,6 +786,12 @@ def main():
         prove(options)
     elif options.step == "patterns":
         final_patterns(options)
+    elif options.step == "crosscheck":
+        crosscheck(options)
+    elif options.step == "test-points":
+        if not options.out:
+            fail("test-points needs --out")
+        test_points(options)
     else:
         import atpg_finish
         atpg_finish.finish(options)

@@ -102,6 +102,14 @@ def check(fault_list, summary_path, patterns):
     return problems
 
 
+def gate(summary, minimum):
+    """Whether the lower bound of the test coverage's interval reaches the gate, and the line that says so"""
+    share, lower, upper = summary["test_coverage"]
+    passed = lower is not None and lower >= minimum
+    return passed, "test coverage %s%% (95%% interval %s to %s): lower bound %s the gate of %.2f%%" % (
+        share, lower, upper, "at or above" if passed else "below", minimum)
+
+
 def report(label, problems):
     for problem in problems[:10]:
         print("fault list check: %s: %s" % (label, problem))
@@ -146,10 +154,19 @@ def selftest(options):
     problems = check(path, options.summary, options.patterns)
     print("fault list check: self-test 3, one detected fault taken out of the list: %d problems" % len(problems))
     caught += bool(problems) and dropped
-    if caught != 3:
-        print("fault list check: FAIL: self-test caught %d of 3 damaged inputs" % caught)
+
+    # A gate just above the lower bound, then at it
+    lower = summary["test_coverage"][1]
+    above, text = gate(summary, lower + 0.01)
+    print("fault list check: self-test 4, %s" % text)
+    level, text = gate(summary, lower)
+    print("fault list check: self-test 4, %s" % text)
+    caught += not above and level
+    if caught != 4:
+        print("fault list check: FAIL: self-test caught %d of 4 damaged inputs" % caught)
         return 1
-    print("fault list check: PASS: self-test, a lost class, a changed count and a lost row were each caught")
+    print("fault list check: PASS: self-test, a lost class, a changed count, a lost row and a gate above the "
+          "coverage were each caught")
     return 0
 
 
@@ -159,6 +176,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--patterns", required=True)
     parser.add_argument("--selftest")
+    parser.add_argument("--min-coverage", type=float)
     options = parser.parse_args()
     for path in (options.fault_list, options.summary, options.patterns):
         if not os.path.exists(path):
@@ -175,6 +193,11 @@ def main():
     print("fault list check: PASS: the summary follows from %s" % options.fault_list)
     if options.selftest:
         return selftest(options)
+    if options.min_coverage is not None:
+        with open(options.summary) as handle:
+            passed, text = gate(json.load(handle), options.min_coverage)
+        print("fault list check: %s: %s" % ("PASS" if passed else "FAIL", text))
+        return 0 if passed else 1
     return 0
 
 

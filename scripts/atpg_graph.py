@@ -8,6 +8,8 @@ import atpg_design as design
 HELD_INPUTS = {"rst_n": 1, "axi_rst_n": 1, "trst_n": 1, "tck": 0, "tms": 0, "tdi": 0, "scan_en": 0}
 PULSE_ROOTS = {"clk": "pulse_clk", "axi_clk": "pulse_axi", "tck": None}
 OUTPUT_PIN = re.compile(r"out$")
+KNOWN = 2
+MACRO = 3
 
 
 class Node:
@@ -329,6 +331,17 @@ class Graph:
             pending += self.fanin[index]
         return seen
 
+    def fanin_closure(self, index):
+        """The node and every node that it reads, directly or through other nodes"""
+        seen = set()
+        pending = [index]
+        while pending:
+            node = pending.pop()
+            if node not in seen:
+                seen.add(node)
+                pending += self.fanin[node]
+        return seen
+
     def sinks_reached(self, nodes):
         """Macro or register inputs among the nets of the given nodes"""
         found = set()
@@ -364,6 +377,48 @@ class Graph:
         if kind == "or":
             return 1 if 1 in results else (None if None in results else 0)
         return None if None in results else sum(results) % 2
+
+    def macro_dependence(self):
+        """Whether each node and each observation can depend on macro read data in test mode, with every
+        free input and scan state taken as known: 0 and 1 for held values, KNOWN, or MACRO"""
+        values = [None] * len(self.nodes)
+        for index in self.topological:
+            node = self.nodes[index]
+            values[index] = self.dependence(node.expression, values, node.owner)
+        observations = [self.dependence(expression, values, None) for expression in self.observations]
+        return values, observations
+
+    def dependence(self, expression, values, owner):
+        kind = expression[0]
+        if kind == "ref":
+            target = self.resolve(expression)
+            if isinstance(target, tuple):
+                return KNOWN if target[1] is None else target[1]
+            return values[target]
+        if kind == "const":
+            if expression[1] is not None:
+                return expression[1]
+            return MACRO if owner is not None and self.instances[owner]["kind"] == "macro" else KNOWN
+        if kind == "input":
+            held = HELD_INPUTS.get(self.inputs[expression[1]].split("[")[0])
+            return KNOWN if held is None else held
+        if kind in ("state", "root"):
+            return KNOWN
+        if kind == "not":
+            value = self.dependence(expression[1], values, owner)
+            return 1 - value if value in (0, 1) else value
+        results = [self.dependence(term, values, owner) for term in expression[1]]
+        if kind == "and" and 0 in results or kind == "or" and 1 in results:
+            return 0 if kind == "and" else 1
+        if MACRO in results:
+            return MACRO
+        if KNOWN in results:
+            return KNOWN
+        if kind == "and":
+            return 1
+        if kind == "or":
+            return 0
+        return sum(results) % 2
 
     def scan_path(self, net):
         """Follow a scan path back from a net through buffers, inverters and latches: the flop or

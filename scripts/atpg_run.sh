@@ -14,7 +14,8 @@ sample=2000
 random=2048
 seed=20261226
 jobs=4
-proof_time=60
+proof_budget=1000000
+min_coverage=95.0
 selftest=0
 time_limit=3600
 
@@ -30,10 +31,12 @@ while [ $# -gt 0 ]; do
     --random) random=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
-    --proof-time) proof_time=$2; shift 2 ;;
+    --proof-budget) proof_budget=$2; shift 2 ;;
+    --min-coverage) min_coverage=$2; shift 2 ;;
     --selftest) selftest=1; shift ;;
     *) echo "usage: $0 [--netlist FILE] [--chains FILE.tsv] [--source-dir DIR] [--work DIR] [--out DIR] [--name NAME]" \
-         "[--sample N] [--random N] [--seed N] [--jobs N] [--proof-time S] [--selftest]" >&2
+         "[--sample N] [--random N] [--seed N] [--jobs N] [--proof-budget CONFLICTS] [--min-coverage PERCENT]" \
+         "[--selftest]" >&2
        exit 2 ;;
   esac
 done
@@ -50,6 +53,7 @@ fail() {
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -f "$chains" ] || fail "chain definition $chains not found"
 command -v yosys > /dev/null || fail "yosys not found"
+python3 -c 'import numpy, pysat' 2> /dev/null || fail "python3 has no NumPy or PySAT"
 rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -93,9 +97,16 @@ say "fault simulation of the random patterns"
 simulate random
 
 # Proofs for the faults that the random patterns miss, then their patterns in simulation
-python3 "$root/scripts/atpg.py" prove --work "$work/model" --jobs "$jobs" --proof-time "$proof_time" --seed "$seed" \
-  > "$work/prove.log" 2>&1 || { tail -5 "$work/prove.log"; fail "prove step failed, log $work/prove.log"; }
+python3 "$root/scripts/atpg.py" prove --work "$work/model" --jobs "$jobs" --proof-budget "$proof_budget" \
+  --seed "$seed" > "$work/prove.log" 2>&1 || { tail -5 "$work/prove.log"; fail "prove step failed, log $work/prove.log"; }
 grep -v '^atpg: fault ' "$work/prove.log" | sed 's/^/  /'
+
+# Check a spread of the proofs with Yosys, on the miter written as Verilog
+selftest_option=
+[ "$selftest" = 0 ] || selftest_option=--selftest
+python3 "$root/scripts/atpg.py" crosscheck --work "$work/model" --proof-budget "$proof_budget" $selftest_option \
+  > "$work/crosscheck.log" 2>&1 || { tail -5 "$work/crosscheck.log"; fail "cross-check failed, log in $work"; }
+tail -2 "$work/crosscheck.log" | sed 's/^/  /'
 
 say "fault simulation of the final pattern set"
 simulate final
@@ -114,8 +125,31 @@ else
   # The replay's self-test replays the set on the netlist first, then on the damaged copies
   python3 "$root/scripts/atpg_check.py" --fault-list "$fault_list" --summary "$summary" --patterns "$patterns" \
     --selftest "$work/check-selftest" || fail "the fault list check's self-test did not pass"
+
+  # Find the memory test points, where planted faults must fail the replay too
+  python3 "$root/scripts/atpg.py" test-points --work "$work/model" --out "$work/test_points.tsv" --selftest \
+    > "$work/test_points.log" 2>&1 || { cat "$work/test_points.log"; fail "test point search failed"; }
+  grep -v '^atpg: g_' "$work/test_points.log" | sed 's/^/  /'
+  plant=()
+  if grep -q -v '^#' "$work/test_points.tsv"; then
+    plant=(--plant "$work/test_points.tsv")
+  else
+    say "no macro with an observe register and a read data bypass, so no fault is planted there"
+  fi
   "$root/scripts/pattern_replay.sh" --selftest --netlist "$work/netlist.v" --patterns "$patterns" \
-    --fault-list "$fault_list" --source-dir "$sources" --work "$work/replay" | grep -v 'compared so far' | sed 's/^/  /'
+    --fault-list "$fault_list" --source-dir "$sources" --work "$work/replay" "${plant[@]}" \
+    | grep -v 'compared so far' | sed 's/^/  /'
   [ "${PIPESTATUS[0]}" = 0 ] || fail "the replay or its self-test did not pass"
+fi
+
+# Hold the lower bound of the test coverage to the gate
+if [ "$min_coverage" = 0 ]; then
+  say "no coverage gate: $(grep '^test coverage' "${summary%.json}.txt")"
+else
+  status=0
+  python3 "$root/scripts/atpg_check.py" --fault-list "$fault_list" --summary "$summary" --patterns "$patterns" \
+    --min-coverage "$min_coverage" > "$work/gate.log" 2>&1 || status=$?
+  tail -1 "$work/gate.log" | sed 's/^/  /'
+  [ "$status" = 0 ] || fail "test coverage below the gate of $min_coverage%, figures in ${summary%.json}.txt"
 fi
 say "PASS: $(grep -c '^pattern ' "$patterns") patterns replayed, figures in ${summary%.json}.txt, after $(( $(date +%s) - start )) s"

@@ -8,6 +8,7 @@ sources=$root
 netlist="$root/build/atu/6_final.v"
 patterns=""
 fault_list=""
+plant=""
 work="$root/build/pattern_replay"
 seed=1
 selftest=0
@@ -17,12 +18,13 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --patterns) patterns=$2; shift 2 ;;
     --fault-list) fault_list=$2; shift 2 ;;
+    --plant) plant=$2; shift 2 ;;
     --source-dir) sources=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --selftest) selftest=1; shift ;;
     *) echo "usage: $0 --patterns FILE [--netlist FILE] [--source-dir DIR] [--work DIR] [--seed N]" \
-         "[--selftest --fault-list FILE.tsv]" >&2
+         "[--selftest --fault-list FILE.tsv] [--plant FILE.tsv]" >&2
        exit 2 ;;
   esac
 done
@@ -37,6 +39,7 @@ if [ "$selftest" = 1 ]; then
   [ -n "$fault_list" ] || fail "the self-test needs a fault list (--fault-list FILE)"
   [ -f "$fault_list" ] || fail "fault list $fault_list not found"
 fi
+[ -z "$plant" ] || [ -f "$plant" ] || fail "list of faults to plant $plant not found"
 require_macro_models
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -45,6 +48,7 @@ work=$(cd "$work" && pwd)
 copy_input netlist "$netlist" "$work/netlist.v"
 copy_input patterns "$patterns" "$work/patterns.txt"
 [ "$selftest" = 0 ] || copy_input "fault list" "$fault_list" "$work/faults.tsv"
+[ -z "$plant" ] || copy_input "faults to plant" "$plant" "$work/plant.tsv"
 "$root/scripts/cell_models.sh" "$work/cells.v" || fail "no cell models"
 
 # List the ports of the netlist's module header as direction, msb, lsb and name, with - for a scalar
@@ -334,9 +338,69 @@ run() {
     +min_bits=$(( pattern_count * chains * shift_length / 2 ))
 }
 
+# Tie a pin to a stuck value in a copy of the netlist, and check that exactly one connection changed
+plant_fault() {
+  local instance=$1
+  local pin=$2
+  local stuck=$3
+  local copy=$4
+  local changed_lines
+  awk -v instance="$instance" -v pin="$pin" -v stuck="$stuck" '
+    /^[ \t]*[A-Za-z][A-Za-z0-9_]* [^ ]+ +\(/ {
+      split($0, word, " ")
+      name = word[2]
+      sub(/^\\/, "", name)
+      inside = name == instance
+    }
+    inside {
+      start = index($0, "." pin "(")
+      if (start > 0) {
+        rest = substr($0, start + length(pin) + 2)
+        if (substr(rest, 1, 1) == "\\") {
+          gap = index(rest, " ")
+          finish = gap > 0 ? gap - 1 + index(substr(rest, gap), ")") : 0
+        } else {
+          finish = index(rest, ")")
+        }
+        if (finish > 0) {
+          $0 = substr($0, 1, start - 1) "." pin "(1\047b" stuck ")" substr(rest, finish + 1)
+          changed++
+        }
+      }
+    }
+    inside && /\);[ \t]*$/ { inside = 0 }
+    { print }
+    END { print changed + 0 > "/dev/stderr" }' "$work/netlist.v" > "$copy" 2> "$copy.count"
+  [ "$(cat "$copy.count")" = 1 ] || fail "pin $pin of $instance: $(cat "$copy.count") connections changed"
+  changed_lines=$(diff "$work/netlist.v" "$copy" | grep -c '^>' || true)
+  [ "$changed_lines" = 1 ] || fail "the copy with a fault at $instance $pin differs from the netlist in $changed_lines lines"
+}
+
+# Replay the patterns on a copy with each listed fault planted; every one must fail the replay
+plant_listed() {
+  local number=0
+  local instance pin stuck site status wrong
+  while IFS=$'\t' read -r -u 3 instance pin stuck site; do
+    case $instance in ''|'#'*) continue ;; esac
+    number=$(( number + 1 ))
+    plant_fault "$instance" "$pin" "$stuck" "$work/netlist_planted_$number.v"
+    say "planted fault $number: pin $pin of $instance stuck at $stuck, $site"
+    status=0
+    run "planted_$number" "$work/netlist_planted_$number.v" "$work/patterns.txt" || status=$?
+    [ "$status" = 1 ] || fail "planted fault $number was not failed by the replay (status $status)"
+    wrong=$(sed -n 's/^REPLAY FAIL: \([0-9]*\) of \([0-9]*\) compared bits wrong.*/\1 of \2/p' \
+      "$work/planted_$number/sim.log")
+    [ -n "$wrong" ] || fail "planted fault $number failed without a mismatch"
+    say "planted fault $number caught: $wrong compared bits wrong"
+  done 3< "$work/plant.tsv"
+  [ "$number" -gt 0 ] || fail "no fault listed in $plant"
+  say "PASS: each of the $number planted faults failed the replay"
+}
+
 if [ "$selftest" = 0 ]; then
   run replay "$work/netlist.v" "$work/patterns.txt" || fail "the replay did not pass"
   say "PASS: every compared bit of $patterns matches"
+  [ -z "$plant" ] || plant_listed
   exit 0
 fi
 
@@ -426,37 +490,8 @@ awk -F'\t' -v cells="$work/cells.v" -v netlist="$work/netlist.v" '
 [ -s "$work/planted_fault.txt" ] || fail "no detected fault on an input pin of a standard cell in $fault_list"
 read -r fault_instance fault_cell fault_pin fault_stuck fault_pattern < "$work/planted_fault.txt"
 
-# Tie that pin to the stuck value in a copy of the netlist, and check that exactly one connection changed
 faulty=$work/netlist_one_fault.v
-awk -v instance="$fault_instance" -v pin="$fault_pin" -v stuck="$fault_stuck" '
-  /^[ \t]*[A-Za-z][A-Za-z0-9_]* [^ ]+ +\(/ {
-    split($0, word, " ")
-    name = word[2]
-    sub(/^\\/, "", name)
-    inside = name == instance
-  }
-  inside {
-    start = index($0, "." pin "(")
-    if (start > 0) {
-      rest = substr($0, start + length(pin) + 2)
-      if (substr(rest, 1, 1) == "\\") {
-        gap = index(rest, " ")
-        finish = gap > 0 ? gap - 1 + index(substr(rest, gap), ")") : 0
-      } else {
-        finish = index(rest, ")")
-      }
-      if (finish > 0) {
-        $0 = substr($0, 1, start - 1) "." pin "(1\047b" stuck ")" substr(rest, finish + 1)
-        changed++
-      }
-    }
-  }
-  inside && /\);[ \t]*$/ { inside = 0 }
-  { print }
-  END { print changed + 0 > "/dev/stderr" }' "$work/netlist.v" > "$faulty" 2> "$work/planted_count.txt"
-[ "$(cat "$work/planted_count.txt")" = 1 ] || fail "pin $fault_pin of $fault_instance: $(cat "$work/planted_count.txt") connections changed"
-changed_lines=$(diff "$work/netlist.v" "$faulty" | grep -c '^>' || true)
-[ "$changed_lines" = 1 ] || fail "the copy with a fault differs from the netlist in $changed_lines lines"
+plant_fault "$fault_instance" "$fault_pin" "$fault_stuck" "$faulty"
 say "self-test 2: pin $fault_pin of $fault_instance ($fault_cell) stuck at $fault_stuck, detected by pattern" \
   "$fault_pattern in the fault list, $faulty"
 status=0
@@ -465,3 +500,4 @@ run selftest_one_fault "$faulty" "$work/patterns.txt" || status=$?
 grep -Eq '^REPLAY FAIL: [1-9][0-9]* of ' "$work/selftest_one_fault/sim.log" ||
   fail "the netlist with one fault failed without a mismatch"
 say "PASS: self-test, a flipped expected bit and a planted fault were both caught"
+[ -z "$plant" ] || plant_listed

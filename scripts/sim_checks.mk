@@ -47,7 +47,8 @@ scan-capture:
 scan-capture-selftest:
 	scripts/scan_capture.sh --selftest $(CAPTURE_INPUTS) --work $(CAPTURE_WORK)/selftest
 
-# Stuck-at coverage by fault sampling, and the scan patterns of a netlist replayed through the TAP and the chains
+# Stuck-at coverage by fault sampling, and the scan patterns of a netlist replayed through the TAP and the chains;
+# the run fails where the lower bound of the test coverage's 95% interval is below ATPG_MIN_COVERAGE (0 for none)
 ATPG_NETLIST ?= $(CURDIR)/build/atu/6_final.v
 ATPG_CHAINS ?= $(CURDIR)/build/atu/3_scan_chains.tsv
 ATPG_WORK ?= build/atpg
@@ -55,14 +56,16 @@ ATPG_OUT ?= $(ATPG_WORK)/out
 ATPG_SAMPLE ?= 2000
 ATPG_RANDOM ?= 2048
 ATPG_JOBS ?= 4
+ATPG_MIN_COVERAGE ?= 95.0
 ATPG_INPUTS = --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) $(SOURCE_OPTION) --sample $(ATPG_SAMPLE) \
-  --random $(ATPG_RANDOM) --jobs $(ATPG_JOBS) --work $(ATPG_WORK) --out $(ATPG_OUT)
+  --random $(ATPG_RANDOM) --jobs $(ATPG_JOBS) --work $(ATPG_WORK) --out $(ATPG_OUT) --min-coverage $(ATPG_MIN_COVERAGE)
 
 atpg:
 	scripts/atpg_run.sh $(ATPG_INPUTS)
 
-# The same, then a summary that lost a class or a count, a pattern file with one expected bit
-# flipped and a netlist with one detected fault planted must each fail
+# The same, then a summary that lost a class or a count, a gate above the coverage, proof clauses
+# without the fault, a pattern file with one expected bit flipped and a netlist with one detected
+# fault planted must each fail, and so must faults planted at the memory test points of one macro
 atpg-selftest:
 	scripts/atpg_run.sh --selftest $(ATPG_INPUTS)
 
