@@ -41,7 +41,7 @@ mutant-proofs:
 	  || status=1; \
 	$(MAKE) --no-print-directory -k -j$(MUTANT_JOBS) $(call mutant_targets,$(MUTANT_PROOFS) $(MUTANT_SELFTEST)) \
 	  || status=1; \
-	$(MAKE) --no-print-directory -k -j2 test-mode-check test-mode-check-selftest || status=1; \
+	$(MAKE) --no-print-directory -k -j2 test-mode-check test-mode-check-selftest $(TEST_POINT_SELFTESTS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "mutant-proofs: failed, see the proofs and checks above"; fi; \
 	exit $$status
 
@@ -49,7 +49,7 @@ mutant-proofs:
 # break an invariant or change the outputs
 mutant-proofs-selftest: $(call mutant_targets,$(MUTANT_INVARIANT_SELFTEST) $(MUTANT_SELFTEST))
 
-# Check the AXI reset in test mode with a checker bound into the design
+# Check the AXI reset and the memory test points in test mode with checkers bound into the design
 test-mode-check:
 	tb/test_mode_check.sh --work $(MUTANT_WORK)/test_mode
 
@@ -57,4 +57,17 @@ test-mode-check:
 test-mode-check-selftest:
 	tb/test_mode_check.sh --work $(MUTANT_WORK)/test_mode_mutated --patch formal/mutants/reset_bypass_axi_pin.patch
 
-.PHONY: mutant-proofs mutant-proofs-selftest test-mode-check test-mode-check-selftest
+# Show that the checkers catch a broken memory test point: an inverted bypass select, an observe
+# clock gate held open (which the false path of the functional constraints rests on), an inverted
+# gate enable flop (a mutant that the port-level bench can't see), an address bit left out of the
+# fold and a read enable left on during shift
+TEST_POINT_PATCHES := bypass_inverted gate_enable_one observe_enable_inverted addr7_not_folded ren_in_shift
+TEST_POINT_SELFTESTS := $(addprefix test-point-selftest-,$(TEST_POINT_PATCHES))
+
+define test_point_selftest_rule
+test-point-selftest-$(1):
+	tb/test_mode_check.sh --work $(MUTANT_WORK)/test_point_$(1) --patch formal/mutants/test_point_$(1).patch
+endef
+$(foreach patch,$(TEST_POINT_PATCHES),$(eval $(call test_point_selftest_rule,$(patch))))
+
+.PHONY: mutant-proofs mutant-proofs-selftest test-mode-check test-mode-check-selftest $(TEST_POINT_SELFTESTS)
