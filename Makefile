@@ -202,6 +202,7 @@ signoff-base:
 	$(SIGNOFF_RUN) signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff-views || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) --no-print-directory -k -j2 test-mode-check test-mode-check-selftest $(TEST_POINT_SELFTESTS) || status=1; \
 	if $(MAKE) eco-handoff equiv-eco; then \
 	  $(SIGNOFF_RUN) signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) eco-own || status=1; \
@@ -231,11 +232,16 @@ signoff-derivatives:
 model:
 	$(MAKE) -C formal/murphi
 
-# CI sequence: the flow through placement, the equivalence check and the project's checks
-# scripts/checks.mk may name its own targets in CI_CHECKS.
+# CI sequence: the flow through placement and the equivalence reference, then the equivalence
+# check and the project's checks side by side
+# scripts/checks.mk may name its own targets in CI_CHECKS. Every check writes a folder of its
+# own, and the shared inputs are built before the checks start, so that no two build them at once.
 CI_CHECKS ?= signoff-early floorplan-check
 CI_CHECKS += check-power-sources
-ci: place equiv $(CI_CHECKS)
+CI_JOBS ?= 3
+ci:
+	$(MAKE) --no-print-directory place $(EQUIV_DIR)/ref/ref.v
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target equiv $(CI_CHECKS)
 
 clean:
 	rm -rf $(RESULTS_DIR)
