@@ -129,6 +129,7 @@ $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@$(call update_stamp,$(FINAL_INPUTS),$(ATU_CORE_PERIOD))
 
 include tools/flow.mk
+include tools/equiv_test_mode.mk
 -include scripts/checks.mk
 ifeq ($(filter scripts/sim_checks.mk,$(MAKEFILE_LIST)),)
 -include scripts/sim_checks.mk
@@ -202,7 +203,8 @@ signoff-base:
 	$(SIGNOFF_RUN) signoff/atu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff-views || status=1; \
 	$(MAKE) signoff-own || status=1; \
-	$(MAKE) --no-print-directory -k -j2 test-mode-check test-mode-check-selftest $(TEST_POINT_SELFTESTS) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 test-mode-check test-mode-check-selftest $(TEST_POINT_SELFTESTS) \
+	  equiv-test-mode equiv-test-mode-selftest || status=1; \
 	if $(MAKE) eco-handoff equiv-eco; then \
 	  $(SIGNOFF_RUN) signoff/atu_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) eco-own || status=1; \
