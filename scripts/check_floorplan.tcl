@@ -564,7 +564,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } elseif {[is_latch $inst]} {
       set elements [linsert $elements 0 $inst]
       set net [[$inst findITerm D] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      # Repair can put a buffer or a delay cell (HB) on a link for slew or hold
       set net [[$inst findITerm A] getNet]
     } else {
       set broken "passes $master [$inst getName]"
