@@ -170,7 +170,7 @@ Production test patterns
 
 ``make atpg-final`` measures the stuck-at coverage of a final netlist on a
 sample of its faults and writes the patterns that detect them. It runs in
-about seven minutes on four threads, in ``build/checks/atpg`` (the build's
+about eight minutes on four threads, in ``build/checks/atpg`` (the build's
 check folder for the other layouts), and fails where a step cannot run or
 the replay of the patterns fails. The verification notes, section Stuck-at
 coverage, give the method, and ``runs/atpg_coverage.rst`` the figures of each
@@ -204,7 +204,7 @@ for the whole test and the order of the functional inputs and of the outputs:
 
    format atu-scan-patterns 1
    chains 16
-   shift 600
+   shift 645
    hold rst_n 1            (also axi_rst_n 1, trst_n 1, tck 0, tms 0, tdi 0)
    inputs 938
    input l2_fill_valid     (one line for each functional input bit)
@@ -215,11 +215,11 @@ Each pattern follows as a block:
 
 .. code-block:: text
 
-   pattern 12 random both          (index, chain_test|random|deterministic, capture: none|clk|axi_clk|both)
-   scan_in 0 0110...               (16 lines of 600 characters 0 or 1)
+   pattern 12 random both          (index, chain_test|random|deterministic|preload, capture: none|clk|axi_clk|both)
+   scan_in 0 0110...               (16 lines of 645 characters 0 or 1)
    force 0101...                   (one character a functional input; not with capture none)
    measure 01X0...                 (one character an output, X not compared; not with capture none)
-   scan_out 0 10X1...              (16 lines of 600 characters 0, 1 or X)
+   scan_out 0 10X1...              (16 lines of 645 characters 0, 1 or X)
    end
 
 Character *c* of a ``scan_in`` line is driven on ``scan_in[k]`` before shift
@@ -227,16 +227,22 @@ edge *c* of the pattern's load. Character *c* of a ``scan_out`` line is the
 value expected on ``scan_out[k]`` before shift edge *c* of the shift that
 follows the pattern's capture, which is the next pattern's load. The file
 therefore gives the bits as a tester sees them, with the inversion at every
-scan flop already applied. Pattern 0 is the chain test: ``0011`` repeated into
-every chain and unloaded without a capture. An X marks a bit that depends on
-macro read data or on a register whose state is unknown in scan mode.
+scan flop already applied. The shift length is that of the longest chain. A
+shorter chain's ``scan_in`` line starts with padding 0s and its ``scan_out``
+line ends with X for the padding. Pattern 0 is the chain test: ``0011``
+repeated into every chain and unloaded without a capture. The last pattern,
+of kind ``preload``, has capture ``none`` and only X in its ``scan_out``
+lines, because no shift follows it. Its load sets every observe flop of the
+memory test points to 1 and every observe clock gate's enable flop to 0. An X
+marks a bit that depends on a register whose state is unknown in scan mode.
 
 Apply the patterns in the order of the file, as ``scripts/pattern_replay.sh``
 does:
 
 #. Enter scan mode as the integration notes give it (section Scan mode), and
    set the held pins. The functional inputs start at 0.
-#. With ``scan_en`` high, give 600 shift cycles at 100 MHz. In cycle *c*,
+#. With ``scan_en`` high, give as many shift cycles at 100 MHz as the
+   ``shift`` line says. In cycle *c*,
    drive the pattern's ``scan_in`` character *c*, compare ``scan_out`` with
    character *c* of the previous pattern's ``scan_out`` lines (none for the
    first), then pulse ``clk`` and ``axi_clk``. The functional inputs keep the
@@ -246,8 +252,10 @@ does:
    clock once (``clk`` before ``axi_clk`` when both are pulsed, inside the
    lag window of the integration notes, section Clocks), and set
    ``scan_en`` high again.
-#. After the last pattern, shift 600 more cycles with ``scan_in`` at 0 and
-   compare its ``scan_out`` lines.
+#. The preload's load unloads the pattern before it. Shift no more after it.
+   Set ``scan_en`` low, leave scan mode as the integration notes give it
+   (section Scan mode) and run MBIST. The observe registers keep their 1s, so
+   a bypass select stuck at 1 fails MBIST.
 
 ``atu_faults.tsv`` lists one sampled fault class a row: its unit, the
 instance and pin of its representative fault, the stuck value, the class (DT,

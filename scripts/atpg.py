@@ -772,6 +772,7 @@ def main():
     parser.add_argument("--patterns")
     parser.add_argument("--fault-list")
     parser.add_argument("--summary")
+    parser.add_argument("--preload-selftest")
     parser.add_argument("--name", default="atu")
     parser.add_argument("--crosscheck", type=int, default=10)
     parser.add_argument("--out")

@@ -111,8 +111,11 @@ tail -2 "$work/crosscheck.log" | sed 's/^/  /'
 say "fault simulation of the final pattern set"
 simulate final
 
+# The self-test also takes a copy of the patterns whose preload opens one observe clock gate
+preload_copy=()
+[ "$selftest" = 0 ] || preload_copy=(--preload-selftest "$work/patterns_gate_open.txt")
 python3 "$root/scripts/atpg.py" finish --work "$work/model" --patterns "$patterns" --fault-list "$fault_list" \
-  --summary "$summary" --name "$name" || fail "finish step failed"
+  --summary "$summary" --name "$name" "${preload_copy[@]}" || fail "finish step failed"
 
 # Summary against the fault list, then the patterns through the pins
 python3 "$root/scripts/atpg_check.py" --fault-list "$fault_list" --summary "$summary" --patterns "$patterns" \
@@ -137,7 +140,7 @@ else
     say "no macro with an observe register and a read data bypass, so no fault is planted there"
   fi
   "$root/scripts/pattern_replay.sh" --selftest --netlist "$work/netlist.v" --patterns "$patterns" \
-    --fault-list "$fault_list" --source-dir "$sources" --work "$work/replay" "${plant[@]}" \
+    --fault-list "$fault_list" "${preload_copy[@]}" --source-dir "$sources" --work "$work/replay" "${plant[@]}" \
     | grep -v 'compared so far' | sed 's/^/  /'
   [ "${PIPESTATUS[0]}" = 0 ] || fail "the replay or its self-test did not pass"
 fi

@@ -66,6 +66,7 @@ atpg:
 # The same, then a summary that lost a class or a count, a gate above the coverage, proof clauses
 # without the fault, a pattern file with one expected bit flipped and a netlist with one detected
 # fault planted must each fail, and so must faults planted at the memory test points of one macro
+# and a preload that leaves one observe clock gate open
 atpg-selftest:
 	scripts/atpg_run.sh --selftest $(ATPG_INPUTS)
 

@@ -7,8 +7,12 @@ module tb_pattern_replay;
 `include "scan_bench.svh"
 
   localparam int PROGRESS_LINES = 20;
+  localparam int OBSERVE_FLOPS_EXPECTED = 706;
+  localparam int RESET_CYCLES = 16;
+  localparam int RUN_CYCLES = 128;
 
 `include "replay_ports.svh"
+`include "observe_flops.svh"
 
   // Stream written from the pattern file by scripts/pattern_replay.sh
   int    fd;
@@ -33,6 +37,7 @@ module tb_pattern_replay;
   int output_compared;
   int mismatches;
   int unknowns;
+  int observe_failures;
 
   task automatic stop_on_stream(input string text);
     $display("REPLAY FAIL: pattern stream %s", text);
@@ -135,6 +140,84 @@ module tb_pattern_replay;
     harness.scan_en = 1'b1;
   endtask
 
+  // Check that every observe flop holds 1, naming the first that does not
+  task automatic check_observe_flops(input string moment);
+    int checked;
+    int wrong;
+    string first;
+    read_observe_flops();
+    checked = 0;
+    wrong = 0;
+    foreach (observe_state[index]) begin
+      checked++;
+      if (observe_state[index] !== 1'b1) begin
+        if (wrong == 0) begin
+          first = $sformatf("%s holds %b", observe_name[index], observe_state[index]);
+        end
+        wrong++;
+      end
+    end
+    $display("observe flops: %0d checked %s, %0d do not hold 1", checked, moment, wrong);
+    if (wrong > 0) begin
+      $display("REPLAY FAIL: observe flop %s %s, expected the preloaded 1 (first of %0d of %0d)", first, moment,
+               wrong, checked);
+      observe_failures++;
+    end
+    if (checked != OBSERVE_FLOPS_EXPECTED) begin
+      $display("REPLAY FAIL: %0d observe flops checked, expected %0d", checked, OBSERVE_FLOPS_EXPECTED);
+      observe_failures++;
+    end
+  endtask
+
+  // Run clk, with axi_clk at half its rate rising with every other clk edge
+  task automatic run_clocks(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      harness.clk = 1'b1;
+      harness.axi_clk = !harness.axi_clk;
+      #(SHIFT_HALF);
+      harness.clk = 1'b0;
+      #(SHIFT_HALF);
+    end
+  endtask
+
+  // Leave scan mode after the preload as a tester would before MBIST, then run clk and check that the observe
+  // registers kept their 1s
+  task automatic leave_scan_mode();
+    #(SHIFT_HALF);
+    harness.scan_en = 1'b0;
+    #(SHIFT_HALF);
+    if (test_mode_state() !== 1'b1) begin
+      $display("REPLAY FAIL: test_mode is %b after the last load, expected 1", test_mode_state());
+      $error("scan mode lost during the replay");
+      $finish;
+    end
+    check_observe_flops("after the preload's load");
+
+    // TAP reset with tms high, clocks stopped
+    for (int step = 0; step < 5; step++) begin
+      harness.tap_move(1'b1);
+    end
+    #(TCK_HALF);
+    if (test_mode_state() !== 1'b0) begin
+      $display("REPLAY FAIL: test_mode is %b after five tck periods with tms high, expected 0", test_mode_state());
+      $error("scan mode not left");
+      $finish;
+    end
+    $display("[%0t] TAP reset through tms, test_mode low", $time);
+
+    // Core and AXI reset pulses with the clocks running, then the clocks alone
+    run_clocks(4);
+    harness.rst_n = 1'b0;
+    harness.axi_rst_n = 1'b0;
+    run_clocks(RESET_CYCLES);
+    harness.rst_n = 1'b1;
+    harness.axi_rst_n = 1'b1;
+    run_clocks(RUN_CYCLES);
+    $display("[%0t] rst_n and axi_rst_n low for %0d clk cycles, then %0d clk cycles", $time, RESET_CYCLES,
+             RUN_CYCLES);
+    check_observe_flops($sformatf("after %0d clk cycles out of scan mode", 4 + RESET_CYCLES + RUN_CYCLES));
+  endtask
+
   int    seed;
   string path;
   string zeros;
@@ -152,7 +235,9 @@ module tb_pattern_replay;
   //    are compared with the measure string 1 ns before the capture edge, the capture clocks rise once (for
   //    both, clk and then axi_clk in the same time step, as in the capture check) and scan_en rises with their
   //    falling edge.
-  // 5. After the last pattern, shift once more with scan_in at 0 to compare its scan_out.
+  // 5. The last pattern, the preload, unloads the one before it and has no capture. After it, scan_en falls,
+  //    five tck periods with tms high reset the TAP so that test_mode falls, and clk and axi_clk start.
+  //    rst_n and axi_rst_n are pulsed low, the clocks run on, and every observe flop must still hold 1.
   // X in the file is not compared. An unknown where 0 or 1 is expected counts as a mismatch.
   initial begin
     start_bench(seed);
@@ -163,6 +248,7 @@ module tb_pattern_replay;
     end
     fd = open_input(path);
     name_outputs();
+    name_observe_flops();
     zeros = "";
     for (int bit_index = 0; bit_index < INPUTS; bit_index++) begin
       zeros = {zeros, "0"};
@@ -202,13 +288,13 @@ module tb_pattern_replay;
       stop_on_stream($sformatf("holds more than %0d patterns", pattern_count));
     end
     $fclose(fd);
-
-    // Unload the last pattern
-    for (int cycle = 0; cycle < shift_length; cycle++) begin
-      shift_cycle(cycle, 1'b0);
+    if (pattern_kind != "preload") begin
+      stop_on_stream($sformatf("ends with pattern %0d of kind %s, expected the preload", pattern_index, pattern_kind));
     end
-    harness.scan_en = 1'b0;
-    $display("[%0t] last pattern unloaded", $time);
+    $display("[%0t] preload %0d loaded, the pattern before it unloaded", $time, pattern_index);
+
+    // Leave scan mode with the preload in place
+    leave_scan_mode();
 
     // Report
     compared = scan_compared + output_compared;
@@ -223,9 +309,12 @@ module tb_pattern_replay;
     end
     if (mismatches > 0 || compared < min_bits) begin
       $error("the replay differs from the pattern file");
+    end else if (observe_failures > 0) begin
+      $error("the observe registers did not keep the preload");
     end else begin
-      $display("REPLAY PASS: %0d patterns, %0d bits compared (%0d at scan_out, %0d at outputs), none wrong",
-               pattern_count, compared, scan_compared, output_compared);
+      $display("REPLAY PASS: %0d patterns, %0d bits compared (%0d at scan_out, %0d at outputs), none wrong, %s",
+               pattern_count, compared, scan_compared, output_compared,
+               $sformatf("%0d observe flops kept the preload", OBSERVE_FLOPS));
     end
     $finish;
   end
