@@ -730,6 +730,15 @@ proc report_risks {label out} {
   lappend rows [risk_row crossbar "bank read data to any register" -from $bank_outputs]
   lappend rows [risk_row crossbar "bank write data (L2)" -to $bank_data]
 
+  # Memory test points: the tag and queue read data, which pass a bypass multiplexer as the banks' do
+  set tag_outputs [get_pins -quiet {g_tag*.u_tag.u_macro/rd_out*}]
+  set queue_outputs [get_pins -quiet {g_queue*.u_queue_ram.u_macro/rdata_out*}]
+  if {[llength $tag_outputs] != 56 || [llength $queue_outputs] != 138} {
+    fail "$label: [llength $tag_outputs] of 56 tag and [llength $queue_outputs] of 138 queue read data pins"
+  }
+  lappend rows [risk_row bypass "tag read data to any register" -from $tag_outputs]
+  lappend rows [risk_row bypass "queue read data to any register" -from $queue_outputs]
+
   # West to east: the request and response ports, and registers on both sides of the bank field
   # Registers in the first lane strip count as west, since the request stage sits there. With
   # the banks in tiers (the square derivative) the response registers stand beside the east
