@@ -220,6 +220,20 @@ readme-picture: place
 	$(PYTHON_EXE) scripts/png_palette.py $(CHECK_DIR)/atu_placement_full.png $(README_PICTURE)
 	ls -l $(README_PICTURE)
 
+# Final layout with the memory wrappers' cells alone, the observe registers apart, for the run records
+TEST_POINT_PICTURE := runs/atu_test_points.png
+
+test-point-picture: final
+	@mkdir -p $(CHECK_DIR)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CHECK_DIR)/atu_test_points_full.png PICTURE_WIDTH=1200 PICTURE_SHORT_NAMES=1 \
+	  PICTURE_TEST_POINTS=1 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -gui -threads 1 scripts/layout_picture.tcl > $(CHECK_DIR)/test_point_picture.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/test_point_picture.log; exit 1; }
+	grep '^layout picture' $(CHECK_DIR)/test_point_picture.log
+	! grep -q '^layout picture: FAIL' $(CHECK_DIR)/test_point_picture.log
+	$(PYTHON_EXE) scripts/png_palette.py $(CHECK_DIR)/atu_test_points_full.png $(TEST_POINT_PICTURE)
+	ls -l $(TEST_POINT_PICTURE)
+
 OWN_CHECKS := own-figures own-figures-selftest xcheck-final xcheck-final-selftest scan-shift-final \
   scan-shift-final-selftest scan-capture-final scan-capture-final-selftest atpg-final mbist-final timing-report \
   timing-report-selftest bench-selftest
@@ -238,7 +252,7 @@ signoff-own:
 CI_CHECKS := signoff-bench bench-selftest test-mode-check signoff-early check-floorplan check-floorplan-selftest atpg-placed-selftest
 
 .PHONY: atpg-placed-selftest signoff-bench bench-selftest signoff-early check-floorplan check-floorplan-selftest region-density power-sources check-power-sources \
-  signoff-own $(OWN_CHECKS) timing-report-layout timing-report-congestion layout-pictures readme-picture
+  signoff-own $(OWN_CHECKS) timing-report-layout timing-report-congestion layout-pictures readme-picture test-point-picture
 
 # Hand-off views: abstract against layout, timing models against the flat block, chain file against
 # the netlist, and TAP list against the RTL, bench and specification

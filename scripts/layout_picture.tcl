@@ -53,6 +53,14 @@ proc draw {} {
     7 {^(u_(axi_slave|counters|tap|mbist_ctrl|mode_ctrl|reset_ctrl)\.|g_bank\[)} "AXI, TAP, MBIST and bank wrappers"
   }
 
+  # Only the memory wrappers, with the observe registers of the test points apart, if asked
+  if {[setting PICTURE_TEST_POINTS 0] != 0} {
+    set units {
+      4 {^g_(bank|tag|queue)\[[0-9]+\]\.[^.]*\.(observe|u_observe_gate)} "observe registers"
+      0 {^g_(bank|tag|queue)\[}                                      "bypass, MBIST multiplexers and comparison"
+    }
+  }
+
   # Colour the cells of each unit and count them on a grid of 10 um squares
   set bin [expr {10 * $micron}]
   array set density {}
