@@ -1,20 +1,20 @@
 name,figure,value
 atu,bench_cycles_per_request,2
 atu,bench_hit_latency_cycles,7
-atu,cell_area_um2,8382.25
+atu,cell_area_um2,8827.94
 atu,core_area_um2,28672.9
 atu,die_area_um2,29424.2
-atu,excepted_endpoints,2376
-atu,exceptions,32
+atu,excepted_endpoints,3780
+atu,exceptions,34
 atu,hit_latency_spread,0
-atu,hold_slack_ns,0.002823
+atu,hold_slack_ns,0.008541
 atu,max_delays_ns,16.111
 atu,period_ns,1.111
 atu,power_mw,82.027
-atu,setup_slack_ns,0.04006
-atu,synth_cells,49845
-atu,timed_endpoints,63012
-atu,wire_length_um,459451
+atu,setup_slack_ns,0.030298
+atu,synth_cells,52080
+atu,timed_endpoints,65914
+atu,wire_length_um,474724
 atu_1ghz,bench_cycles_per_request,2
 atu_1ghz,bench_hit_latency_cycles,7
 atu_1ghz,cell_area_um2,8494
@@ -49,17 +49,17 @@ atu_eco,timed_endpoints,63012
 atu_eco,wire_length_um,459621
 atu_square,bench_cycles_per_request,2
 atu_square,bench_hit_latency_cycles,7
-atu_square,cell_area_um2,8365.03
+atu_square,cell_area_um2,8803.11
 atu_square,core_area_um2,28567.8
 atu_square,die_area_um2,29302.6
-atu_square,excepted_endpoints,2376
-atu_square,exceptions,32
+atu_square,excepted_endpoints,3780
+atu_square,exceptions,34
 atu_square,hit_latency_spread,0
-atu_square,hold_slack_ns,0.002492
+atu_square,hold_slack_ns,0.002189
 atu_square,max_delays_ns,16.111
 atu_square,period_ns,1.111
 atu_square,power_mw,81.883
-atu_square,setup_slack_ns,0.045566
-atu_square,synth_cells,49845
-atu_square,timed_endpoints,63015
-atu_square,wire_length_um,433560
+atu_square,setup_slack_ns,0.037718
+atu_square,synth_cells,52080
+atu_square,timed_endpoints,65914
+atu_square,wire_length_um,457219
