@@ -17,36 +17,36 @@ atu,timed_endpoints,65914
 atu,wire_length_um,474724
 atu_1ghz,bench_cycles_per_request,2
 atu_1ghz,bench_hit_latency_cycles,7
-atu_1ghz,cell_area_um2,8494
+atu_1ghz,cell_area_um2,8925.31
 atu_1ghz,core_area_um2,28672.9
 atu_1ghz,die_area_um2,29424.2
-atu_1ghz,excepted_endpoints,2372
-atu_1ghz,exceptions,32
+atu_1ghz,excepted_endpoints,3780
+atu_1ghz,exceptions,34
 atu_1ghz,hit_latency_spread,0
-atu_1ghz,hold_slack_ns,0.004483
+atu_1ghz,hold_slack_ns,0.00723
 atu_1ghz,max_delays_ns,16
 atu_1ghz,period_ns,1
 atu_1ghz,power_mw,91.053
-atu_1ghz,setup_slack_ns,0.035021
-atu_1ghz,synth_cells,50997
-atu_1ghz,timed_endpoints,63010
-atu_1ghz,wire_length_um,472134
+atu_1ghz,setup_slack_ns,0.040573
+atu_1ghz,synth_cells,53351
+atu_1ghz,timed_endpoints,65917
+atu_1ghz,wire_length_um,484124
 atu_eco,bench_cycles_per_request,2
 atu_eco,bench_hit_latency_cycles,7
-atu_eco,cell_area_um2,8382.25
+atu_eco,cell_area_um2,8827.94
 atu_eco,core_area_um2,28672.9
 atu_eco,die_area_um2,29424.2
-atu_eco,excepted_endpoints,2376
-atu_eco,exceptions,32
+atu_eco,excepted_endpoints,3780
+atu_eco,exceptions,34
 atu_eco,hit_latency_spread,0
-atu_eco,hold_slack_ns,0.002843
+atu_eco,hold_slack_ns,0.008541
 atu_eco,max_delays_ns,16.111
 atu_eco,period_ns,1.111
 atu_eco,power_mw,82.0275
-atu_eco,setup_slack_ns,0.04006
-atu_eco,synth_cells,49824
-atu_eco,timed_endpoints,63012
-atu_eco,wire_length_um,459621
+atu_eco,setup_slack_ns,0.030298
+atu_eco,synth_cells,52065
+atu_eco,timed_endpoints,65914
+atu_eco,wire_length_um,475189
 atu_square,bench_cycles_per_request,2
 atu_square,bench_hit_latency_cycles,7
 atu_square,cell_area_um2,8803.11
