@@ -26,13 +26,28 @@ set before [violations]
 puts [format "eco: before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   {*}[dict values $before]]
 
+# Count the electrical limits on the test_mode tree too
+# Every mode holds test_mode by case analysis, and the timer then leaves the nets behind it out
+# of the slew and capacitance limits that repair sees, while sign-off judges them. On the first
+# release 2.0 layouts the 1 GHz grade and the square derivative had 51 and 37 pins over the slew
+# limit on the tree that drives the memory wrappers' bypass multiplexers.
+set test_mode_pin [get_pins {*.test_mode$*/QN}]
+proc test_mode_violations {} {
+  unset_case_analysis $::test_mode_pin
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 1 $::test_mode_pin
+  return $count
+}
+set test_mode_before [test_mode_violations]
+puts "eco: before: $test_mode_before slew and capacitance violations with test_mode free"
+
 # Act on hold below a margin
 # The repair works on global-route wires, which read input paths up to 5 ps slower than the
 # extracted ones, and sign-off's extraction reads them 3 ps faster again, so it aims 6 ps past
 # the margin.
 set hold_margin 4.0
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin
-    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && $test_mode_before == 0} {
   puts "eco: no change, the routed layout meets setup, hold with its margin and the electrical limits"
   exit
 }
@@ -107,6 +122,11 @@ read_constraints_again
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
   repair_design
 }
+if {$test_mode_before > 0} {
+  unset_case_analysis $test_mode_pin
+  repair_design
+  set_case_analysis 1 $test_mode_pin
+}
 if {[dict get $before setup] < 0} {
   repair_timing -setup
 }
@@ -168,6 +188,7 @@ if {[llength $slow_nets] > 0} {
 report_hold_endpoints "routed ECO layout" $hold_margin $reports/5_eco_hold_classes.txt
 puts [format "eco: after: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d cells added" \
   {*}[dict values $after] [expr {[cell_count] - $cells_before}]]
+puts "eco: after: [test_mode_violations] slew and capacitance violations with test_mode free"
 
 write_db $results/5_eco.odb
 write_def $results/5_eco.def
