@@ -31,8 +31,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The revision rewires 24 nets and disconnects 4; the rest is room for the router's repairs
+# The revision routes 34 nets again, since version 3 to 4 changes three bits of the IDCODE; the
+# rest is room for the router's repairs, as with the 24 nets of the first revision and its
+# bound of 40
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50
