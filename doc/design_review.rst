@@ -319,8 +319,10 @@ specification, before the test points' RTL.
      - moderate
      - the production test sets every observe flop to 1 with its last scan
        load before it runs MBIST
-     - integration notes, section Stuck-at patterns (test order); the
-       hand-off's observe preload load
+     - the preload pattern that ends every pattern set, and the replay's
+       check that all 706 observe flops still hold 1 after 148 ``clk``
+       cycles out of scan mode (``make atpg-final``), seen to fail on a
+       preload that leaves one gate's enable flop set
    * - DR-35
      - The 900 MHz base relied on its MBIST input paths meeting without
        repair. With a new layout and an extra load on each MBIST multiplexer

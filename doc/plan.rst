@@ -569,7 +569,9 @@ updated or the TAP is reset. While ``test_mode`` is high:
 
 * both reset synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n``
   reset their domains directly from the pins,
-* every valid and ready output is held low.
+* every valid and ready output is held low,
+* every memory wrapper returns its observe register as read data (section
+  Memory test points).
 
 When ``test_mode`` falls, the core and the AXI domain both stay in reset,
 with their valid and ready outputs low, until ``rst_n`` and ``axi_rst_n``
@@ -628,6 +630,9 @@ hand-off file.
 Memory test points
 ------------------
 
+Production test needs a stuck-at test coverage of at least 95% at the lower
+bound of its 95% interval, measured on a sample of 2,000 collapsed fault
+classes of each final netlist (verification notes, section Stuck-at coverage).
 Seen from the chains, a macro is a black box. Without help, the logic that
 drives a macro's inputs can't be observed in a capture cycle, and the logic
 behind its read data gets unknown values. Each of the 13 wrappers therefore

@@ -273,3 +273,11 @@ Check that commit out in a fresh clone, link ``build/`` and run:
 .. code-block:: sh
 
    make signoff SIGNOFF_ARGS="-j 8 --release"
+
+A release's commit holds its own record (``runs/signoff.csv``) and scripts, so
+the rebuild is compared with the figures of that release. Releases 1.4 and
+earlier are rebuilt the same way from their commits. Their stuck-at proofs had
+a wall-clock limit, so a rebuild can move a coverage figure by a few
+hundredths of a percent (release 1.4's 1 GHz grade gave 82.11% and 82.15% in
+two runs), and their pattern sets end without the observe preload, which
+their netlists do not have.

@@ -408,6 +408,63 @@ retry tag taken from the entry after the head fail the retry proof, with the
 invariants assumed, in 78 s and 69 s on commit 0872601. The test mode check must
 fail on the mutated copy, as above.
 
+Memory test points
+------------------
+
+The memory test points act only in scan mode, where every valid and ready
+output is held low and the chains, which exist only after placement, are the
+way to the observe registers. The port-level testbench therefore sees little
+of them, and ``make test-mode-check`` binds a checker into each of the 13
+wrappers as well. It runs with every run of the testbench and checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - When
+   * - the observe register takes the write data at the macro pins with the
+       controls folded in as the specification's table gives them
+     - at each ``clk`` edge of scan mode with ``scan_en`` low and the gate's
+       enable flop set
+   * - the observe register holds its value
+     - at every ``clk`` edge with the gate's enable flop and ``scan_en`` low,
+       in every run; the false path of the ``func`` and ``mbist``
+       constraints into the observe registers rests on this
+   * - the wrapper's read data is the observe register
+     - while ``test_mode`` is high
+   * - the wrapper's read data is the macro's own read data
+     - while ``test_mode`` is low, in every run
+   * - no chip or port enable of a macro is high
+     - while ``scan_en`` is high
+
+The ``tap`` run ends with a scan-mode phase: it enters SCAN_MODE with requests
+in flight, drives random request pins while ``req_ready`` is held low, shifts
+twice, pulses a core reset, then leaves scan mode and resets both domains, and
+the port checks and the final flush apply after it. So that every control and
+data bit of each wrapper is captured both low and high, the checker's
+stimulus forces random values onto the wrappers' control and write data
+inputs for 53 captures and 30 shift cycles of that phase, which the core's own
+traffic in scan mode does not reach (such as bank address bit 7). The check
+fails where a bit was not exercised both ways.
+
+Five mutated copies of the RTL must trip the checkers, and do
+(``make test-point-selftest-NAME``, run by the base's release run): the
+bypass select inverted, the observe clock gate's enable held at 1, the gate's
+enable flop inverted, bank address bit 7 left out of the fold, and a queue
+read enable left on during shift.
+
+In the base's sign-off of the release 2.0 run the testbench gave 98.9% of
+lines and 99.3% of branches, as before, and caught 28 of 30 mutants drawn over
+all modules (one more replaced as proved equal) and 17 of 20 in control logic,
+against 29 of 30 and 17 of 20 in release 1.4. One of the 30 now falls in the
+new logic and survives (mutant 3): ``observe_enable`` of tag wrapper 0
+inverted, which clocks the observe register in functional operation and
+freezes it in capture. No port shows that, as above, and the test mode check
+catches the same mutation in every run (its self-test
+``test-point-selftest-observe_enable_inverted``). The other survivors, 27, 100,
+104 and 106, are those of release 1.4.
+
 Code that no run reaches
 ------------------------
 
@@ -548,9 +605,11 @@ Stuck-at coverage
 
 No ATPG tool that the project can install finishes on a netlist of this size
 (``runs/atpg_tool.rst``), so the stuck-at coverage is measured on a sample of
-faults, with the project's simulator for fault simulation and Yosys's SAT
-solver for the faults that random patterns miss. ``make atpg-final`` runs the
-method on the final netlist of a layout, in the own checks of all four.
+faults, with the project's simulator for fault simulation and a SAT solver
+(PySAT's MiniSat) for the faults that random patterns miss. ``make atpg-final``
+runs the method on the final netlist of a layout, in the own checks of all
+four, and fails where the lower bound of the test coverage's 95% interval is
+below 95% (``ATPG_MIN_COVERAGE``).
 
 The fault universe is stuck-at 0 and stuck-at 1 at every signal pin of every
 standard cell instance, the macros left out. Faults collapse by equivalence
@@ -569,7 +628,10 @@ inputs are the pattern's. The reset pins, ``trst_n``, ``tck``, ``tms`` and
 ``tdi`` are held as in scan mode, and the registers outside the chains (the
 TAP, the two reset hold flops, the spare flops and the lockup latch) keep the
 state that a simulation of the scan-mode entry gives them
-(``scripts/test_mode_state.sh``). Macro read data is unknown (X). A flop takes
+(``scripts/test_mode_state.sh``). Macro read data is unknown (X), and the
+memory test points' bypass replaces it with the observe registers in scan
+mode, so no flop or output depends on it (the run proves that each bypass
+output stays known while the read data is X). A flop takes
 its next state only when its clock pulses, which the clock gates' enables
 decide, so faults on clock nets and gate enables act as they do in the
 netlist. A fault is detected where the fault-free and the faulty value at a
@@ -581,12 +643,16 @@ capture patterns, which pulse ``clk``, ``axi_clk`` and both in turn, and 64
 shift frames. A fault detected in a shift frame is credited to the shift
 cycles of the pattern set, since every load passes random data through every
 scan path. Every sampled fault that they miss is proven on a dual-rail miter
-of its cone (a fault-free and a faulty copy, with X as a third value) by
-Yosys's ``sat`` command, with a time limit of 60 s: in the capture frame, then
-in the shift frame, first with the macro read data unknown and then free. A
-capture pattern found by the proof joins the set, with its other bits drawn
-at random, and it counts only where simulation confirms the detection. The
-classes follow:
+of its cone (a fault-free and a faulty copy, with X as a third value): in the
+capture frame, then in the shift frame, first with the macro read data
+unknown and then free. The miter is written as clauses straight from the
+netlist's signal graph and solved with a budget of 1,000,000 conflicts, so a
+proof ends the same way on every run, whatever the load of the machine. Twenty
+proofs of each run, ten satisfiable and ten not, are repeated by Yosys's
+``sat`` command on a Verilog miter, and the two must agree. A capture pattern
+found by a proof joins the set, with its other bits drawn at random, and it
+counts only where simulation confirms that it is the first to detect a
+sampled fault. The classes follow:
 
 .. list-table::
    :header-rows: 1
@@ -603,12 +669,14 @@ classes follow:
        stuck value in scan mode) or redundant (no proof finds a pattern, even
        with the macro read data free)
    * - AU
-     - reaching only macro inputs, which no capture observes; detectable
-       only with known macro read data; or reaching only registers outside
-       the chains
+     - reaching only macro inputs that no observe register takes (the tied
+       write masks of the queue memories, and hold buffers between a macro
+       pin and the branch to its observe register); acting only on the macro side of
+       a read data bypass, which MBIST covers; detectable only with known
+       macro read data; or reaching only registers outside the chains
    * - ND
-     - a proof undecided in its time limit, or a proof's pattern that
-       simulation does not confirm
+     - a proof undecided within its conflict budget, or a proof's pattern
+       that simulation does not confirm
 
 Test coverage is DT / (sample − UD) and fault coverage DT / sample, each with
 its 95% Wilson interval. Because the sample is drawn in proportion to the
@@ -616,36 +684,51 @@ units, the plain ratio estimates the coverage of the collapsed faults, and the
 interval of the plain ratio is a little wider than the stratified one.
 
 The pattern set holds the chain test, the random patterns that first detected
-a sampled fault and the deterministic patterns. ``scripts/pattern_replay.sh``
-replays it serially on the netlist from the scan-mode entry through the TAP,
-compares every bit that is not X, and fails on any mismatch or unknown value.
+a sampled fault, the deterministic patterns and, last, the observe preload,
+which sets every observe flop to 1 for the MBIST run that follows scan.
+``scripts/pattern_replay.sh`` replays it serially on the netlist from the
+scan-mode entry through the TAP, compares every bit that is not X, and fails
+on any mismatch or unknown value. After the preload it leaves scan mode as a
+tester does (TAP reset, both reset pins pulsed) and fails unless all 706
+observe flops still hold 1 after 148 ``clk`` cycles.
 ``scripts/atpg_check.py`` counts every class, reason and unit of the fault
 list again and holds the summary to them. Their self-tests must fail on a
 summary that lost a class, a summary with one count raised, a fault list that
-lost a row, a pattern file with one expected bit flipped and a copy of the
-netlist with a detected fault planted (a pin tied to the stuck value), and
-they do. CI runs the whole method with these self-tests on 120 faults of the
-placed netlist.
+lost a row, a pattern file with one expected bit flipped, a preload that
+leaves one observe gate's enable flop set, a gate set just
+above the measured lower bound, and copies of the netlist with a fault
+planted (a pin tied to the stuck value): a detected fault from the list, and
+each polarity of a stuck-at on a bank's write data observe input and on the
+observe side of a bypass multiplexer. They do. CI runs the whole method with
+these self-tests, but without the gate, on 120 faults of the placed netlist.
 
-In the release 1.4 run, on the layouts of release 1.3, the base's test
-coverage is 82.62% (95% interval 80.85 to 84.27) and its fault coverage 77.75%
-(75.87 to 79.52), with 415 patterns. The revision, the 1 GHz grade and the
-square derivative come to 82.67%, 82.15% and 82.50% test coverage with 415, 408
-and 375 patterns (``runs/atpg_coverage.rst`` gives the figures by unit). Of the base's 2,000
-classes, 325 are AU: 230 reach only macro inputs, 73 need known macro read
-data and 22 reach only the TAP and the other registers outside the chains.
-The two ND classes are proofs that did not end in 60 s. Every replay passed.
-Of twenty faults planted one at a time from the base's list, the twelve
-detected ones each made the replay fail, and the eight undetectable or
-untestable ones did not.
+In the release 2.0 run the base's test coverage is 98.21% (97.50 to 98.72) and its fault
+coverage 90.65% (89.29 to 91.85), with 442 patterns. The revision, the 1 GHz grade and
+the square derivative come to not measured yet, 98.28% (97.58 to 98.78) and 98.11% (97.38 to 98.64) test
+coverage with not measured yet, 446 and 450 patterns, the grade's and the
+derivative's on their layouts after the repair of the ``test_mode`` tree,
+outside the release run
+(``runs/atpg_coverage.rst`` gives the figures by unit). Of the base's 2,000
+classes, 33 are AU: 20 reach only the TAP and the other
+registers outside the chains, 7 act only on the macro side of a
+bypass multiplexer and 6 reach only macro inputs (the queue macros'
+tied write masks, and hold buffers between a macro pin and the branch to its
+observe register). No proof was left undecided, and the largest took 2,594
+conflicts of the 1,000,000 allowed. Every replay passed, the observe preload's
+check included, and each planted fault at the test points made its replay
+fail. In the release 1.4 run, on layouts without the test points, the base
+had 82.62% (80.85 to 84.27), held back by 230 classes that reached only macro
+inputs and 73 that needed known macro read data.
 
 The method leaves the following weaknesses:
 
 * Four-state evaluation of the cells' Liberty functions is pessimistic where
-  an X reconverges, so a few detectable faults count as AU or UD. A scan
-  enable stuck at 0 on a flop whose data input is macro read data is one
-  case: the chain test would find it, since the flop then shifts in a
-  constant, but the frames count it as AU.
+  an X reconverges, so a few detectable faults can count as AU or UD.
+* The bypass multiplexers' macro-side inputs and select inputs are counted as
+  AU or UD. MBIST covers the first kind. It covers a select stuck at its
+  test-mode value only when every observe flop holds 1 as MBIST starts,
+  which the pattern set's last load sets up (integration notes, section
+  Stuck-at patterns).
 * Only the sampled faults are targeted, so the coverage of the whole universe
   is an estimate with the interval above, and the pattern set is sized for
   the sample, not for the universe.

@@ -272,6 +272,46 @@ record of each run says what it decided.
      - 0
      - 8,365
      - `Square derivative <square.rst>`_
+   * - test points, first base sign-off
+     - working tree before e9cdb9b
+     - sign-off
+     - +39.7 (sign-off)
+     - 0
+     - −6.2 (sign-off, no hold ECO)
+     - not recorded
+     - 0
+     - 8,757.8
+     - `Release 2.0 <release_2_0.rst>`_
+   * - test points, base with its hold ECO
+     - e9cdb9b
+     - sign-off
+     - +30.3 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 1 gcell
+     - 0
+     - 8,827.9
+     - `Release 2.0 <release_2_0.rst>`_
+   * - release 2.0 run
+     - c4a019d, ff354c4
+     - sign-off, base and revision; grade failed electrical
+     - +30.3 (sign-off, base)
+     - 0
+     - +8.5 (sign-off, base)
+     - 1 gcell (base)
+     - 0
+     - 8,827.9 (base)
+     - `Release 2.0 <release_2_0.rst>`_
+   * - grade and square derivative after the test_mode repair
+     - 63eaeaf
+     - sign-off
+     - +40.6 ps, +37.7 ps (sign-off)
+     - 0
+     - +7.0 ps, +2.2 ps (sign-off)
+     - not recorded
+     - 0
+     - see the record, see the record
+     - `Release 2.0 <release_2_0.rst>`_
 
 The overflow of 1 gcell in the 1 GHz grade's rows, and the 5 gcells of the base's congestion
 figures before release 1.3, were counted from a list that an earlier route had left, since the
@@ -299,11 +339,55 @@ The square derivative's pictures are ``atu_square_layout_large.png`` and
 of run S6 (``make square-layout-pictures``). The README's picture, ``atu_placement.png``, is
 the base's placement (``make readme-picture``).
 
-``signoff.csv`` holds the main figures of the release 1.1 base (``atu``), of its metal
-revision (``atu_eco``), of the 1 GHz grade's run C (``atu_1ghz``) and of the square
-derivative's run S6 (``atu_square``), written by the sign-off
-command's ``--record`` option, and later whole runs are held within 2% of them. The pictures are drawn by ``flow/image.tcl`` (small) and
+``signoff.csv`` holds the main figures of the release 2.0 layouts (``atu``, ``atu_eco``,
+``atu_1ghz``, ``atu_square``), written by the sign-off command's ``--record`` option from
+the working build before the release 2.0 run, and later whole runs are held within 2% of
+them. The pictures are drawn by ``flow/image.tcl`` (small) and
 ``make layout-pictures``.
+
+``atu_test_points.png`` is the release 2.0 base's final layout with the memory wrappers'
+cells alone (``make test-point-picture``): the observe registers in red, in narrow strips
+along the pin edge of each bank column and beside the tag and queue macros, and the bypass,
+MBIST multiplexers and comparisons in green.
+
+CI (``make ci``) ran on a fresh clone of commit 7c0dbc1 in 1,100 s, beside four sign-off
+runs that renewed the record, so the machine was not idle. Its steps run three at a time
+after the base's flow through placement. The early sign-off runs take most of the time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Time
+   * - packages, base synthesis to placement, equivalence reference
+     - 70 s
+   * - sign-off bench, coverage and mutants (``signoff-bench``)
+     - 422 s
+   * - bench self-test, test mode check
+     - 149 s, 153 s
+   * - 1 GHz grade: flow to placement, equivalence, floorplan check
+     - 105 s
+   * - 1 GHz grade: early sign-off
+     - 560 s
+   * - square derivative: flow to placement, equivalence
+     - 85 s
+   * - square derivative: early sign-off
+     - 517 s
+   * - base: early sign-off
+     - 456 s
+   * - base: equivalence, floorplan check and self-test
+     - 97 s
+   * - stuck-at self-test on 120 faults of the placed netlist
+     - 130 s
+   * - revision and grade bench checks
+     - 82 s, 57 s
+
+Before the checks ran side by side, CI took 2,037 s on a fresh clone of fae3b98 at the start
+of the release 2.0 work, also beside other runs.
+
+`Stuck-at coverage with the memory test points (2.0) <atpg_coverage_2_0.rst>`_ gives the
+release 2.0 coverage of every layout, its classes and the repeatability of the proofs.
 
 `ATPG trial <atpg_tool.rst>`_ records the open ATPG tool's attempt on the base's final
 netlist, and `Stuck-at coverage <atpg_coverage.rst>`_ the fault-sampling runs of the four
