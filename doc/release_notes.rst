@@ -74,7 +74,7 @@ and the test order differ from release 1.x, whose base and revision keep
 versions 1 and 2, and a tester must tell them apart. The 1 GHz grade and the
 square derivative carry the base's IDCODE, as before.
 
-The stuck-at test coverage is now 98.21% (97.50 to 98.72) on the base, not measured yet on the
+The stuck-at test coverage is now 98.21% (97.50 to 98.72) on the base, 98.05% (97.32 to 98.59) on the
 revision (both from the release run), 98.28% (97.58 to 98.78) on the grade and 98.11% (97.38 to 98.64)
 on the square derivative (their repaired layouts, outside the release run),
 each above 95% at the lower bound of its 95% interval, which ``make
@@ -99,8 +99,9 @@ sign-off's electrical check, with 44 pins of the ``test_mode`` tree over the 320
 limit at SS, and the run was stopped before the square derivative's sign-off, which the
 flow showed to have the same fault (37 pins). Every mode holds ``test_mode`` by case
 analysis, so the flow's repairs never saw those nets. Commit 63eaeaf repairs them in the
-ECO stage. It leaves the base and the revision byte for byte as signed off, and sign-off's
-electrical and timing checks pass on the repaired grade and derivative
+ECO stage. It leaves the base and the revision byte for byte as signed off. On the working
+build the repaired grade then gave SIGNOFF PASS with the release bars, and the repaired
+derivative passed sign-off's electrical and timing checks, its whole sign-off unfinished
 (``runs/release_2_0.rst``). Release 2.0 needs a release run of that commit with all four
 layouts before it is named in the table above.
 

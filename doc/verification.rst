@@ -704,8 +704,8 @@ these self-tests, but without the gate, on 120 faults of the placed netlist.
 
 In the release 2.0 run the base's test coverage is 98.21% (97.50 to 98.72) and its fault
 coverage 90.65% (89.29 to 91.85), with 442 patterns. The revision, the 1 GHz grade and
-the square derivative come to not measured yet, 98.28% (97.58 to 98.78) and 98.11% (97.38 to 98.64) test
-coverage with not measured yet, 446 and 450 patterns, the grade's and the
+the square derivative come to 98.05% (97.32 to 98.59), 98.28% (97.58 to 98.78) and 98.11% (97.38 to 98.64) test
+coverage with 447, 446 and 450 patterns, the grade's and the
 derivative's on their layouts after the repair of the ``test_mode`` tree,
 outside the release run
 (``runs/atpg_coverage.rst`` gives the figures by unit). Of the base's 2,000

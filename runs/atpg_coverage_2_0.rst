@@ -13,7 +13,7 @@ Runs
 ====
 
 The base's run is that of the release 2.0 run (a fresh clone of c4a019d), and the
-revision's is that of the same run's revision, still running when this record was written. The grade's and the derivative's ran on the working build after the
+revision's is that of the same run's revision. The grade's and the derivative's ran on the working build after the
 repair of their ``test_mode`` tree (commit 63eaeaf), outside the release run, since the
 release run stopped after the grade's sign-off (``runs/release_2_0.rst``). Each layout draws
 its own sample of 2,000 classes with seed 20261226, and every proof runs with a budget of
@@ -30,32 +30,32 @@ its own sample of 2,000 classes with seed 20261226, and every proof runs with a 
      - square
    * - classes after collapsing
      - 380,083
-     - not measured yet
+     - 380,069
      - 383,728
      - 379,524
    * - DT / UD / AU / ND of 2,000
      - 1,813 / 154 / 33 / 0
-     - not measured yet
+     - 1,814 / 150 / 36 / 0
      - 1,824 / 144 / 32 / 0
      - 1,817 / 148 / 35 / 0
    * - test coverage (95% interval)
      - 98.21% (97.50 to 98.72)
-     - not measured yet
+     - 98.05% (97.32 to 98.59)
      - 98.28% (97.58 to 98.78)
      - 98.11% (97.38 to 98.64)
    * - fault coverage (95% interval)
      - 90.65% (89.29 to 91.85)
-     - not measured yet
+     - 90.70% (89.35 to 91.90)
      - 91.20% (89.88 to 92.36)
      - 90.85% (89.51 to 92.04)
    * - patterns
      - 442
-     - not measured yet
+     - 447
      - 446
      - 450
    * - run time
      - 470 s
-     - not measured yet
+     - 535 s
      - 477 s
      - 495 s
 

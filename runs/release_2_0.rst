@@ -131,7 +131,11 @@ freed, counts 51 pins over the limit on the grade, 37 on the square derivative a
 the base and the revision. The grade's other sign-off checks passed until it was stopped
 (slack 63 of 63, drc, lvs, equiv, gatesim, mutants and the rest up to the audits of
 ``constrained`` and ``sdc``). The derivatives' stream was then stopped before the square
-derivative's sign-off, and the base's stream went on to the revision.
+derivative's sign-off, and the base's stream went on to the revision. The run ended after
+12,345 s with make failing, as it must with the derivatives' stream stopped. Used memory
+peaked at 41.1 GB (sampled every 20 s), with the runs after the repair below on the same
+machine from 22:00. Every own check of the base and the revision passed, the stuck-at runs
+with their pattern replays, preload checks and self-tests included.
 
 The revision passed every check but one of its own goals. Version 3 to 4 changes three bits
 of the IDCODE where the first revision changed two, so the ECO routes 34 nets again (24
@@ -156,12 +160,20 @@ case removed and restores it (commit 63eaeaf)::
 The base's ECO takes its old path, and its DEF and netlist are byte for byte those of the
 release run, so the base's and the revision's sign-off results stand for 63eaeaf too. On the
 repaired grade and derivative, a sign-off ``--only electrical,slack`` run gave 19 of 19 and
-63 of 63 items on each, and then a whole sign-off with the release bars ran on each in the
-working build:
+63 of 63 items on each, and then a whole sign-off with the release bars was started on each
+in the working build.
 
-The two whole sign-off runs were still running when this record was last written; their
-electrical and slack checks had passed in the ``--only`` runs (19 of 19 and 63 of 63 items
-on each layout).
+The grade's whole sign-off passed with the release bars::
+
+   SIGNOFF PASS atu_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with +40.6 ps of setup and +7.0 ps of hold (FF), 2.00% of drop and 91.3 mW, and record
+18 of 18 against the figures written before the repair. Its stuck-at run on the repaired
+netlist passed (98.28%, 446 patterns). Its other own checks were still running when this
+record was written. The square derivative's whole sign-off had passed every check up to
+its mutants and was still in the audits of ``constrained`` and ``sdc``, and its own
+checks had not started. Its stuck-at run on the repaired netlist passed (98.11%, 450
+patterns).
 
 These two are not runs of a fresh clone, and the release run of 63eaeaf with all four layouts
 is still to be made.
@@ -176,9 +188,10 @@ Slacks are sign-off's, in picoseconds, at the slow (SS) and fast (FF) corners. T
 write path rows come from the final timing report (``make timing-report``) in ``func`` at
 SS. The tag and queue read rows are new in release 2.0.
 
-For the grade and the derivative the slacks are those after the repair (sign-off ``--only
-electrical,slack``), and the other figures those of the layouts before it (the record runs,
-whose ``power`` and ``ir`` checks did not run); the repair added 17 and 31 buffers.
+For the square derivative the slacks are those after the repair (sign-off ``--only
+electrical,slack``), and the other figures those of its layout before it (the record run,
+whose ``power`` and ``ir`` checks did not run); the repair added 31 buffers. The grade's
+figures are those of its whole sign-off after the repair.
 
 base
 ----
@@ -296,22 +309,22 @@ metal revision
      - +19.9 / +8.5
    * - bank read data to lane registers (S2), func SS, ps
      - +577.8
-     - not reported
+     - +432.6
    * - bank read data to any register, func SS, ps
      - +353.4
-     - not reported
+     - +304.0
    * - tag read data to any register, func SS, ps
      - not reported
-     - not reported
+     - +137.0
    * - queue read data to any register, func SS, ps
      - not reported
-     - not reported
+     - +259.9
    * - bank write data (L2), func SS, ps
      - +38.9
-     - not reported
+     - +24.1
    * - bank address and enables (S1), func SS, ps
      - +270.3
-     - not reported
+     - +144.6
    * - workload power
      - 82.03 mW
      - 82.21 mW
@@ -349,10 +362,10 @@ metal revision
      - 53351, 10456
    * - placed cells, cell area µm²
      - 59412, 8494.0
-     - 62315, 8925.3
+     - 62332, 8927.7
    * - utilization
      - 51.37%
-     - 52.87%
+     - 52.88%
    * - setup func SS / FF, ps
      - +35.0 / +252.5
      - +40.6 / +260.3
@@ -391,13 +404,13 @@ metal revision
      - +84.6
    * - workload power
      - 91.05 mW
-     - not run after the repair
+     - 91.28 mW
    * - static IR drop
      - 2.00%
-     - not run after the repair
+     - 2.00%
    * - routed wire
      - 472134 µm
-     - 484124 µm
+     - 484208 µm
    * - global route congestion
      - 0 gcells over capacity; the router's final congestion report totals 0, and it wrote no list
      - 0 gcells over capacity; the router's final congestion report totals 0, and it wrote no list
@@ -409,7 +422,7 @@ metal revision
      - 3.67%
    * - clock skew, clk at SS
      - 59.4 ps
-     - not run
+     - 39.4 ps
 
 square derivative
 -----------------
@@ -487,8 +500,6 @@ square derivative
    * - clock skew, clk at SS
      - 32.5 ps
      - not run
-
-
 
 On the base the test points cost 719 flops and 445.7 µm² of cells (5.3%), 1.55 points of
 utilization and 0.18 mW at the workload. The bank read data lost 145 ps to the lane

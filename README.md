@@ -24,17 +24,17 @@ limits are the specification's, and the 1 GHz grade is held to the same ones at 
 | Die | base 209.574 × 140.400 µm; square within 1%, at most 29,425 µm² | 29,424 µm² | the base's | the base's | 171.180 µm a side, 29,303 µm² |
 | Setup, every mode, SS and FF | ≥ 0 | +30.3 ps | +30.3 ps | +40.6 ps | +37.7 ps |
 | Hold, every mode, SS and FF | ≥ 0 | +8.5 ps | +8.5 ps | +7.0 ps | +2.2 ps |
-| Static IR drop at the workload | ≤ 2.4% | 1.80% | 1.80% | not run after the repair | not run after the repair |
-| Workload power | none | 82.2 mW | 82.2 mW | not run after the repair | not run after the repair |
+| Static IR drop at the workload | ≤ 2.4% | 1.80% | 1.80% | 2.00% | not run after the repair |
+| Workload power | none | 82.2 mW | 82.2 mW | 91.3 mW | not run after the repair |
 | SLVT share | ≤ 28% | 3.92% | 3.92% | not run after the repair | not run after the repair |
 | Scan | 16 chains within 2%, lockup latch at each clock change | 16 × 644 to 645, 1 latch | the base's | 16 × 644 to 645, 2 latches | 16 × 644 to 645, 1 latch |
 | Macro clock arrival (DR-14) | within 30 ps of their flops | 10.8 ps | the base's | not run after the repair | not run after the repair |
 | Hit latency, throughput | ≤ 11 cycles fixed, ≤ 2.0 cycles a request | 7, 2.0 | 7, 2.0 | 7, 2.0 | 7, 2.0 |
-| MBIST proof on the final netlist | 13 macros pass; each stuck bit flags its macro | pass | pending | pending after the repair | pending after the repair |
-| DRC, LVS | clean | pass | pass | pass before the repair | not run |
-| Stuck-at test coverage, 2,000 sampled fault classes (95% interval) | ≥ 95% at the lower bound | 98.21% (97.50 to 98.72) | not measured yet | 98.28% (97.58 to 98.78) | 98.11% (97.38 to 98.64) |
-| Scan patterns, replayed through the TAP and the chains | every bit matches | 442, pass | not measured yet | 446, pass | 450, pass |
-| Sign-off verdict with the release bars | SIGNOFF PASS | PASS | FAIL on its own goal of 40 rerouted nets (43); goals pass at 50 (d2af190) | FAIL (electrical) before the repair; electrical and slack pass after it | not run before the repair; electrical and slack pass after it |
+| MBIST proof on the final netlist | 13 macros pass; each stuck bit flags its macro | pass | pass | not run after the repair | not run after the repair |
+| DRC, LVS | clean | pass | pass | pass | pass |
+| Stuck-at test coverage, 2,000 sampled fault classes (95% interval) | ≥ 95% at the lower bound | 98.21% (97.50 to 98.72) | 98.05% (97.32 to 98.59) | 98.28% (97.58 to 98.78) | 98.11% (97.38 to 98.64) |
+| Scan patterns, replayed through the TAP and the chains | every bit matches | 442, pass | 447, pass | 446, pass | 450, pass |
+| Sign-off verdict with the release bars | SIGNOFF PASS | PASS | FAIL on its own goal of 40 rerouted nets (43); goals pass at 50 (d2af190) | FAIL (electrical) in the release run; PASS after the repair | not run in the release run; electrical and slack pass after the repair |
 | Source | | release 2.0 run (fresh clone of c4a019d, record of ff354c4) | the same | working build of 63eaeaf, after the test_mode repair | the same |
 
 ## Status
@@ -54,11 +54,13 @@ PASS with the release bars for the base, with every own check passing. The metal
 320 ps slew limit at SS, because every mode holds test_mode by case analysis and the flow's
 repairs never saw those nets. The run was stopped before the square derivative's sign-off,
 which the flow showed to have the same fault. Commit 63eaeaf repairs the test_mode tree in
-the ECO stage; it leaves the base and the revision byte for byte as signed off, and
-sign-off's electrical and timing checks pass on the repaired grade and derivative
-(runs/release_2_0.rst). A release run of that commit, with all four layouts, is the next
-step. The figures of the table above are those of the release run for the base and the
-revision, and of the runs after the repair for the grade and the derivative.
+the ECO stage; it leaves the base and the revision byte for byte as signed off. On the
+working build the repaired grade then gave SIGNOFF PASS with the release bars, and the
+repaired derivative passed sign-off's electrical and timing checks; its whole sign-off did
+not finish in this session (runs/release_2_0.rst). A release run of the head commit, with
+all four layouts on a fresh clone, is the next step. The figures of the table above are
+those of the release run for the base and the revision, and of the runs after the repair
+for the grade and the derivative.
 Open, each with its reason in the documents named:
 
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR
