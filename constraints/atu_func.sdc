@@ -75,8 +75,13 @@ set_case_analysis 1 [get_pins {*.test_mode$*/QN}]
 # a bound on every crossing between the two clocks.
 set_false_path -from [get_clocks clk] -to [get_pins {*.observe*$*/D}]
 
-# The macro wrappers select the functional inputs while MBIST is idle (mbist_active low, so QN high).
-set_case_analysis 1 [get_pins {*.mbist_active$*/QN}]
+# The MBIST controller's operation registers reach the macros only through the wrappers' multiplexers,
+# which pass them while mbist_active is high. Those paths are the MBIST mode's, which times them with the
+# same clocks, so they are false here. mbist_active itself changes at speed as each run takes and returns
+# the macros, so its own paths to the macros, the status register and the mode control stay timed.
+set mbist_operation_registers [get_cells {u_mbist_ctrl.mbist_ce$* u_mbist_ctrl.mbist_we$* u_mbist_ctrl.mbist_addr* u_mbist_ctrl.mbist_wbit$*}]
+set macro_inputs [get_pins -filter "direction == input" -of_objects [get_cells -filter "ref_name =~ fake*" *]]
+set_false_path -from $mbist_operation_registers -to $macro_inputs
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -75,9 +75,8 @@ set_case_analysis 1 [get_pins {*.test_mode$*/QN}]
 # a bound on every crossing between the two clocks.
 set_false_path -from [get_clocks clk] -to [get_pins {*.observe*$*/D}]
 
-# Time the macro inputs from the MBIST controller, which the wrappers select while MBIST is active
-# (mbist_active high, so QN low).
-set_case_analysis 0 [get_pins {*.mbist_active$*/QN}]
+# Both inputs of the wrappers' multiplexers stay timed, with mbist_active free. It changes at speed as each
+# run takes and returns the macros, so its own paths are timed too.
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

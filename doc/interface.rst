@@ -436,11 +436,13 @@ AXI4-Lite
 The slave takes one write and one read at a time. Write address and data may
 arrive in either order or together. ``s_axi_bvalid`` rises at the edge after
 the one at which the later of the two was taken, and no new write address or
-data is taken until the response has gone. The read data is sampled at the
-edge at which the read address is taken, and ``s_axi_rvalid`` rises at that
-same edge. No new read address is taken until the read response has gone.
-Every ready and valid output of the slave is low while the AXI domain is in
-reset.
+data is taken until the response has gone. A write takes effect, and its
+response is decided, at the edge at which ``s_axi_bvalid`` rises. A CONTROL or
+counter write then drives its command to the core for the next ``axi_clk``
+cycle. The read data is sampled at the edge at which the read address is
+taken, and ``s_axi_rvalid`` rises at that same edge. No new read address is
+taken until the read response has gone. Every ready and valid output of the
+slave is low while the AXI domain is in reset.
 
 Registers
 =========
@@ -502,7 +504,9 @@ data and strobes.
      - Effect
    * - read of a register listed above
      - OKAY
-     - as listed, with the counters at zero during a core reset
+     - as listed, with the counters at zero during a core reset, except that a
+       read sampled at the first edge that shows CORE_IN_RESET set may still
+       return the count from before the reset
    * - write of FORMAT_ENABLE or STATUS
      - OKAY
      - as listed, also during a core reset
@@ -519,8 +523,9 @@ data and strobes.
      - SLVERR
      - none, and a read returns zero
 
-CORE_IN_RESET is high while the synchronized core reset is asserted. It does
-not cover the tag sweep that follows. MBIST_ACTIVE is high while MBIST owns
+CORE_IN_RESET is high while the synchronized core reset is asserted, and while
+the core is held after scan mode. It does not cover the tag sweep that
+follows. MBIST_ACTIVE is high while MBIST owns
 the macros.
 
 TAP
@@ -568,9 +573,10 @@ shift least significant bit first, from ``tdi`` toward ``tdo``.
 IDCODE
 ------
 
-The IDCODE register reads 0x3A7B054B. Its fields follow the layout of the
-reference BSDL model of the part's 1149.1 port (section IDCODE_REGISTER). The
-version, part number and manufacturer values are the project's own.
+The IDCODE register reads 0x3A7B054B on the base and 0x4A7B054B on the metal
+revision. Its fields follow the layout of the reference BSDL model of the
+part's 1149.1 port (section IDCODE_REGISTER). The version, part number and
+manufacturer values are the project's own.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +587,7 @@ version, part number and manufacturer values are the project's own.
      - Value
    * - [31:28]
      - version
-     - 0x1
+     - 0x3 on the base, 0x4 on the metal revision
    * - [27:12]
      - part number
      - 0xA7B0
@@ -676,9 +682,10 @@ Counter clear and error events
   is counted normally.
 
 Flush and traffic
-  Requests accepted before the flush began, parked ones included, complete
-  before the flush walks the store, and their misses are filled and may evict
-  lines as usual. No request is accepted while FLUSH_BUSY is set.
+  No request is accepted after the edge that ends the first ``clk`` cycle with
+  FLUSH_BUSY set. Requests accepted up to that edge, parked ones included,
+  complete before the flush walks the store, and their misses are filled and
+  may evict lines as usual.
   After the flush every line is invalid, every dirty line has been written back
   and acknowledged, and the first request to any line misses.
 
@@ -687,16 +694,19 @@ MBIST and traffic
   complete, the store is flushed, MBIST runs, and the tag sweep follows. No
   request is accepted from the stop until the sweep and the wait for
   ``l2_idle`` are over, and no written data is lost. A flush that is running
-  when MBIST is requested serves as its flush. A flush written during MBIST is
-  answered OKAY, keeps FLUSH_BUSY set, and completes after the sweep.
+  when MBIST is requested, or is written before MBIST's own flush has ended, is
+  served by that flush, and FLUSH_BUSY clears at its end. A flush written later
+  is answered OKAY, keeps FLUSH_BUSY set, and walks the store after the sweep.
 
 AXI and core reset
   While the core is in reset, writes of CONTROL and of the counters are
-  refused with SLVERR, and the counters read zero. A flush taken before the
+  refused with SLVERR, and the counters read zero from the second edge that
+  shows CORE_IN_RESET set (Registers). A flush taken before the
   reset is cancelled by it, and FLUSH_BUSY clears. FORMAT_ENABLE, an AXI
   register, keeps its value through a core reset. An AXI transfer in progress
-  when the AXI domain is reset is dropped without a response. The AXI master
-  must be reset with it.
+  when the AXI domain is reset is dropped without a response. A write that took
+  effect at one of the reset's entry edges keeps its effect. The AXI master must
+  be reset with the AXI domain.
 
 AXI reset and core traffic
   An AXI reset alone sets FORMAT_ENABLE to all formats enabled. Requests that

@@ -294,7 +294,8 @@ Stage map
    * - R
      - edge 6
      - east band
-     - response output register, ``rsp_valid`` high from this edge
+     - response output register, ``rsp_valid`` high from this edge, error
+       counter update
 
 A request meets another in the banks only when that one is a slot ahead. That
 request is in S2 while the new one is in S0, and it writes at edge 3 of the
@@ -385,12 +386,12 @@ request while the queue is empty and no park is being allocated. That request pa
    the line before all of its words are in the banks. The engine is idle from
    that tag write on, and the request it worked for retries.
 
-A request that hits sets the line's dirty bit at edge 2 if the line is not yet
-dirty, the status is OK and it overlaps nothing. A request with status
-ILLEGAL or DISABLED parks, misses and fills like any other, but never sets the
-dirty bit. The tag macros take at most one write on an even edge, in this
-order of precedence: the tag sweep, an engine tag write, then a request's
-dirty-bit write or victim invalidation.
+A request with at least one word enabled that hits sets the line's dirty bit
+at edge 2 if the line is not yet dirty, the status is OK and it overlaps
+nothing. A request with status ILLEGAL or DISABLED parks, misses and fills
+like any other, but never sets the dirty bit. The tag macros take at most one
+write on an even edge, in this order of precedence: the tag sweep, an engine
+tag write, then a request's dirty-bit write or victim invalidation.
 
 ``l2_wb_done`` carries no address. The unit keeps up to four pending
 write-backs in order and matches each pulse to the oldest. A pulse with no
@@ -405,18 +406,21 @@ Flush
 -----
 
 A flush is started by writing the FLUSH bit over AXI. The first ``clk`` cycle
-of the command sets FLUSH_BUSY, unless it is already set, and stops
-admission at once. Retries go on until the queue is empty. Every accepted and parked request completes, and its misses are filled. Once the pipeline,
-the queue and the retry buffer are empty and the engine is idle, the engine
-walks the store. For each set in turn one engine slot reads both tags and
-writes both invalid, and each valid dirty way is written back. At the end the
-walk waits until every write-back has received its ``l2_wb_done``. Then
-FLUSH_BUSY clears and admission resumes.
+of the command sets FLUSH_BUSY, unless it is already set, and stops admission
+from the next slot choice. A request can therefore still be accepted at the
+edge that ends the first cycle with FLUSH_BUSY set, and it completes before
+the walk. Retries go on until the queue is empty. Every accepted and parked
+request completes, and its misses are filled. Once the pipeline, the queue and
+the retry buffer are empty and the engine is idle, the engine walks the store.
+Responses waiting in the response FIFO do not delay the walk. For each set in
+turn one engine slot reads both tags and writes both invalid, and each valid
+dirty way is written back. At the end the walk waits until every write-back
+has received its ``l2_wb_done``. Then FLUSH_BUSY clears and admission resumes.
 
 A flush written while FLUSH_BUSY is set is ignored. A flush written while the
 core is in reset is refused. A flush written during the tag sweep or during
-MBIST waits until they are over, and then walks the store, which holds no
-valid line.
+MBIST after its own flush waits until they are over, and then walks the store,
+which holds no valid line.
 
 Tag sweep
 ---------
@@ -491,8 +495,10 @@ of the TAP alone does not stop an MBIST run that has started, and leaves its
 results readable.
 
 A core reset alone keeps the AXI slave working. While the core is in reset,
-STATUS.CORE_IN_RESET reads 1, the counters read 0, and writes of CONTROL or
-of a counter are refused. An AXI reset alone leaves the core, its counters
+STATUS.CORE_IN_RESET reads 1, the counters read 0, and writes of CONTROL or of
+a counter are refused. A read sampled at the first edge that shows
+CORE_IN_RESET set may still return the count from before the reset, since the
+counters clear at that edge. An AXI reset alone leaves the core, its counters
 and a running flush untouched.
 
 Clocks and modes
@@ -558,11 +564,14 @@ codes, the IDCODE value and the data register layouts are given in the
 interface specification.
 
 MBIST_START sets a flag in the ``tck`` domain when the state machine enters
-Run-Test/Idle with that instruction loaded. The flag stays set until another
-instruction is updated or the TAP is reset, and the core sees its rising edge
-through a two-flop synchronizer. MBIST_STATUS captures the status register.
-Its done bit crosses to ``tck`` through a two-flop synchronizer, and the other
-fields are static once done is set and are read only after it.
+Run-Test/Idle with that instruction loaded. The flag stays set until the next
+Update-IR, of any instruction, or a TAP reset, and the core sees its rising
+edge through a two-flop synchronizer. MBIST_STATUS captures the status
+register. Its done bit crosses to ``tck`` through a two-flop synchronizer, and
+the other fields are captured only while the synchronized done bit is high.
+Those fields change only while a run has the macros, which is long after done
+has fallen at the run's start, and a core reset clears done but leaves them,
+so they hold still whenever they are captured.
 
 SCAN_MODE drives ``test_mode`` from Update-IR until another instruction is
 updated or the TAP is reset. While ``test_mode`` is high:
@@ -573,11 +582,18 @@ updated or the TAP is reset. While ``test_mode`` is high:
 * every memory wrapper returns its observe register as read data (section
   Memory test points).
 
-When ``test_mode`` falls, the core and the AXI domain both stay in reset,
-with their valid and ready outputs low, until ``rst_n`` and ``axi_rst_n``
-respectively have been pulsed low. You must pulse both. Two flops that are not
-scanned hold this state: ``test_mode`` sets them asynchronously and each
-domain's reset clears its own.
+When ``test_mode`` falls after a scan shift, the core and the AXI domain both
+stay in reset, with their valid and ready outputs low, until ``rst_n`` and
+``axi_rst_n`` respectively have been pulsed low. You must pulse both. In each
+domain a flop that is not scanned notes every shift (``test_mode`` and
+``scan_en`` high at a clock edge), and only a pulse of the domain's pin, seen
+by its synchronizer, clears it. Two further flops, set asynchronously by
+``test_mode``, hold the domain in reset while ``test_mode`` is high and
+release it two clock edges after ``test_mode`` has fallen and the shift flop
+is clear. So when ``test_mode`` falls with no shift since the last pulse, as
+it can after a power-up with ``trst_n`` high and a later TAP reset, the domain
+is reset once more and comes out of reset at a clock edge, followed by the tag
+sweep as after any core reset.
 
 MBIST
 -----
@@ -597,22 +613,26 @@ A run has these phases:
 #. MBIST takes the macros and runs. It destroys the contents of every macro.
 #. The tag sweep runs, and admission resumes after it.
 
-The results stay until the next start or core reset. A start that arrives
-while a run is in progress, from the stop request to the end of the run, is
-dropped, and you must load MBIST_START again after the run has ended. March C-
-makes 10 operations at each of 256 addresses, 2,560 in all, plus a few cycles
-to start and end, and the drain, the flush and the tag sweep add to that. The
-bench's ``mbist`` run holds MBIST_ACTIVE high for at most 3,840 cycles of a run. The macro numbering of the status
-register is given in the interface specification. The proof runs MBIST on the
-final netlist once clean, when every macro must pass, and then once for each
-macro with a stuck bit injected into its model, when exactly that macro must
-fail at the first address that holds the bit.
+The status register reads the results from done until the next start or
+core reset, and zero at other times. The fail flags, addresses and pass bit
+themselves are cleared only when the next run takes the macros. A start that arrives
+while a run is in progress, from the stop request until done is set, is
+dropped, and you must load MBIST_START again after the run has ended. A start
+during a tag sweep is kept, and the run begins after the sweep and the wait
+for ``l2_idle``. March C- makes 10 operations at each of 256 addresses, 2,560
+in all, plus a few cycles to start and end, and the drain, the flush and the
+tag sweep add to that. The bench's ``mbist`` run holds MBIST_ACTIVE high for
+at most 3,840 cycles of a run. The macro numbering of the status register is
+given in the interface specification. The proof runs MBIST on the final
+netlist once clean, when every macro must pass, and then once for each macro
+with a stuck bit injected into its model, when exactly that macro must fail at
+the first address that holds the bit.
 
 Scan
 ----
 
 Every core and AXI register becomes a scan flop after synthesis. The TAP and
-the two hold flops of the test mode are not scanned. Clock gates are ICG
+the six flops that hold each domain in reset after test mode are not scanned. Clock gates are ICG
 cells behind a wrapper, with ``scan_en`` as their test enable.
 
 * There are 16 chains, stitched by placement after a first global placement.

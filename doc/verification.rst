@@ -38,7 +38,9 @@ port, models the L2 slice (delayed fills, write-backs that become visible only
 at ``l2_wb_done``, ``l2_idle``, stray and stale fill beats), and drives the
 AXI4-Lite and TAP ports. Every uncontended hit is checked for the fixed
 latency of 7 cycles. ``tb/run.sh`` builds it as the sign-off command does and
-runs each of its ten runs.
+runs its 13 runs and 48 power-ups, 61 in all. The sign-off command runs the 13
+runs and two of the power-ups, ``tms_after`` with seed 1 and ``trst_after``
+with seed 2, as listed under ``bench.plusargs`` in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +71,66 @@ runs each of its ten runs.
        of an AXI transfer
    * - ``tap``
      - IDCODE, BYPASS, unused codes, pause states, ``trst_n`` with ``tck``
-       stopped, SCAN_MODE entry and exit, an AXI reset in SCAN_MODE
+       stopped, SCAN_MODE entry and exit with reset pulses before and after
+       the last shift (case 5, below), AXI and core resets in SCAN_MODE;
+       prints ``FIGURE scan_exit_open_cycles`` and ``FIGURE
+       scan_exit_axi_edges``
    * - ``mbist``
      - MBIST started over the TAP during traffic, its status, the tag sweep
        after it, a second start as a run ends
+   * - ``mbist_flush``
+     - a flush written at every second ``clk`` cycle from 80 cycles before
+       to 40 cycles after MBIST_ACTIVE is first read high, each in its own
+       MBIST run on an empty store; FLUSH_BUSY must either clear with MBIST's
+       own flush or stay set through the run and the tag sweep, both
+       outcomes must occur, and the L2 must see no read or write-back;
+       prints ``FIGURE flushes_joined`` and ``FIGURE flushes_waited``
+   * - ``status_reset``
+     - 27 MBIST runs, each followed by an MBIST_STATUS capture with ``rst_n``
+       falling 18 to 96 ns into the scan in steps of 3 ns; every capture must
+       give the run's result or zero, and the status must read zero after
+       the reset; prints ``FIGURE captures_result`` and ``FIGURE
+       captures_zero``
+   * - ``status_reset`` with a stuck bit
+     - the same with bit 30 of row 17 of queue macro ``g_queue[2]`` stuck
+       at 1, so that every run fails in macro 12 at address 17 and each
+       capture must give that result or zero
+   * - ``power_up`` (seeds 1 to 16 in each of three orders)
+     - power-up from a random register state with ``trst_n`` high and
+       ``tck`` stopped, ``rst_n`` and ``axi_rst_n`` released 1 to 4 cycles
+       apart in random order, and the TAP reset by ``tms`` 50 cycles after
+       them (``tms_after``), by ``trst_n`` then (``trst_after``) or by
+       ``tms`` while they are still low (``tms_before``); admission must
+       open within 150 cycles but not before the tag sweep can have ended,
+       and the AXI readies must rise within 4 ``axi_clk`` edges, each
+       counted from the later of its domain's release and the TAP reset;
+       requests, registers, counters, IDCODE and a flush follow
 
-The design review table names the run that covers each finding.
+The design review table names the run that covers each finding. The
+``mbist_flush`` and ``status_reset`` runs set the watchdog to 1,000 µs in place
+of 400 µs.
+
+Case 5 of the ``tap`` run checks the rule for leaving scan mode given in the
+integration notes, section Scan mode. It enters SCAN_MODE, shifts, pulses
+``axi_rst_n`` and ``rst_n`` and shifts again. After the exit both domains must
+stay in reset, with their valid and ready outputs low, until each pin is
+pulsed. It then enters SCAN_MODE again, shifts, pulses both pins with both
+clocks running, and leaves with no further shift. Both domains must now leave
+reset without a pulse. The AXI readies must rise within 4 ``axi_clk`` edges of
+the falling ``tck`` edge in Update-IR, and admission must open within 150
+cycles of it, but not before the tag sweep can have ended. A request in a
+format that was disabled before scan mode must then be taken, and
+FORMAT_ENABLE and STATUS must read their reset values. In the ``tap`` run of
+``tb/run.sh`` the readies rose at the third ``axi_clk`` edge and admission
+opened after 133 cycles. The exits by Test-Logic-Reset and by ``trst_n`` that
+follow also shift before they leave, and both domains must stay in reset until
+their pins are pulsed.
+
+In each of the three orders of the ``power_up`` runs, 13 of the 16 seeds
+bring the unit up with ``test_mode`` high, which each run prints as ``FIGURE
+power_up_test_mode``. That value is read inside the unit for the record
+only, and every check is made at the ports. The two power-ups that the
+sign-off command runs both start with ``test_mode`` high.
 
 Reset windows
 -------------
@@ -245,7 +301,9 @@ order check still judges after a reset. It copies the sources, applies
 whose beat counter keeps its value through a core reset, and runs the bench on
 the copy. The ``core_reset`` run must fail with a beat out of order after the
 first reset, and it does (``write-back beat 3 of line 04003b13 out of order``
-at 23,491 ns); the other nine runs pass. With a harmless change in place of
+at 23,312 ns); the other 12 runs pass. Of the 48 power-ups, 42 fail as well,
+since the patched counter also keeps its random power-up value and the first
+write-back starts at a later beat. With a harmless change in place of
 the patch, the self-test fails, as it must, because the bench passes.
 
 Sign-off figures
@@ -389,16 +447,17 @@ finds it at once, with ``test_mode`` and the pin reset high, and that input is
 legal, since in SCAN_MODE the reset pins reset their domains directly
 (specification, section TAP). The only effect is on the AXI registers while
 test mode is on. Every valid and ready output is held low then, and the hold
-flop resets the domain again when test mode falls, so no port shows the
+flops reset the domain again when test mode falls, so no port shows the
 change. The ``tap`` run therefore holds ``axi_rst_n`` low for 8 ``axi_clk``
-cycles in SCAN_MODE, and ``make test-mode-check`` builds the testbench with a
-white-box checker (``tb/atu_tb_test_mode_check.sv``) bound into the design. At
-each ``axi_clk`` edge in that state the checker requires the AXI reset to be
-asserted and FORMAT_ENABLE, the command pulses and the slave's handshake
-registers to hold their reset values. It passes on the RTL with 8 edges
-checked, and fails on the mutated copy with 16 errors. The sign-off benches
-must not reach inside the design, so the checker is not part of them, and the
-sign-off check still counts this mutant as a survivor.
+cycles twice in SCAN_MODE, and ``make test-mode-check`` builds the testbench
+with a white-box checker (``tb/atu_tb_test_mode_check.sv``) bound into the
+design. At each ``axi_clk`` edge in that state the checker requires the AXI
+reset to be asserted and FORMAT_ENABLE, the command pulses and the slave's
+handshake registers to hold their reset values. It passes on the RTL with 16
+edges checked in the ``tap`` run and 6 in each of the two power-ups, and fails
+on the mutated copy with 56 errors, 32 of them in the ``tap`` run. The
+sign-off benches must not reach inside the design, so the checker is not part
+of them, and the sign-off check still counts this mutant as a survivor.
 
 Both checks have self-tests, which ``make mutant-proofs`` runs too. Mutations
 that change the outputs must make the proofs fail. A mutant that the testbench
@@ -626,7 +685,7 @@ The netlist is cut at the scan flops into two frames, a capture frame with
 ``scan_en`` low and a shift frame with it high. The loaded state and the free
 inputs are the pattern's. The reset pins, ``trst_n``, ``tck``, ``tms`` and
 ``tdi`` are held as in scan mode, and the registers outside the chains (the
-TAP, the two reset hold flops, the spare flops and the lockup latch) keep the
+TAP, the six reset hold flops, the spare flops and the lockup latch) keep the
 state that a simulation of the scan-mode entry gives them
 (``scripts/test_mode_state.sh``). Macro read data is unknown (X), and the
 memory test points' bypass replaces it with the observe registers in scan

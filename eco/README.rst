@@ -25,9 +25,9 @@ the base database by rewiring spare cells on the metal layers.
      - 0xA7B0
      - 0x2A5
 
-The interface specification gives the base's value, and the integration notes
-give both. Release 1.x used versions 1 and 2 for its base and revision, which
-had no memory test points.
+The interface specification and the integration notes give both values.
+Release 1.x used versions 1 and 2 for its base and revision, which had no
+memory test points.
 
 Sources
 -------
@@ -117,30 +117,31 @@ Checks on the base netlist
 
 Until the revision's layout exists, the base build stands in for it, and every
 check of the IDCODE must fail on it. With the base's layout files copied into
-``build/eco/atu/``, these failed:
+``build/eco/atu/``, each of these checks compares the base's 0x3A7B054B with
+the revision's 0x4A7B054B:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result on the base
+     - Expected on the base
    * - bench of the patched testbench on the base RTL
      - the ``tap`` and ``min_resets`` runs fail with
-       ``IDCODE 1a7b054b, expected 2a7b054b``
+       ``IDCODE 3a7b054b, expected 4a7b054b``
    * - gate-level bench of the patched testbench
      - every run passes on the patched synthesis, and the ``tap`` and
        ``min_resets`` runs fail on the base's final netlist from every start
        state
    * - ``equiv-eco``
-     - no answer within the 1,800 s budget (exit 2), with the version bits 28
-       and 29 of the TAP's data shift register left undecided. The same job
-       proves the base netlist equal to the base RTL in under 30 s.
+     - no proof of equivalence within the 1,800 s budget, since the version
+       bits 28 to 30 of the TAP's data shift register differ. The same job
+       proves the base netlist equal to the base RTL.
    * - MBIST proof in ``eco-own``
-     - the clean run stops at ``IDCODE 1a7b054b, expected 2a7b054b``
+     - the clean run stops at ``IDCODE 3a7b054b, expected 4a7b054b``
    * - TAP list check in ``eco-handoff-check``
-     - the list that the base's RTL gives has 0x1A7B054B, against 0x2A7B054B
+     - the list that the base's RTL gives has 0x3A7B054B, against 0x4A7B054B
        in the patched RTL, both benches and the field check
 
-The other own checks do not read the IDCODE and passed on the base, and the
-patched testbench passes on the patched RTL.
+The other own checks do not read the IDCODE and must pass on the base, and
+the patched testbench must pass on the patched RTL.

@@ -132,14 +132,15 @@ proc read_constraints_again {} {
   set_propagated_clock [all_clocks]
 }
 
-# Time the memory wrappers' MBIST inputs beside the functional ones, where the grade asks for it
-# The functional constraints hold MBIST off, so repair never sees the MBIST controller's nets
-# to every bank pin. On the first 1 GHz layout with the 900 MHz pins they missed setup by
-# 143 ps in the MBIST mode. With TIME_MBIST_PATHS=1 the wrappers' multiplexers keep both
-# inputs live, and repair covers both modes at once.
+# Time the memory wrappers' MBIST inputs beside the functional ones
+# The functional constraints leave the MBIST controller's operation registers untimed to the macros,
+# since the MBIST mode times them. Repair reads only the functional constraints, so the exception is
+# lifted here and both modes are repaired at once. On the first 1 GHz layout, with those paths left
+# out, they missed setup by 143 ps in the MBIST mode.
 proc time_mbist_paths {} {
   if {[info exists ::env(TIME_MBIST_PATHS)] && $::env(TIME_MBIST_PATHS) eq "1"} {
-    unset_case_analysis [get_pins {*.mbist_active$*/QN}]
+    unset_path_exceptions -from [get_cells {u_mbist_ctrl.mbist_ce$* u_mbist_ctrl.mbist_we$* u_mbist_ctrl.mbist_addr* u_mbist_ctrl.mbist_wbit$*}] \
+      -to [get_pins -filter "direction == input" -of_objects [get_cells -filter "ref_name =~ fake*" *]]
   }
 }
 

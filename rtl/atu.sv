@@ -268,6 +268,7 @@ module atu
     .rst_n      (rst_n),
     .axi_rst_n  (axi_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .core_rst   (core_rst),
     .axi_rst    (axi_rst),
     .core_quiet (core_quiet),

@@ -111,20 +111,29 @@ module atu_mbist_ctrl (
     end
   end
 
-  // Report done and pass until the next start or reset
+  // Report done until the next start or reset
   always_ff @(posedge clk) begin
     if (rst || start) begin
       mbist_done <= 1'b0;
-      mbist_pass <= 1'b0;
     end else if (state == SETTLE && settle_count == SETTLE_CYCLES) begin
       mbist_done <= 1'b1;
+    end
+  end
+
+  // Clear the results as a run takes the macros, and set pass with done
+  // The TAP reads the results only while its synchronized copy of done is high, which lags done
+  // by up to three tck edges. A reset or a start clears done at once but leaves the results, so
+  // they hold still until that copy has fallen. The store's walk ahead of the run gives that time.
+  always_ff @(posedge clk) begin
+    if (state == REQUEST && drained && !rst) begin
+      mbist_pass <= 1'b0;
+    end else if (state == SETTLE && settle_count == SETTLE_CYCLES && !rst) begin
       mbist_pass <= mbist_fail == '0;
     end
   end
 
-  // Clear the wrapper results in reset and at each start
   always_ff @(posedge clk) begin
-    mbist_clear <= rst || start;
+    mbist_clear <= state == REQUEST && drained && !rst;
   end
 
   // Decode the March C- element: {up w0} {up r0,w1} {up r1,w0}

@@ -105,9 +105,11 @@ module atu_mode_ctrl (
   end
 
   // Walk the store once the pipeline, the queue and the engine are empty
+  // mbist_active rises two edges after MBIST's own walk is done, so the walk is held off from
+  // that point on. A flush taken in between would otherwise walk the tags under March.
   assign walk_pending = flush_busy || (mbist_mode && !mbist_flushed);
   assign walk_start = walk_pending && !walk_active && !sweep_active && !mbist_active
-                      && pipeline_idle && engine_idle;
+                      && !(mbist_mode && mbist_flushed) && pipeline_idle && engine_idle;
 
   assign admit_enable = !sweep_active && !walk_pending && !walk_active && !mbist_mode;
   assign retry_enable = !sweep_active && !mbist_active;

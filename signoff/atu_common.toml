@@ -66,20 +66,20 @@ reason = "MBIST done flag, taken into tck by the two-flop synchronizer of the TA
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.mbist_pass$*", "*.mbist_fail$*", "*.mbist_fail_addr*"]
-reason = "MBIST result fields, static once done is set; the TAP captures them only while its synchronized done flag is high"
+reason = "MBIST result fields, which change only while a run has the macros, hundreds of cycles after done has fallen at the run's start, and which a core reset leaves as they are; the TAP captures them only while its synchronized done flag is high"
 
 [[crossing]]
 scheme = "static"
 from = ["u_tap.test_mode$*"]
-reason = "test mode changes only when the tester loads or leaves the SCAN_MODE instruction, before and after scan; each mode holds it by case analysis"
+reason = "test mode changes only at an Update-IR or a TAP reset, when the tester loads or leaves SCAN_MODE or at the first TAP reset after power-up; each mode holds it by case analysis, and the reset hold flops release their domain two clock edges after it falls"
 
 # Resets
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
-to = ["u_reset_ctrl.core_hold$*", "u_reset_ctrl.axi_hold$*"]
+to = ["u_reset_ctrl.core_scan_hold$*", "u_reset_ctrl.axi_scan_hold$*"]
 modes = ["func", "mbist"]
-reason = "the registers that hold a domain in reset after test mode clear only while the synchronized reset is also asserted, which is two cycles into the pin's minimum low time of four, so the pin is stable when they sample it"
+reason = "the registers that note a scan shift clear only while the synchronized reset is also asserted, which is two cycles into the pin's minimum low time of four, so the pin is stable when they sample it"
 
 [[crossing]]
 scheme = "reset"

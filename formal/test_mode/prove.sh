@@ -7,7 +7,7 @@ root=$(pwd)
 
 usage() {
     echo "usage: $0 --release COMMIT --work DIR --expect equal|different [--patch FILE] [--point NAME]"
-    echo "       [--macro LIBERTY]... [--keep-idcode] [--timeout S]"
+    echo "       [--release-patch FILE]... [--macro LIBERTY]... [--keep-idcode] [--timeout S]"
     exit 2
 }
 
@@ -15,6 +15,7 @@ release=""
 work=""
 expect=""
 patch_file=""
+release_patches=""
 point=""
 macros=""
 keep_idcode=0
@@ -25,6 +26,7 @@ while [ $# -gt 0 ]; do
         --work) work=$2; shift 2 ;;
         --expect) expect=$2; shift 2 ;;
         --patch) patch_file=$2; shift 2 ;;
+        --release-patch) release_patches="$release_patches $2"; shift 2 ;;
         --point) point=$2; shift 2 ;;
         --macro) macros="$macros $2"; shift 2 ;;
         --keep-idcode) keep_idcode=1; shift ;;
@@ -75,6 +77,12 @@ else
         "$work/gold/rtl/atu_tap.sv" > "$work/atu_tap.sv" && mv "$work/atu_tap.sv" "$work/gold/rtl/atu_tap.sv"
     grep -qF "$working_idcode" "$work/gold/rtl/atu_tap.sv" || fail "the IDCODE of the release was not replaced"
 fi
+
+# Carry the changes made since the release, other than the test points, over to it
+for file in $release_patches; do
+    echo "  release RTL patched with $file"
+    patch -s -p1 -d "$work/gold" < "$file" || fail "$file does not apply to the release"
+done
 
 # Cut test mode on both sides, then apply the patch under test
 for side in gold gate; do
