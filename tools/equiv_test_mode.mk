@@ -11,6 +11,7 @@ EQUIV_TEST_MODE_TIMEOUT ?= 1800
 EQUIV_TEST_MODE_OPTIONS ?=
 
 equiv_test_mode = formal/test_mode/prove.sh --release $(EQUIV_TEST_MODE_RELEASE) \
+  --release-patch formal/test_mode/release_repairs.patch \
   $(addprefix --macro ,$(MACRO_LIBS)) --timeout $(EQUIV_TEST_MODE_TIMEOUT) $(EQUIV_TEST_MODE_OPTIONS)
 
 # Prove the working RTL equal to the release's with test_mode and scan_en low
