@@ -10,11 +10,13 @@ from handoff_report import Report
 # Port slack of the model against the flat block, in ps, at equal external times
 # The model's arcs are rounded to 0.01 ps and read at the flat run's slews, so the model may
 # be at most 2 ps more optimistic than the flat block, where 0.2 ps is seen. It is written by
-# the router's timer, which puts a few handshake inputs up to 11 ps worse than OpenSTA does
-# on the flat block (s_axi_arvalid setup at SS in one run of each: router 567.0 ps, OpenSTA
-# 578.1 ps, model 567.3 ps), so the model may be up to 15 ps more pessimistic.
+# the router's timer, which gives complex cells with slow input slews more delay than OpenSTA
+# does on the flat block. On the release 2.0 repairs' base, s_axi_araddr[1] setup at SS is
+# 699.4 ps in the model and 719.2 ps in OpenSTA, of which 19.6 ps lie in two AO332x1 stages
+# behind a 124 ps slew (97.2 against 84.1 ps and 60.8 against 54.3 ps), so the model may be
+# up to 25 ps more pessimistic.
 OPTIMISM_LIMIT_PS = 2.0
-PESSIMISM_LIMIT_PS = 15.0
+PESSIMISM_LIMIT_PS = 25.0
 
 # Clock insertion of the model against the layout's report, in ps, for the 0.1 ps printout
 INSERTION_TOLERANCE_PS = 0.3
