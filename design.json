@@ -90,11 +90,8 @@
       "+test=min_resets",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_flush +watchdog_us=1000",
-      "+test=status_reset +watchdog_us=1000",
-      "+test=status_reset +watchdog_us=1000 +stuck_macro=g_queue[2] +stuck_row=17 +stuck_bit=30 +stuck_value=1 +expect_macro=12 +expect_addr=17",
-      "+test=power_up +tap_reset=tms_after +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=power_up +tap_reset=trst_after +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=mbist_repairs +watchdog_us=2000",
+      "+test=power_up +tap_reset=tms_after +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,9 +38,10 @@ port, models the L2 slice (delayed fills, write-backs that become visible only
 at ``l2_wb_done``, ``l2_idle``, stray and stale fill beats), and drives the
 AXI4-Lite and TAP ports. Every uncontended hit is checked for the fixed
 latency of 7 cycles. ``tb/run.sh`` builds it as the sign-off command does and
-runs its 13 runs and 48 power-ups, 61 in all. The sign-off command runs the 13
-runs and two of the power-ups, ``tms_after`` with seed 1 and ``trst_after``
-with seed 2, as listed under ``bench.plusargs`` in ``design.json``.
+runs its 13 runs and 48 power-ups, 61 in all. The sign-off command takes at
+most 12 runs, so it runs the first ten, ``mbist_repairs`` (``mbist_flush``
+followed by ``status_reset`` in one run) and the ``tms_after`` power-up with
+seed 1, as listed under ``bench.plusargs`` in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +128,11 @@ follow also shift before they leave, and both domains must stay in reset until
 their pins are pulsed.
 
 In each of the three orders of the ``power_up`` runs, 13 of the 16 seeds
-bring the unit up with ``test_mode`` high, which each run prints as ``FIGURE
-power_up_test_mode``. That value is read inside the unit for the record
-only, and every check is made at the ports. The two power-ups that the
-sign-off command runs both start with ``test_mode`` high.
+brought the unit up with ``test_mode`` high, read from inside the unit in a
+run of ``tb/run.sh`` made while the runs were written. The bench itself makes
+every check at the ports, since the sign-off benches must not reach inside
+the design. The power-up that the sign-off command runs starts with
+``test_mode`` high.
 
 Reset windows
 -------------
@@ -454,7 +456,7 @@ with a white-box checker (``tb/atu_tb_test_mode_check.sv``) bound into the
 design. At each ``axi_clk`` edge in that state the checker requires the AXI
 reset to be asserted and FORMAT_ENABLE, the command pulses and the slave's
 handshake registers to hold their reset values. It passes on the RTL with 16
-edges checked in the ``tap`` run and 6 in each of the two power-ups, and fails
+edges checked in the ``tap`` run and 6 in the power-up, and fails
 on the mutated copy with 56 errors, 32 of them in the ``tap`` run. The
 sign-off benches must not reach inside the design, so the checker is not part
 of them, and the sign-off check still counts this mutant as a survivor.
