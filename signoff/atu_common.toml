@@ -89,12 +89,6 @@ reason = "core and AXI resets, asserted and released through two-flop synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only with the clocks stopped"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "TAP reset, an asynchronous clear of every TAP register as IEEE 1149.1 requires; it is released with tck idle"
 
