@@ -540,12 +540,16 @@ and ``test_mode``) and the asynchronous reset pins.
    * - Mode
      - Conditions
    * - ``func``
-     - functional traffic at 900 MHz, ``scan_en`` low, ``test_mode`` low
+     - functional traffic at 900 MHz, ``scan_en`` low, ``test_mode`` low,
+       with ``mbist_active`` changing at speed as MBIST takes and returns the
+       macros; the MBIST controller's operation registers are false paths to
+       the macros, which the ``mbist`` mode times
    * - ``shift``
      - scan shift with ``scan_en`` and ``test_mode`` high, ``clk`` and
        ``axi_clk`` driven by the tester at 100 MHz, ``tck`` idle
    * - ``mbist``
-     - MBIST running at 900 MHz on all 13 macros
+     - MBIST running at 900 MHz on all 13 macros, with both inputs of every
+       wrapper's multiplexers and ``mbist_active`` timed
 
 Test
 ====
@@ -1322,9 +1326,9 @@ Implementation
 
 The 1 GHz grade is synthesized for 1.000 ns. Its floorplan copies the pins of
 the 900 MHz floorplan shape for shape, because the pin placer follows the
-netlist. Its repairs also time the memory wrappers' MBIST inputs, which the
-functional constraints hold off. In the 900 MHz grade these paths meet
-without repair, and its layout is kept as release 1.1 built it.
+netlist. Its repairs time the memory wrappers' MBIST inputs, which the
+functional constraints leave to the ``mbist`` mode, as every layout's repairs
+now do.
 
 Square derivative
 =================
@@ -1548,9 +1552,9 @@ narrower, and the north-to-south paths to and from the far tier are up to
 about 20 µm longer. The far-tier paths carry little logic (a register, a
 multiplexer and the macro's setup), and the paths with the least slack in
 the block, the lanes' FP16 adders and the lane-to-bank write data, stay
-inside a strip. The MBIST inputs, which the block's flow never repairs and
-which missed by 142.9 ps on the first 1 GHz layout, are timed and repaired
-here from the first run. The run record gives the sign-off slack of each of
+inside a strip. The MBIST inputs, which missed by 142.9 ps on the first
+1 GHz layout before the flow repaired them, are timed and repaired here from
+the first run. The run record gives the sign-off slack of each of
 these path classes.
 
 Wires over the banks

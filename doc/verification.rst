@@ -767,18 +767,16 @@ each polarity of a stuck-at on a bank's write data observe input and on the
 observe side of a bypass multiplexer. They do. CI runs the whole method with
 these self-tests, but without the gate, on 120 faults of the placed netlist.
 
-In the release 2.0 run the base's test coverage is 98.21% (97.50 to 98.72) and its fault
-coverage 90.65% (89.29 to 91.85), with 442 patterns. The revision, the 1 GHz grade and
-the square derivative come to 98.05% (97.32 to 98.59), 98.28% (97.58 to 98.78) and 98.11% (97.38 to 98.64) test
-coverage with 447, 446 and 450 patterns, the grade's and the
-derivative's on their layouts after the repair of the ``test_mode`` tree,
-outside the release run
-(``runs/atpg_coverage.rst`` gives the figures by unit). Of the base's 2,000
-classes, 33 are AU: 20 reach only the TAP and the other
-registers outside the chains, 7 act only on the macro side of a
-bypass multiplexer and 6 reach only macro inputs (the queue macros'
+In the release run of c5bc724 the base's test coverage is 98.37% (97.69 to 98.86) and its
+fault coverage 90.65% (89.29 to 91.85), with 446 patterns. The revision, the 1 GHz grade and
+the square derivative come to 98.31% (97.61 to 98.81), 98.22% (97.52 to 98.73) and 98.23%
+(97.53 to 98.74) test coverage with 445, 442 and 472 patterns
+(``runs/atpg_coverage.rst`` gives the figures by unit of an earlier release). Of the base's 2,000
+classes, 30 are AU: 20 reach only the TAP and the other
+registers outside the chains, 6 act only on the macro side of a
+bypass multiplexer and 4 reach only macro inputs (the queue macros'
 tied write masks, and hold buffers between a macro pin and the branch to its
-observe register). No proof was left undecided, and the largest took 2,594
+observe register). No proof was left undecided, and the largest on the base took 3,625
 conflicts of the 1,000,000 allowed. Every replay passed, the observe preload's
 check included, and each planted fault at the test points made its replay
 fail. In the release 1.4 run, on layouts without the test points, the base

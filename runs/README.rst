@@ -312,6 +312,26 @@ record of each run says what it decided.
      - 0
      - see the record, see the record
      - `Release 2.0 <release_2_0.rst>`_
+   * - release 2.0 repairs, base before the hold ECO
+     - 13eed0f
+     - route
+     - +39.4 (flow)
+     - 0
+     - −1.2 (flow)
+     - not recorded
+     - not run
+     - see the record
+     - `Release 2.0 repairs <release_2_0_repairs.rst>`_
+   * - release run of the repaired design
+     - c5bc724, e3ed034
+     - sign-off, all four layouts
+     - +45.9 (sign-off, base)
+     - 0
+     - +3.8 (sign-off, base)
+     - 0 (base)
+     - 0
+     - 8,870.1 (base)
+     - `Release 2.0 repairs <release_2_0_repairs.rst>`_
 
 The overflow of 1 gcell in the 1 GHz grade's rows, and the 5 gcells of the base's congestion
 figures before release 1.3, were counted from a list that an earlier route had left, since the
@@ -350,9 +370,12 @@ cells alone (``make test-point-picture``): the observe registers in red, in narr
 along the pin edge of each bank column and beside the tag and queue macros, and the bypass,
 MBIST multiplexers and comparisons in green.
 
-CI (``make ci``) ran on a fresh clone of commit 7c0dbc1 in 1,100 s, beside four sign-off
-runs that renewed the record, so the machine was not idle. Its steps run three at a time
-after the base's flow through placement. The early sign-off runs take most of the time:
+CI (``make ci``, through ``.ci/run`` with an empty home) passed on a fresh clone of commit
+018b9cc in 667 s, beside the release run's layout builds and two record runs, so the machine
+was not idle either. Before that, it ran on a fresh clone of commit 7c0dbc1 in 1,100 s, beside
+four sign-off runs that renewed the record. Its steps run three at a time
+after the base's flow through placement. The early sign-off runs take most of the time
+(step times of the 7c0dbc1 run):
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,10 @@ Release 2.0 run
 Release 2.0 adds the memory test points (specification, section Memory test points) and
 rebuilds the base, its metal revision, the 1 GHz grade and the square derivative with them.
 This record gives the first sign-off runs of the new base, the renewal of the sign-off
-record, the release run, and every layout against release 1.4.
+record, the first release run, and every layout against release 1.4. Three RTL faults found
+after that run were mended, and the repaired design was signed off in a release run of its
+own (``release_2_0_repairs.rst``); the figures here are those of the layouts before the
+repairs.
 
 First sign-off of the new base
 ==============================
@@ -175,8 +178,9 @@ its mutants and was still in the audits of ``constrained`` and ``sdc``, and its 
 checks had not started. Its stuck-at run on the repaired netlist passed (98.11%, 450
 patterns).
 
-These two are not runs of a fresh clone, and the release run of 63eaeaf with all four layouts
-is still to be made.
+These two are not runs of a fresh clone. No release run of 63eaeaf was made; the release
+run of the repaired design, with all four layouts, took its place
+(``release_2_0_repairs.rst``).
 
 Release 1.4 against release 2.0
 ===============================

@@ -22,45 +22,41 @@ limits are the specification's, and the 1 GHz grade is held to the same ones at 
 | Target | Limit | Base | Revision | 1 GHz grade | Square |
 |---|---|---|---|---|---|
 | Die | base 209.574 × 140.400 µm; square within 1%, at most 29,425 µm² | 29,424 µm² | the base's | the base's | 171.180 µm a side, 29,303 µm² |
-| Setup, every mode, SS and FF | ≥ 0 | +30.3 ps | +30.3 ps | +40.6 ps | +37.7 ps |
-| Hold, every mode, SS and FF | ≥ 0 | +8.5 ps | +8.5 ps | +7.0 ps | +2.2 ps |
-| Static IR drop at the workload | ≤ 2.4% | 1.80% | 1.80% | 2.00% | not run after the repair |
-| Workload power | none | 82.2 mW | 82.2 mW | 91.3 mW | not run after the repair |
-| SLVT share | ≤ 28% | 3.92% | 3.92% | not run after the repair | not run after the repair |
-| Scan | 16 chains within 2%, lockup latch at each clock change | 16 × 644 to 645, 1 latch | the base's | 16 × 644 to 645, 2 latches | 16 × 644 to 645, 1 latch |
-| Macro clock arrival (DR-14) | within 30 ps of their flops | 10.8 ps | the base's | not run after the repair | not run after the repair |
+| Setup, every mode, SS and FF | ≥ 0 | +45.9 ps | +45.9 ps | +45.4 ps | +41.1 ps |
+| Hold, every mode, SS and FF | ≥ 0 | +3.8 ps | +3.8 ps | +6.4 ps | +6.8 ps |
+| Static IR drop at the workload | ≤ 2.4% | 1.81% | 1.81% | 2.01% | 1.99% |
+| Workload power | none | 82.3 mW | 82.3 mW | 91.4 mW | 82.0 mW |
+| SLVT share | ≤ 28% | 2.87% | 2.87% | 5.85% | 2.98% |
+| Scan | 16 chains within 2%, lockup latch at each clock change | 16 × 644 to 645, 2 latches | the base's | 16 × 644 to 645, 1 latch | 16 × 644 to 645, 2 latches |
+| Macro clock arrival (DR-14) | within 30 ps of their flops | 17.5 ps | the base's | 8.1 ps | 6.6 ps |
 | Hit latency, throughput | ≤ 11 cycles fixed, ≤ 2.0 cycles a request | 7, 2.0 | 7, 2.0 | 7, 2.0 | 7, 2.0 |
-| MBIST proof on the final netlist | 13 macros pass; each stuck bit flags its macro | pass | pass | not run after the repair | not run after the repair |
+| MBIST proof on the final netlist | 13 macros pass; each stuck bit flags its macro | pass | pass | pass | pass |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| Stuck-at test coverage, 2,000 sampled fault classes (95% interval) | ≥ 95% at the lower bound | 98.21% (97.50 to 98.72) | 98.05% (97.32 to 98.59) | 98.28% (97.58 to 98.78) | 98.11% (97.38 to 98.64) |
-| Scan patterns, replayed through the TAP and the chains | every bit matches | 442, pass | 447, pass | 446, pass | 450, pass |
-| Sign-off verdict with the release bars | SIGNOFF PASS | PASS | FAIL on its own goal of 40 rerouted nets (43); goals pass at 50 (d2af190) | FAIL (electrical) in the release run; PASS after the repair | not run in the release run; electrical and slack pass after the repair |
-| Source | | release 2.0 run (fresh clone of c4a019d, record of ff354c4) | the same | working build of 63eaeaf, after the test_mode repair | the same |
+| Stuck-at test coverage, 2,000 sampled fault classes (95% interval) | ≥ 95% at the lower bound | 98.37% (97.69 to 98.86) | 98.31% (97.61 to 98.81) | 98.22% (97.52 to 98.73) | 98.23% (97.53 to 98.74) |
+| Scan patterns, replayed through the TAP and the chains | every bit matches | 446, pass | 445, pass | 442, pass | 472, pass |
+| Sign-off verdict with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Source | | release run of c5bc724 (fresh clone, record of e3ed034) | the same | the same | the same |
 
 ## Status
 
 Release 2.0 adds memory test points to the RTL, so that the scan chains observe every
 macro's inputs and control its read data, and rebuilds all four layouts with them
-(specification, section Memory test points; design review DR-30 to DR-36). RTL freeze is
-renewed at commit e9cdb9b. With test mode off the RTL equals release 1.4's, the IDCODE
-version aside. The stuck-at test coverage of every layout is above 95% at the lower bound
-of its interval, which `make atpg-final` now requires, and the base's repairs now time the
-memory wrappers' MBIST inputs.
+(specification, section Memory test points; design review DR-30 to DR-36). After its first
+release run three faults of the RTL and one constraint weaker than the requirements were
+mended (runs/release_2_0_repairs.rst): the unit could stay in reset after a power-up without
+`trst_n`, a flush taken at the MBIST hand-over walked the tags under March, and an
+MBIST_STATUS capture across a core reset read done with no result. The functional modes now
+time `mbist_active` at the core clock. The RTL freeze is renewed at 13eed0f. With test mode
+off the RTL equals release 1.4's with the same repairs, the IDCODE version aside.
 
-Release 2.0 is not signed off yet. Its release run (`make signoff SIGNOFF_ARGS="-j 8
---release"` on a fresh clone of c4a019d, with the renewed record of ff354c4) gave SIGNOFF
-PASS with the release bars for the base, with every own check passing. The metal revision passed every check but its own goal of at most 40 rerouted nets: version 3 to 4 changes three IDCODE bits, and the ECO routed 43 nets. Commit d2af190 bounds it at 50, and a run of the frozen, bench, size, placement and goals checks on the same layout then passed. The
-1 GHz grade failed sign-off's electrical check: 44 pins of the test_mode tree were over the
-320 ps slew limit at SS, because every mode holds test_mode by case analysis and the flow's
-repairs never saw those nets. The run was stopped before the square derivative's sign-off,
-which the flow showed to have the same fault. Commit 63eaeaf repairs the test_mode tree in
-the ECO stage; it leaves the base and the revision byte for byte as signed off. On the
-working build the repaired grade then gave SIGNOFF PASS with the release bars, and the
-repaired derivative passed sign-off's electrical and timing checks; its whole sign-off did
-not finish in this session (runs/release_2_0.rst). A release run of the head commit, with
-all four layouts on a fresh clone, is the next step. The figures of the table above are
-those of the release run for the base and the revision, and of the runs after the repair
-for the grade and the derivative.
+Release 2.0 is signed off. Its release run (`make signoff SIGNOFF_ARGS="-j 8 --release"` on
+a fresh clone of c5bc724, with the renewed record of e3ed034 pulled in before its record
+checks) gave SIGNOFF PASS with the release bars for the base, the metal revision, the 1 GHz
+grade and the square derivative, and every own check of each passed: the stuck-at runs with
+their pattern replays, the MBIST proofs, the scan shift and capture simulations, the
+four-state checks, the hand-off checks, the test-mode checks and the test-mode equivalence.
+The figures above come from that run. CI passed on a fresh clone of 018b9cc in 667 s.
+
 Open, each with its reason in the documents named:
 
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR
@@ -71,11 +67,15 @@ Open, each with its reason in the documents named:
   faults only. Transition faults, capture at speed and bridging faults are not covered, and
   the TAP's own tests are not counted (integration notes, section Stuck-at patterns).
 - Five mutants survive in sign-off's count, against four in release 1.4, so it catches 28
-  of 30 drawn over all modules (29 before) and 17 of 20 in control logic. The new survivor
+  of 30 drawn over all modules (29 before) and 17 of 20 in control logic. One survivor
   lies in the test points' gate enable flop, whose effect no port shows; `make
   test-mode-check` catches it, and `make mutant-proofs` settles the four older ones
   (verification notes).
-- Hold is met by 2.2 ps (square derivative) beyond the 8 ps of hold uncertainty at the tightest layout.
+- Hold is met by 3.8 ps (base and revision) beyond the 8 ps of hold uncertainty at the
+  tightest layout.
+- The hand-off timing models may be up to 25 ps more pessimistic than the flat block, where
+  the router's timer and OpenSTA differ on two complex gates behind a slow slew (verification
+  notes, section Square derivative).
 - The square derivative's bumps assume that the chip's bump array lands on its own rows
   (integration notes). The lanes are not fenced, and its placer moved lane 1 into the
   channel below its banks (runs/square.rst).
