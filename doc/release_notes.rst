@@ -19,6 +19,11 @@ sign-off verdicts and the DEF checksums to compare.
      - Layouts of
      - Layouts
      - Run record
+   * - 2.0
+     - a947ec7
+     - c5bc724
+     - base, metal revision, 1 GHz grade, square derivative
+     - ``runs/release_2_0_repairs.rst``
    * - 1.4
      - bbd0e1f
      - 8604187
