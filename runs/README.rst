@@ -371,8 +371,8 @@ along the pin edge of each bank column and beside the tag and queue macros, and 
 MBIST multiplexers and comparisons in green.
 
 CI (``make ci``, through ``.ci/run`` with an empty home) passed on a fresh clone of commit
-018b9cc in 667 s, beside the release run's layout builds and two record runs, so the machine
-was not idle either. Before that, it ran on a fresh clone of commit 7c0dbc1 in 1,100 s, beside
+49634f8 in 531 s with nothing else running, and on a fresh clone of 018b9cc in 667 s beside
+the release run's layout builds and two record runs. Before that, it ran on a fresh clone of commit 7c0dbc1 in 1,100 s, beside
 four sign-off runs that renewed the record. Its steps run three at a time
 after the base's flow through placement. The early sign-off runs take most of the time
 (step times of the 7c0dbc1 run):

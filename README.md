@@ -55,7 +55,7 @@ checks) gave SIGNOFF PASS with the release bars for the base, the metal revision
 grade and the square derivative, and every own check of each passed: the stuck-at runs with
 their pattern replays, the MBIST proofs, the scan shift and capture simulations, the
 four-state checks, the hand-off checks, the test-mode checks and the test-mode equivalence.
-The figures above come from that run. CI passed on a fresh clone of 018b9cc in 667 s.
+The figures above come from that run. CI passed on a fresh clone of 49634f8 in 531 s.
 
 Open, each with its reason in the documents named:
 
