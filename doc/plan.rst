@@ -189,8 +189,8 @@ pass that completes the request, so a request that parked uses the
 FORMAT_ENABLE value of its last pass. A request with status 1 or 2 goes
 through the pipeline like any other, may cause a fill, returns the old words
 that it read and writes nothing. Each such response adds one to the matching
-error counter when it enters the response FIFO, even if a core reset later
-drops it before the handshake. A request with an empty word mask is legal,
+error counter at the edge after it enters the response FIFO (stage map, R),
+even if a core reset later drops it before the handshake. A request with an empty word mask is legal,
 returns zero old words with the status that the same rules give, and writes
 nothing. The response returns the whole old word for every word in the mask,
 whatever the half mask says, and zero for the other words.

@@ -41,13 +41,11 @@ limits are the specification's, and the 1 GHz grade is held to the same ones at 
 
 Release 2.0 adds memory test points to the RTL, so that the scan chains observe every
 macro's inputs and control its read data, and rebuilds all four layouts with them
-(specification, section Memory test points; design review DR-30 to DR-36). After its first
-release run three faults of the RTL and one constraint weaker than the requirements were
-mended (runs/release_2_0_repairs.rst): the unit could stay in reset after a power-up without
-`trst_n`, a flush taken at the MBIST hand-over walked the tags under March, and an
-MBIST_STATUS capture across a core reset read done with no result. The functional modes now
-time `mbist_active` at the core clock. The RTL freeze is renewed at 13eed0f. With test mode
-off the RTL equals release 1.4's with the same repairs, the IDCODE version aside.
+(specification, section Memory test points; design review DR-30 to DR-36). The RTL is frozen
+at 13eed0f. The functional modes time `mbist_active` at the core clock. With `test_mode` and
+`scan_en` low the RTL equals release 1.4's RTL with release 2.0's reset, flush and MBIST
+status changes applied to it (formal/test_mode/release_repairs.patch), the IDCODE version
+aside. The release notes list what release 2.0 changed.
 
 Release 2.0 is signed off. Its release run (`make signoff SIGNOFF_ARGS="-j 8 --release"` on
 a fresh clone of c5bc724, with the renewed record of e3ed034 pulled in before its record
